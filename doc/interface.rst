@@ -1,0 +1,430 @@
+==========================
+tarawera-ecr interface
+==========================
+
+This is everything the block shows at its ports and registers. The data path
+behind it is described in the specification (``doc/specification.rst``).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 125 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - receive beat
+   * - ``rx_data``
+     - in
+     - 48
+     - ``clk``
+     - branch 0 I, branch 0 Q, branch 1 I, branch 1 Q from bit 0, 12 bits each
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``clk``
+     - transmit beat, one cycle
+   * - ``tx_data``
+     - out
+     - 56
+     - ``clk``
+     - same order, 14 bits each, held between beats
+   * - ``fw_in_valid``, ``fw_in``
+     - in
+     - 1, 32
+     - ``clk``
+     - frequency word from the other instance
+   * - ``fw_out_valid``, ``fw_out``
+     - out
+     - 1, 32
+     - ``clk``
+     - applied frequency word, ``fw_out`` held between pulses
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - ``apb_clk``
+     - APB3 data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``apb_clk``
+     - APB3 response
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 bypasses both reset synchronisers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift, and test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``, ``apb_clk``
+     - scan chains 0 to 14 on ``clk``, chain 15 on ``apb_clk``
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. The RTL drives
+``scan_out`` low; the chains are stitched in the layout.
+
+Pin order
+=========
+
+The sample streams sit on the south edge in the converter block's pin order,
+which the table below gives from west to east. The pin placement script reads
+this table: each row is one port, and a bus is placed in the bit order given.
+
+.. list-table:: Pin order
+   :header-rows: 1
+
+   * - edge
+     - port
+     - bits west to east (south, north) or south to north (west, east)
+   * - south
+     - ``rx_data``
+     - 47 to 0
+   * - south
+     - ``rx_valid``
+     -
+   * - south
+     - ``clk``
+     -
+   * - south
+     - ``rst_n``
+     -
+   * - south
+     - ``tx_valid``
+     -
+   * - south
+     - ``tx_data``
+     - 0 to 55
+   * - north
+     - ``fw_in``
+     - 31 to 0
+   * - north
+     - ``fw_in_valid``
+     -
+   * - north
+     - ``apb_paddr``
+     - 11 to 0
+   * - north
+     - ``apb_pwdata``
+     - 31 to 0
+   * - north
+     - ``apb_psel``
+     -
+   * - north
+     - ``apb_penable``
+     -
+   * - north
+     - ``apb_pwrite``
+     -
+   * - north
+     - ``apb_clk``
+     -
+   * - north
+     - ``apb_rst_n``
+     -
+   * - north
+     - ``apb_prdata``
+     - 0 to 31
+   * - north
+     - ``apb_pready``
+     -
+   * - north
+     - ``apb_pslverr``
+     -
+   * - north
+     - ``fw_out_valid``
+     -
+   * - north
+     - ``fw_out``
+     - 0 to 31
+   * - west
+     - ``test_mode``
+     -
+   * - west
+     - ``scan_en``
+     -
+   * - west
+     - ``scan_in``
+     - 0 to 15
+   * - east
+     - ``scan_out``
+     - 0 to 15
+
+That is 108 pins on the south edge, 149 on the north, 18 on the west and 16 on
+the east.
+
+Sample streams
+==============
+
+Both streams are valid-only and carry both branches in one beat. A receive
+beat is accepted when ``rx_valid`` is high and eight or more cycles have passed
+since the last accepted beat (any beat is accepted first after reset). A beat
+that comes sooner is dropped and sets ``OVERRUN``. Holding ``rx_valid`` high
+gives one accepted beat every eight cycles.
+
+The transmit beat of receive sample ``n`` leaves exactly 6 cycles after it was
+accepted, with ``tx_valid`` high for one cycle. The converter may therefore send
+beats 8 or 9 cycles apart, or with any longer gap, and the output follows with
+the same spacing.
+
+Frequency word
+==============
+
+``fw_out`` carries the frequency word that the NCO applies, and
+``fw_out_valid`` pulses for one cycle once per symbol and whenever the applied
+word is loaded from ``fw_in``. Each ``fw_in_valid`` beat is stored as the last
+received word, whichever source is selected.
+
+Registers
+=========
+
+The register bank sits in the ``clk`` domain behind the APB bridge, so a core
+reset returns every register to its reset value and an APB reset does not.
+Addresses are byte addresses of 32-bit registers; other addresses read zero and
+ignore writes, with an OKAY response. Bits not listed read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45435201
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - ``LANES``
+     - 7:0 lane count
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0x1
+     - 0 ``ADAPT``, 1 ``FREEZE``, 2 ``LOOP_SRC`` (0 own loop, 1 ``fw_in``)
+   * - 0x00C
+     - ``STEP``
+     - RW
+     - 8
+     - 3:0 tap step, ``2**-STEP``
+   * - 0x010
+     - ``DELAY``
+     - RW
+     - 0
+     - 7:0 bulk delay ``D`` in samples
+   * - 0x014
+     - ``GAIN``
+     - RW
+     - 4096
+     - 15:0 unsigned gain, 4096 is 1.0
+   * - 0x018
+     - ``SYMLEN``
+     - RW
+     - 548
+     - 9:0 symbol length; a value below 64 is stored as 64
+   * - 0x01C
+     - ``LOOP``
+     - RW
+     - 0x203
+     - 3:0 ``KP``, 11:8 ``KI``, the PI shifts
+   * - 0x020
+     - ``THRESH``
+     - RW
+     - 0
+     - 23:0 magnitude below which a symbol is held
+   * - 0x024
+     - ``STATUS``
+     - mixed
+     - 0
+     - 0 ``OVERRUN`` (W1C), 1 ``TAP_SAT`` (W1C), 2 ``CAP_BUSY``, 3 ``CAP_DONE``,
+       4 ``LOOP_HOLD`` (last symbol held), 5 ``SRC`` (effective source)
+   * - 0x028
+     - ``FREQ``
+     - RO
+     - 0
+     - applied frequency word
+   * - 0x02C
+     - ``INTEG``
+     - RO
+     - 0
+     - integrator, sign-extended from 23 bits
+   * - 0x030
+     - ``TAP_INDEX``
+     - RW
+     - 0
+     - 7:0 tap ``8l + k``
+   * - 0x034
+     - ``TAP_WI``
+     - RW
+     - 0
+     - 23:0 I value for the next tap write
+   * - 0x038
+     - ``TAP_WQ``
+     - RW
+     - 0
+     - 23:0 Q value for the next tap write
+   * - 0x03C
+     - ``TAP_CMD``
+     - WO
+     -
+     - any write writes ``TAP_WI`` and ``TAP_WQ`` into tap ``TAP_INDEX``
+   * - 0x040
+     - ``TAP_RI``
+     - RO
+     -
+     - takes a snapshot of both halves of tap ``TAP_INDEX`` and returns I,
+       sign-extended
+   * - 0x044
+     - ``TAP_RQ``
+     - RO
+     -
+     - returns Q of the last snapshot, sign-extended
+   * - 0x048
+     - ``CAP_CTRL``
+     - WO
+     -
+     - writing 1 to bit 0 arms capture
+   * - 0x04C
+     - ``CAP_ADDR``
+     - RW
+     - 0
+     - 9 branch, 8:0 word
+   * - 0x050
+     - ``CAP_LO``
+     - RO
+     -
+     - reads word ``CAP_ADDR`` into a snapshot and returns bits 31:0
+   * - 0x054
+     - ``CAP_HI``
+     - RO
+     -
+     - returns bits 63:32 of the snapshot, then ``CAP_ADDR`` increments by 1
+       (modulo 1024)
+
+A ``TAP_INDEX`` of ``8*LANES`` or more reads zero and ignores writes. Tap
+values are stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
+
+A capture word holds ``e.re`` in bits 15:0, ``e.im`` in 31:16, ``echo.re`` in
+47:32 and ``echo.im`` in 63:48.
+
+Register changes take effect in the core within a few cycles of the access,
+which is not aligned to the sample stream. A change that must apply from a
+known sample is made while the stream is stopped.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - host write and LMS update of one tap in one cycle
+     - the host value is kept; the next update adds to it
+   * - tap snapshot during adaptation
+     - I and Q come from the same cycle
+   * - host capture read and capture write in one cycle
+     - the capture write goes first; the read is made in the next free cycle
+       and the APB transfer waits for it
+   * - ``CAP_CTRL`` arm while capture runs
+     - capture restarts at word 0 with the next sample
+   * - ``fw_in_valid`` at the update point ``U``
+     - the ``fw_in`` word is applied last
+   * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
+     - the bit stays set
+   * - change of ``LOOP_SRC``
+     - effective at the next update point
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser in its own clock domain. ``test_mode`` bypasses both
+synchronisers. Each reset must be held low for at least 200 ns. The longest
+path it must clear is the four-phase handshake of the APB bridge: two
+synchroniser stages each way plus the request and acknowledge registers, four
+``apb_clk`` cycles or 80 ns, and 200 ns leaves margin for a slow ``apb_clk``.
+
+No port accepts a transfer while the logic behind it is in reset: while the
+core reset is asserted or its release is in the synchroniser, receive beats and
+``fw_in_valid`` are ignored, ``tx_valid`` and ``fw_out_valid`` stay low, and the
+first beat after release is sample 0.
+
+Core reset alone
+   Every core register, tap, sum, counter and configuration register returns
+   to its reset value. Memory contents are kept but read as unwritten (zero),
+   because the written-word counters are cleared. An APB transfer in flight
+   ends with ``apb_pslverr``; a write in flight may or may not have taken
+   effect, and a read in flight returns an error. While the core is in reset,
+   every APB access is answered at once with ``apb_pready`` and
+   ``apb_pslverr`` high.
+
+APB reset alone
+   The APB side of the bridge returns to idle. The core keeps running, and its
+   registers keep their values. An access in flight is abandoned; a write may
+   or may not have taken effect. While the APB reset is asserted, and until its
+   release has passed the synchroniser, every access is answered at once with
+   ``apb_pready`` and ``apb_pslverr`` high.
+
+Both together
+   As for the core reset, and the bridge is idle afterwards.
+
+An APB access is OKAY only when the core's acknowledge arrives while the
+APB side sees the core out of reset. The first access after either reset has
+ended and passed its synchroniser completes normally.
+
+APB bridge
+==========
+
+The bridge is an APB3 slave with wait states. In the access phase the APB side
+registers address, write data and direction (these registers have no reset)
+and raises a request level. The core side sees it through two flops, performs
+the access, holds the read data and raises an acknowledge level, which returns
+through two flops. The APB side then completes the transfer with
+``apb_pready``, drops the request, and waits for the acknowledge to drop before
+it accepts the next transfer. A transfer takes about 6 ``apb_clk`` cycles.

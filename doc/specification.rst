@@ -1,0 +1,447 @@
+=============================
+tarawera-ecr specification
+=============================
+
+tarawera-ecr is the donor-side echo canceller of the train relay radio. Every
+eight core cycles it takes one complex sample of each of two receive branches
+from the converter interface block, subtracts the estimated echo of its own
+transmit signal, removes the Doppler offset of the donor link, applies gain and
+returns one complex sample of each of two transmit branches to the same block.
+A cyclic-prefix frequency loop steers the de-rotator and sends its frequency
+word to the uplink instance. The block is hardened flat in IHP SG13G2 as one
+level, ``tarawera_ecr``, with the core clock ``clk`` at 125 MHz.
+
+What is seen at the ports and registers is in the interface specification
+(``doc/interface.rst``). This document describes the data path, its number
+formats and its schedule, exactly enough for the Python reference model
+(``model/ecr_model.py``) and the RTL to agree bit for bit.
+
+Overview
+========
+
+.. code-block:: text
+
+   rx_data ──► input ──► residual ──► de-rotator ──► gain ──► output ──► tx_data
+                 ▲          │  ▲          ▲                      │
+                 │      sign│  │echo      │ cos, sin             │ x(n)
+                 │          ▼  │          │                      ▼
+                 │       ┌─────────┐   ┌─────┐             ┌───────────┐
+                 │       │ lanes   │◄──┤     │◄── word ────┤ reference │
+                 │       │ 0..L-1  │   │ NCO │             │ delay     │
+                 │       └─────────┘   └─────┘             └───────────┘
+                 │            ▲  broadcast b(q)                  │
+                 │            └──────────────────────────────────┘
+                 │       de-rotator output ──► frequency loop ──► word, fw_out
+
+The canceller works in the local frequency frame, ahead of the de-rotator, so
+the echo channel seen by the taps does not rotate.
+
+Samples and periods
+===================
+
+Samples are numbered by acceptance. Sample ``n`` is the ``n``-th receive sample
+accepted since the core reset was released (the first is sample 0). A receive
+beat is accepted when ``rx_valid`` is high and at least eight cycles have passed
+since the previous accepted beat, otherwise it is dropped and the sticky
+``OVERRUN`` status bit is set. Period ``n`` is the run of eight cycles that
+follows the acceptance of sample ``n``.
+
+The slot counter holds the position in the period. If sample ``n`` is accepted
+in cycle ``T`` (its beat is on the port in that cycle), the input register holds
+it from cycle ``T+1``, and slot ``k`` of period ``n`` is cycle ``T+1+k`` for
+``k`` from 0 to 7. After slot 7 the counter idles until the next acceptance. A
+beat is accepted in slot 7 or while idle, so the spacing is 8 cycles at full
+rate (15.625 MSps) and 8 or 9 cycles for the converter's 15.36 MSps.
+
+Everything in the data path is scheduled by slot and sample number, never by a
+free-running cycle count. The results are therefore the same for any spacing of
+8 cycles or more, and the model needs no notion of time beyond sample numbers.
+
+Number formats
+==============
+
+All values are two's complement. ``rnd(v, s)`` is ``v`` shifted right by ``s``
+bits with rounding half up, ``(v + 2**(s-1)) >> s`` with an arithmetic shift,
+and ``rnd(v, 0) = v``. ``sat(v, w)`` clamps ``v`` to ``[-2**(w-1), 2**(w-1)-1]``.
+Every narrowing of a sample, tap or product uses ``sat(rnd(...))``; where the
+range makes overflow impossible, the table says so and no saturation is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - receive sample ``r``
+     - 12-bit I and Q
+     - full scale ``2**11``
+   * - residual ``e``, de-rotator output ``y``
+     - 16-bit I and Q
+     - receive sample shifted left by 4
+   * - transmit sample ``x``
+     - 14-bit I and Q
+     - unity gain gives ``x = y >> 2``
+   * - tap ``w``
+     - 24-bit I and Q
+     - ``2**23`` is a coupling of 1.0
+   * - multiplied tap ``w14``
+     - 14-bit I and Q
+     - ``sat(rnd(w, 10), 14)``
+   * - lane product ``c``
+     - 21-bit I and Q
+     - ``rnd(w14 * x, 8)``; cannot overflow
+   * - partial sum ``s``
+     - 26-bit I and Q
+     - sum of at most 48 products; cannot overflow
+   * - echo estimate ``echo``
+     - 16-bit I and Q
+     - ``sat(rnd(s, 3), 16)``
+   * - NCO phase, frequency word
+     - 32 bits
+     - ``2**32`` is one turn per sample, 15.36 MHz nominal
+   * - table value
+     - 14 bits
+     - 8191 is 1.0
+
+Complex products are ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, formed at
+full width before rounding.
+
+Canceller
+=========
+
+Taps and lags
+-------------
+
+The canceller has ``L = LANES`` lanes (10 planned) and ``2L`` lags. Lag ``d``
+holds one complex tap ``w[i][j][d]`` for every path from transmit branch ``j``
+to receive branch ``i``. Lane ``l`` holds lags ``2l`` and ``2l+1``, eight taps
+in all, numbered ``k = 4a + 2i + j`` for lag ``2l + a``. The host addresses a
+tap by the global index ``8l + k``.
+
+Broadcast
+---------
+
+The reference unit writes every transmit sample ``x(n)`` into the 256-word
+delay memory of its branch and reads one word per period. In period ``q`` it
+reads ``x(q-1-D)``, with ``D`` the ``DELAY`` register, before writing ``x(q)``.
+A word that has not been written since the core reset reads as zero: this is
+the case when ``D + 1`` exceeds the number of samples written so far. The read
+word is broadcast to every lane and becomes the operand of the next period, so
+the broadcast of job ``q`` is
+
+``b(q) = x(q-2-D)``, or zero where the word is unwritten, with ``b(0) = 0``.
+
+Partial sums
+------------
+
+In period ``q`` every lane performs job ``q``. For each lag and receive branch
+it forms
+
+``s[i][d](q) = c(w[i][0][d], b0(q)) + c(w[i][1][d], b1(q)) + s[i][d+1](q-1)``
+
+with ``s[i][2L](q) = 0`` and every sum zero before job 0. Job ``q`` gives the echo
+estimate of sample ``q+2``:
+
+``echo[i](n) = sat(rnd(s[i][0](n-2), 3), 16)``, zero for ``n < 2``.
+
+Unrolled, lag ``d`` pairs its tap with ``x(n-4-D-d)``, so lag 0 is four samples
+back. Note that each lag's term uses the tap value of its own job, ``n-2-d``.
+
+Residual and error sign
+-----------------------
+
+``e[i](n) = sat((r[i](n) << 4) - echo[i](n), 16)``. The error sign of sample
+``n`` is the sign of each of the four values ``e[0].re, e[0].im, e[1].re,
+e[1].im`` (negative or not).
+
+Tap update
+----------
+
+Taps adapt by sign-error LMS with a power-of-two step. The update for the
+error of sample ``p`` is applied in period ``p+1``: job ``p+1`` still uses the
+old taps and job ``p+2`` uses the new ones. For every tap
+
+.. code-block:: text
+
+   sr = -1 if e[i](p).re < 0 else +1
+   si = -1 if e[i](p).im < 0 else +1
+   v  = x[j](p-4-D-d)              (the regressor, b[j](p-2-d))
+   g.re = sr*v.re + si*v.im
+   g.im = si*v.re - sr*v.im        (sign(e) times the conjugate of v)
+   u  = rnd(g * 2**10, STEP)       (STEP from 0 to 15)
+   w  = w + u, clamped to [-(2**23-1), 2**23-1]
+
+A clamp sets the sticky ``TAP_SAT`` status bit. The update for sample ``p`` is
+enabled when ``ADAPT`` is set, ``FREEZE`` is clear and
+``min(p, 511) >= D + 2L + 4``, all as they stand when sample ``p`` is in its
+residual stage. The last condition keeps the update idle until the regressor
+holds written samples only. The regressor is taken from the broadcast history,
+so it is exact for any ``D``, including a change of ``D`` in mid-stream.
+
+The host can write a tap at any time. A host write and an update of the same
+tap in the same cycle leave the host's value. An update that follows a host
+write is applied on top of the written value.
+
+Receive and transmit path
+=========================
+
+The receive-to-transmit path has six register stages, so a sample accepted in
+cycle ``T`` leaves in cycle ``T+6`` with ``tx_valid`` high for that one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - loaded at the end of
+     - content
+   * - input
+     - cycle ``T``
+     - ``r(n)``
+   * - residual
+     - slot 0
+     - ``e(n)``, and the echo estimate it used
+   * - de-rotator products
+     - slot 1
+     - ``e.re*cos``, ``e.im*sin``, ``e.im*cos``, ``e.re*sin``
+   * - de-rotator sum
+     - slot 2
+     - ``y = sat(rnd(e * (cos - j sin), 13), 16)``
+   * - gain product
+     - slot 3
+     - ``y * GAIN``, 32 bits, ``GAIN`` unsigned
+   * - output
+     - slot 4
+     - ``x = sat(rnd(y * GAIN, 14), 14)``
+
+``GAIN`` is unsigned with 4096 as 1.0. Receive branch ``i`` is transmitted on
+transmit branch ``i``.
+
+NCO
+===
+
+The NCO holds a 32-bit phase ``phi``, zero after reset. Sample ``n`` is
+de-rotated by ``phi(n)``, and ``phi(n+1) = phi(n) + W(n)``, where ``W(n)`` is the
+applied frequency word when sample ``n`` is in slot 1 (the cycle in which the
+phase advances).
+
+The top 10 bits of the phase, ``m = phi[31:22]``, select the angle
+``2*pi*(m + 0.5)/1024``. The half-step offset makes truncation of the phase the
+centred choice, so the phase is not rounded. The quarter-wave table has 256
+entries ``T[t] = floor(8191 * sin(pi * (2t+1)/1024) + 0.5)``. With the quadrant
+``Q = m >> 8`` and ``t = m & 255``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``Q``
+     - sin
+     - cos
+   * - 0
+     - ``T[t]``
+     - ``T[255-t]``
+   * - 1
+     - ``T[255-t]``
+     - ``-T[t]``
+   * - 2
+     - ``-T[t]``
+     - ``-T[255-t]``
+   * - 3
+     - ``-T[255-t]``
+     - ``T[t]``
+
+Frequency loop
+==============
+
+Correlator
+----------
+
+Each branch keeps its last 512 de-rotator outputs in a 512-word delay memory.
+For sample ``n`` the correlator reads ``o[i] = y[i](n-512)`` (zero while fewer
+than 512 samples have been written since reset) and then writes ``y[i](n)`` in
+its place. The symbol sum is
+
+``C = sum over the samples of the symbol of rnd(y[0] * conj(o[0]), 12) + rnd(y[1] * conj(o[1]), 12)``
+
+in 32 bits (the rounded terms are 21 bits and cannot overflow). A symbol is
+``SYMLEN`` consecutive samples (548 after reset, 512 plus the 36-sample cyclic
+prefix). The symbol counter restarts at 0 at reset and after a sample whose
+count is at least ``SYMLEN - 1``. That sample is the last of its symbol; call it
+``nL``. A symbol is clean when its first sample is sample 512 or later.
+
+Discriminator
+-------------
+
+The phase of ``C`` is found by a vectoring CORDIC in 27-bit arithmetic on
+``X = rnd(C.re, 8)`` and ``Y = rnd(C.im, 8)``, with a 16-bit angle ``z`` in which
+``2**16`` is one turn:
+
+.. code-block:: text
+
+   if X < 0:  X, Y, z = -X, -Y, 0x8000   else z = 0
+   for s in 0..15:
+       dx = rnd(Y, s)
+       dy = rnd(X, s)
+       if Y >= 0:  X, Y, z = X + dx, Y - dy, z + A[s]
+       else:       X, Y, z = X - dx, Y + dy, z - A[s]
+   z is taken modulo 2**16 as a signed 16-bit value
+
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``,
+which is ``round(atan(2**-s) * 2**16 / (2*pi))``. The final ``X`` is the
+magnitude ``M`` times the CORDIC gain of about 1.647.
+
+A 512-sample lag turns a residual offset ``f`` into a phase of
+``2*pi*f*512/15.36 MHz``, so one step of ``z`` is about 0.46 Hz and the range is
+plus and minus 15 kHz. In frequency-word units the error is ``ew = z << 7``
+(23 bits).
+
+PI filter and word
+------------------
+
+.. code-block:: text
+
+   integ = wrap23(integ + rnd(ew, KI))
+   word  = sext32(wrap23(integ + rnd(ew, KP)))
+
+``wrap23`` keeps the low 23 bits as a signed value. The integrator and the word
+wrap by 30 kHz at plus and minus 15 kHz instead of clamping, because the
+discriminator itself repeats every 30 kHz. With a clamp, a loop that had
+drifted to one end of its range could lock 16 kHz away from the signal and stay
+there; with the wrap it passes through the end and settles on the signal.
+
+The update of symbol ``nL`` takes effect at update point ``U``, when sample
+``nL + 4`` is in slot 0, so ``W(nL+4)`` is the new word. At ``U``:
+
+1. the effective source takes the value of ``LOOP_SRC``;
+2. with the own loop selected, the filter is updated unless the symbol is held,
+   and the applied word becomes ``word``. A symbol is held when it is not clean
+   or when ``M < THRESH``, so that symbols without signal, such as the idle
+   symbols of a lightly loaded cell, do not steer the loop. A held symbol
+   changes neither ``integ`` nor the applied word;
+3. with ``fw_in`` selected, the applied word and the integrator take the last
+   word received on ``fw_in`` (``integ`` takes its low 23 bits);
+4. ``fw_out`` carries the applied word and ``fw_out_valid`` pulses once, in both
+   modes and whether or not the word changed. An uplink instance that was reset
+   therefore receives the word within one symbol.
+
+While ``fw_in`` is selected, every ``fw_in_valid`` also loads the applied word
+and the integrator at once and sends the word on ``fw_out``, so a later switch
+back to the own loop starts from the word in use. The last ``fw_in`` word is kept
+in either mode.
+
+Capture
+=======
+
+When armed, capture writes the residual and echo estimate of each branch of
+the next 512 accepted samples into word 0 to 511 of that branch's 512x64
+memory, then stops and sets ``CAP_DONE``. The host reads the memories through
+the capture window.
+
+Memories and schedule
+=====================
+
+Every memory is single-port and does at most one access per cycle. The
+accesses of a period are at fixed slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - slot
+     - access
+   * - reference (256x32, one per transmit branch)
+     - 0
+     - read ``x(q-1-D)``
+   * - reference
+     - 5
+     - write ``x(q)``
+   * - correlator (512x32, one per receive branch)
+     - 2
+     - read ``y(n-512)``
+   * - correlator
+     - 3
+     - write ``y(n)``
+   * - capture (512x64, one per receive branch)
+     - 1
+     - write residual and echo, while armed
+   * - capture
+     - any other cycle
+     - host read
+
+The lane schedule runs one register stage behind the central slot counter.
+In lane time, tap ``k`` is selected in slot ``k`` and its product passes the
+operand, multiplier, combine and accumulate stages, so the sums of job ``q`` are
+complete four slots after the last selection. The broadcast is read at slot 0
+of period ``q-1``, registered at the memory at slot 1, in the central broadcast
+register at slot 2 and in the lane clones at slot 3, and it is loaded into each
+lane's operand register at the end of the period, ready for job ``q``. The echo
+register in the receive path takes lane 0's lag-0 sums at slot 4, between the
+last write of job ``q`` and the first of job ``q+1``.
+
+.. list-table:: Lane schedule, period ``q``, lane time
+   :header-rows: 1
+
+   * - slot
+     - select and multiply
+     - accumulate
+     - other
+   * - 0
+     - tap 0, lag ``2l``, rx 0, tx 0
+     - lag ``2l+1`` rx 0 of job ``q-1`` (at minimum spacing)
+     - tap 0 updated
+   * - 1
+     - tap 1
+     - lag ``2l+1`` rx 1 of job ``q-1``, first term
+     - tap 1 updated
+   * - 2
+     - tap 2
+     - lag ``2l+1`` rx 1 of job ``q-1`` complete
+     - tap 2 updated
+   * - 3
+     - tap 3
+     - lag ``2l`` rx 0, first term, with own ``s[2l+1]``
+     - carry-in of ``s[2l+2]`` from lane ``l+1``
+   * - 4
+     - tap 4, lag ``2l+1``
+     - lag ``2l`` rx 0 complete
+     -
+   * - 5
+     - tap 5
+     - lag ``2l`` rx 1, first term
+     -
+   * - 6
+     - tap 6
+     - lag ``2l`` rx 1 complete
+     - error sign and regressor shift
+   * - 7
+     - tap 7
+     - lag ``2l+1`` rx 0, first term, with the carry-in
+     - operand loaded for job ``q+1``; update term of tap 0
+   * - 8 to 10
+     -
+     - lag ``2l+1`` finishes
+     -
+
+Each sum reads its neighbour before the neighbour overwrites it: the own
+``s[2l+1]`` is read at slots 3 and 5 and written at slots 8 and 10, and lane
+``l+1``'s ``s[2l+2]``, written at slots 4 and 6, is copied into the carry-in
+register at slot 3. The schedule fits a spacing of 8 cycles with two cycles to
+spare before the echo register takes the result, and a longer spacing only adds
+idle cycles.
+
+Latency
+=======
+
+A receive sample accepted in cycle ``T`` leaves in cycle ``T+6``, against the
+limit of 8. The echo of transmit sample ``m`` is first cancelled in receive
+sample ``m+4``. At 8-cycle spacing that sample arrives 26 cycles after
+``x(m)`` left and sample ``m+3``, which does not use it, arrives 18 cycles after,
+so the smallest ``N`` for which every receive sample arriving ``N`` or more cycles
+after a transmit sample left is cancelled with it is 19. At 9-cycle spacing it
+is 22. Both are within the limit of 24. The testbench reports the larger as
+``ref_to_cancel_cycles``.
+
+Size
+====
+
+The lane count ``LANES`` is the sizing parameter (4 to 12). It is set from the
+trial synthesis cell count, which is recorded in the run records.
