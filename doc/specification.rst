@@ -445,3 +445,86 @@ Size
 
 The lane count ``LANES`` is the sizing parameter (4 to 12). It is set from the
 trial synthesis cell count, which is recorded in the run records.
+
+RTL structure
+=============
+
+The RTL is in ``rtl/``, one module per file. Every module in the ``clk``
+domain takes ``clk`` and ``rst_n``, the synchronised core reset (active low,
+asserted asynchronously). Two-branch buses pack branch 0 I, branch 0 Q,
+branch 1 I, branch 1 Q from bit 0 upwards. ``slot`` is the central slot
+counter: 0 to 7 in a period, 8 while idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - ports besides ``clk`` and ``rst_n``
+   * - ``tarawera_ecr``
+     - top
+     - the ports of the interface specification; parameter ``LANES``
+   * - ``ecr_rx_path``
+     - ``u_rx_path``
+     - in ``rx_valid``, ``rx_data[47:0]``, ``echo_sum[103:0]``,
+       ``nco_cos[13:0]``, ``nco_sin[13:0]``, ``gain[15:0]``; out ``slot[3:0]``,
+       ``sample_index[9:0]`` (``min(n, 1023)`` during period ``n``),
+       ``overrun`` (pulse), ``residual[63:0]``, ``echo[63:0]``,
+       ``derot[63:0]``, ``tx_valid``, ``tx_data[55:0]``
+   * - ``ecr_nco``
+     - ``u_nco``
+     - in ``slot``, ``word[31:0]``; out ``cos[13:0]``, ``sin[13:0]``, registered
+       at the end of slot 0 for the sample in its residual stage
+   * - ``ecr_ref_delay``
+     - ``u_ref_delay``
+     - in ``slot``, ``tx_data[55:0]``, ``delay[7:0]``; out ``bcast[55:0]``, the
+       central broadcast register, loaded at the end of slot 2; holds
+       ``u_ref_sram0`` and ``u_ref_sram1``
+   * - ``ecr_canceller``
+     - ``u_canceller``
+     - in ``slot``, ``bcast[55:0]``, ``error_sign[3:0]`` (the residual's sign
+       bits, branch 0 I at bit 0), ``adapt``, ``freeze``, ``step[3:0]``,
+       ``delay[7:0]``, ``sample_index[9:0]``, ``tap_index[7:0]``,
+       ``tap_wdata[47:0]``, ``tap_write``, ``scan_en``; out ``echo_sum[103:0]``
+       (lane 0's lag-0 sums, 26 bits each), ``tap_rdata[47:0]`` (tap
+       ``tap_index``), ``tap_sat`` (pulse); holds the clones and the lanes
+   * - ``ecr_lane``
+     - ``g_lane[l].u_lane``
+     - one lane: taps, multiplier, updater, sums, regressor stages
+   * - ``ecr_freq_loop``
+     - ``u_freq_loop``
+     - in ``slot``, ``derot[63:0]``, ``sample_index[9:0]``, ``symlen[9:0]``,
+       ``kp[3:0]``, ``ki[3:0]``, ``thresh[23:0]``, ``loop_src``,
+       ``fw_in_valid``, ``fw_in[31:0]``; out ``word[31:0]`` (applied),
+       ``fw_out_valid``, ``fw_out[31:0]``, ``integ[22:0]``, ``loop_hold``,
+       ``src_eff``; holds ``u_cor_sram0`` and ``u_cor_sram1``
+   * - ``ecr_capture``
+     - ``u_capture``
+     - in ``slot``, ``residual[63:0]``, ``echo[63:0]``, ``arm`` (pulse),
+       ``read_request`` (pulse), ``read_address[9:0]``; out ``read_ack``
+       (pulse, with ``read_data[63:0]`` valid), ``busy``, ``done``; holds
+       ``u_cap_sram0`` and ``u_cap_sram1``
+   * - ``ecr_regs``
+     - ``u_regs``
+     - in ``request`` (pulse), ``address[11:0]``, ``write_data[31:0]``,
+       ``write``; out ``ack`` (pulse, with ``read_data[31:0]``); the register
+       fields as outputs and the status, tap and capture signals above
+   * - ``ecr_apb_bridge``
+     - ``u_apb_bridge``
+     - ``apb_clk``, ``apb_rst_n`` (synchronised), the APB ports,
+       ``core_rst_n`` (synchronised); core side ``request``, ``address``,
+       ``write_data``, ``write``, ``ack``, ``read_data`` as ``ecr_regs``
+   * - ``ecr_sram_256x32``, ``ecr_sram_512x32``, ``ecr_sram_512x64``
+     - ``u_*_sram0``, ``u_*_sram1``
+     - ``enable``, ``write``, ``address``, ``write_data``, ``read_data``; the
+       macro inside is ``u_macro``, with BIST off, full bit masks and
+       ``A_DLY`` high
+   * - ``ecr_clock_gate``
+     - ``u_*_gate``
+     - ``enable``, ``test_enable``, ``gated_clk``; wraps ``sg13g2_slgcp_1``
+   * - ``ecr_sync``
+     - ``u_*_sync``
+     - ``d``, ``q``; two flops, parameter ``RESET_VALUE``
+   * - ``ecr_reset_sync``
+     - ``u_*_reset_sync``
+     - ``reset_n_in``, ``test_mode``, ``reset_n_out``
