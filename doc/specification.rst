@@ -446,6 +446,73 @@ Size
 The lane count ``LANES`` is the sizing parameter (4 to 12). It is set from the
 trial synthesis cell count, which is recorded in the run records.
 
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - domain
+   * - ``clk``
+     - 8 ns
+     - 40 ns
+     - 0.24 ns, 1.2 ns in shift
+     - everything but the APB side of the bridge
+   * - ``apb_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns, 1.2 ns in shift
+     - APB side of the bridge
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Timing is
+signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
+fast corner (1.32 V, -40 C). The two clocks are asynchronous. The only signals
+that cross are the bridge's request and acknowledge levels, the two reset-state
+copies, which each pass a two-flop synchroniser, and the held address, data,
+direction and read data, which are stable while the level that qualifies them
+is high. The constraints bound each crossing path by one ``clk`` period with
+the clock latencies ignored, and do not check hold on it.
+
+Port budgets leave the following for the logic inside the block, at 8 ns with
+0.24 ns of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside
+     - first or last register
+   * - receive samples
+     - 3.2 ns
+     - 4.56 ns
+     - input register, acceptance logic on ``rx_valid``
+   * - transmit samples
+     - 3.2 ns
+     - 4.56 ns
+     - output register
+   * - frequency word
+     - 4.0 ns
+     - 3.76 ns
+     - ``fw_in`` capture, ``fw_out`` register
+   * - APB
+     - 9.0 ns
+     - 10.4 ns at 20 ns
+     - held APB registers, ``apb_prdata`` register
+
+``rx_valid`` drives the acceptance decision, which enables the 48 input
+flops; it is the one input path with logic in front of its registers.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, both clocks run at 25 MHz, every clock gate is open and the
+reset synchronisers are bypassed. Sixteen scan chains run from ``scan_in`` to
+``scan_out``: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``, so no chain
+mixes clocks.
+
 RTL structure
 =============
 
