@@ -427,4 +427,12 @@ and raises a request level. The core side sees it through two flops, performs
 the access, holds the read data and raises an acknowledge level, which returns
 through two flops. The APB side then completes the transfer with
 ``apb_pready``, drops the request, and waits for the acknowledge to drop before
-it accepts the next transfer. A transfer takes about 6 ``apb_clk`` cycles.
+it accepts the next transfer. A transfer takes 8 ``apb_clk`` cycles from one
+setup phase to the next.
+
+The APB side learns of a core reset through its synchroniser, two or three
+``apb_clk`` cycles after the reset asserts. An access that starts in that
+window waits and then ends with ``apb_pslverr``. Likewise, when both resets are
+asserted and the APB reset is released first, an access in the first two
+``apb_clk`` cycles after that release ends with the error after two or three
+cycles instead of at once.

@@ -286,8 +286,10 @@ The phase of ``C`` is found by a vectoring CORDIC in 27-bit arithmetic on
    z is taken modulo 2**16 as a signed 16-bit value
 
 ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``,
-which is ``round(atan(2**-s) * 2**16 / (2*pi))``. The final ``X`` is the
-magnitude ``M`` times the CORDIC gain of about 1.647.
+which is ``round(atan(2**-s) * 2**16 / (2*pi))``. The final ``X``, called
+``M`` below, is the magnitude of the symbol sum (after the shift by 8) times the
+CORDIC gain of about 1.647. Rounding in the angle table limits the angle to
+about 4 steps of ``z``.
 
 A 512-sample lag turns a residual offset ``f`` into a phase of
 ``2*pi*f*512/15.36 MHz``, so one step of ``z`` is about 0.46 Hz and the range is
@@ -316,7 +318,8 @@ The update of symbol ``nL`` takes effect at update point ``U``, when sample
    and the applied word becomes ``word``. A symbol is held when it is not clean
    or when ``M < THRESH``, so that symbols without signal, such as the idle
    symbols of a lightly loaded cell, do not steer the loop. A held symbol
-   changes neither ``integ`` nor the applied word;
+   changes neither ``integ`` nor the applied word. ``LOOP_HOLD`` shows the
+   hold decision of the last update point in either mode;
 3. with ``fw_in`` selected, the applied word and the integrator take the last
    word received on ``fw_in`` (``integ`` takes its low 23 bits);
 4. ``fw_out`` carries the applied word and ``fw_out_valid`` pulses once, in both

@@ -1,0 +1,158 @@
+// The canceller holds the chain of lanes and the registers that feed it. We
+// clone the broadcast, the error sign and the slot counter once for each pair
+// of lanes, so the central registers drive only the clones and the lanes run
+// one register behind the central slot counter. The two head stages of the
+// regressor take lane 0's operand, and lane 0's lag-0 sums are the echo sum.
+
+module ecr_canceller #(
+  parameter int LANES = 10
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   slot,
+  input  logic [55:0]  bcast,
+  input  logic [3:0]   error_sign,
+  input  logic         adapt,
+  input  logic         freeze,
+  input  logic [3:0]   step,
+  input  logic [7:0]   delay,
+  input  logic [9:0]   sample_index,
+  input  logic [7:0]   tap_index,
+  input  logic [47:0]  tap_wdata,
+  input  logic         tap_write,
+  input  logic         scan_en,
+  output logic [103:0] echo_sum,
+  output logic [47:0]  tap_rdata,
+  output logic         tap_sat
+);
+
+  localparam int PAIRS = (LANES + 1) / 2;
+
+  // Updates wait until the regressor holds only written samples.
+  localparam logic [9:0] FILL = 10'(2 * LANES + 4);
+
+  logic [9:0] sample_limited;
+  logic       update_allowed;
+
+  assign sample_limited = (sample_index > 10'd511) ? 10'd511 : sample_index;
+  assign update_allowed = adapt && !freeze && (sample_limited >= {2'b00, delay} + FILL);
+
+  // Central error register, loaded in the residual stage
+  logic [3:0] error_register;
+  logic       enable_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_register <= '0;
+      enable_register <= 1'b0;
+    end else if (slot == 4'd1) begin
+      error_register <= error_sign;
+      enable_register <= update_allowed;
+    end
+  end
+
+  // Clones for each pair of lanes
+  logic        pair_active    [PAIRS];
+  logic [2:0]  pair_phase     [PAIRS];
+  logic [1:0]  pair_drain     [PAIRS];
+  logic [55:0] pair_broadcast [PAIRS];
+  logic [3:0]  pair_error     [PAIRS];
+  logic        pair_update    [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_active[p] <= 1'b0;
+        pair_phase[p] <= '0;
+        pair_drain[p] <= '0;
+        pair_broadcast[p] <= '0;
+        pair_error[p] <= '0;
+        pair_update[p] <= 1'b0;
+      end else begin
+        pair_active[p] <= !slot[3];
+        pair_phase[p] <= slot[2:0];
+        pair_broadcast[p] <= bcast;
+        pair_error[p] <= error_register;
+        pair_update[p] <= enable_register;
+        if (pair_active[p] && (pair_phase[p] == 3'd7)) begin
+          pair_drain[p] <= 2'd3;
+        end else if (pair_drain[p] != 2'd0) begin
+          pair_drain[p] <= pair_drain[p] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // Regressor head stages
+  logic [55:0] lane_operand [LANES];
+  logic [55:0] regressor_1;
+  logic [55:0] regressor_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regressor_1 <= '0;
+      regressor_2 <= '0;
+    end else if (pair_active[0] && (pair_phase[0] == 3'd6)) begin
+      regressor_1 <= lane_operand[0];
+      regressor_2 <= regressor_1;
+    end
+  end
+
+  // Lane chain
+  logic [55:0]      regressor_chain [LANES + 1];
+  logic [103:0]     sum_chain       [LANES + 1];
+  logic [47:0]      lane_rdata      [LANES];
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0] lane_enable;
+  logic [LANES-1:0] lane_sat;
+
+  assign regressor_chain[0] = regressor_2;
+  assign sum_chain[LANES] = '0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int PAIR = l / 2;
+
+    assign lane_write[l] = tap_write && (tap_index[7:3] == 5'(l));
+
+    // The gate stays open for three cycles after local slot 7, so the sums of
+    // lag 2l+1 complete and tap_sat clears before the lane clock stops.
+    assign lane_enable[l] = pair_active[PAIR] || (pair_drain[PAIR] != 2'd0) || lane_write[l];
+
+    ecr_lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .clock_enable  (lane_enable[l]),
+      .active        (pair_active[PAIR]),
+      .phase         (pair_phase[PAIR]),
+      .broadcast     (pair_broadcast[PAIR]),
+      .error_sign    (pair_error[PAIR]),
+      .update_enable (pair_update[PAIR]),
+      .step          (step),
+      .regressor_in  (regressor_chain[l]),
+      .regressor_out (regressor_chain[l + 1]),
+      .carry_in      (sum_chain[l + 1]),
+      .head_sum      (sum_chain[l]),
+      .operand       (lane_operand[l]),
+      .tap_write     (lane_write[l]),
+      .tap_index     (tap_index[2:0]),
+      .tap_wdata     (tap_wdata),
+      .tap_rdata     (lane_rdata[l]),
+      .tap_sat       (lane_sat[l])
+    );
+  end
+
+  assign echo_sum = sum_chain[0];
+  assign tap_sat = |lane_sat;
+
+  // Tap read
+  always_comb begin
+    tap_rdata = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (tap_index[7:3] == 5'(l)) begin
+        tap_rdata = lane_rdata[l];
+      end
+    end
+  end
+
+endmodule
