@@ -1,0 +1,458 @@
+==========================
+tarawera-ecr verification
+==========================
+
+Reference model and cases
+=========================
+
+The reference model is ``model/ecr_model.py``. It computes, bit for bit and
+sample by sample, what the block shows at its ports and registers, following
+the specification and the interface specification. The RTL is compared
+against it through the case files that ``tests/gen_cases.py`` writes, so the
+testbench never runs Python.
+
+Model
+-----
+
+``EcrModel(lanes=10)`` holds one instance of the block after a core reset.
+Its methods are the events that the testbench drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - event
+   * - ``reset()``
+     - core reset; every register, tap, sum and counter to its reset value
+   * - ``write(address, data)``
+     - APB write, with its side effects (tap write, capture arm, W1C)
+   * - ``read(address)``
+     - APB read as the RTL returns it, with the ``TAP_RI`` and ``CAP_LO``
+       snapshots and the ``CAP_ADDR`` increment after ``CAP_HI``
+   * - ``receive(cycle, rx_data)``
+     - receive beat in the given core cycle; returns ``tx_data``, or ``None``
+       for a beat that comes less than 8 cycles after the last accepted one
+   * - ``receive_fw_in(word)``
+     - ``fw_in`` beat in slot 3 of the current sample's period
+   * - ``fw_out``
+     - list of every word sent on ``fw_out`` so far
+
+The cycle of a beat only decides whether it is accepted. Everything else is
+scheduled by sample number, as the specification's "Samples and periods"
+section requires, so the model holds no pipeline. It keeps the memories as
+the RTL does: the reference and correlator memories with their written-word
+counters, so unwritten words read zero, and the capture memories, whose
+unwritten words are unknown (a read of one returns ``None``). All arithmetic
+is exact. Scalars are Python integers, and the lanes use 64-bit NumPy arrays,
+where no value needs more than 26 bits.
+
+Two timing rules are easy to get wrong and are worth stating. The LMS update
+for the error of sample ``p`` is enabled by ``ADAPT``, ``FREEZE`` and
+``DELAY`` as they stand when ``p`` is accepted, and lands on the taps after
+job ``p+1``. A host read after the stream has stopped at sample ``p``
+therefore shows the updates up to ``p-1``, and the update of ``p`` lands on
+top of any host write made in the pause, even if ``FREEZE`` was set in the
+pause. The frequency loop reads ``LOOP_SRC``, ``KP``, ``KI`` and ``THRESH`` at
+the update point ``U`` itself, when sample ``nL+4`` is accepted.
+
+The model forms the update of ``p`` with ``STEP`` as it stands when ``p`` is
+accepted. The RTL forms each tap's term in the slot before that tap is
+written, so a ``STEP`` write while an update is pending can reach some taps
+of a lane and not others. The specification does not settle this, and the
+cases never write ``STEP`` while an update is pending: they freeze the taps
+for one sample first.
+
+``model/channel.py`` makes the receive signal. The donor looks like a 10 MHz
+NR carrier: OFDM with a 512-point FFT and a 36-sample cyclic prefix, random
+QPSK on 288 subcarriers, independent on the two branches. A frequency offset,
+white noise and the echo are added, and the sum is rounded to 12 bits with
+saturation. The echo couples the model's own transmit samples back through a
+known channel ``h[i][j][d]``, so that receive sample ``n`` contains
+``h[i][j][d] * x[j](n-4-D-d) / 4``. A tap of ``h * 2**23`` cancels it. Every
+case keeps the summed magnitude of ``h`` on each receive branch, times the
+gain, below 0.5, so the loop is stable before the taps have converged.
+
+Case files
+----------
+
+Each case ``NAME`` has three files in ``tests/cases/``, all read with
+``$readmemh``. The first line of ``NAME.tx.hex`` and ``NAME.fw.hex`` is the
+number of entries that follow, padded to the entry width, so an empty list is
+a single line of zeros. No file is longer than 65,536 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - content
+   * - ``NAME.stim.hex``
+     - 32 hex digits
+     - one operation: ``op`` in bits 127:120, ``arg0`` in 119:96, ``arg1`` in
+       95:64, ``data`` in 63:0
+   * - ``NAME.tx.hex``
+     - 14 hex digits
+     - expected ``tx_data`` of each ``tx_valid`` beat, in order
+   * - ``NAME.fw.hex``
+     - 8 hex digits
+     - expected ``fw_out`` of each ``fw_out_valid`` pulse, in order
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - op
+     - operation
+     - fields
+   * - 0x01
+     - APB write
+     - ``arg0[11:0]`` address, ``data[31:0]`` write data
+   * - 0x02
+     - APB read and compare
+     - ``arg0[11:0]`` address, ``arg1`` mask, ``data[31:0]`` expected
+   * - 0x03
+     - receive beat
+     - ``arg1`` spacing in cycles from the previous beat, ``data[47:0]``
+       ``rx_data``
+   * - 0x04
+     - ``fw_in`` beat, 4 cycles after the last beat
+     - ``arg1`` word
+   * - 0x05
+     - idle
+     - ``arg1`` cycles without ``rx_valid``
+   * - 0x06
+     - mark
+     - ``arg1``: 1 starts an impulse-timing section, 2 starts the sustained
+       full-rate section, 3 ends either
+   * - 0xFF
+     - end of case
+     -
+
+The testbench runs APB operations with the stream stopped, at least 48 core
+cycles after the last beat. The first beat after any operation other than a
+beat or ``fw_in`` comes at least 8 cycles after that operation, so it is
+accepted. A ``fw_in`` beat always follows an accepted beat, and the beat after
+it has a spacing of 8 or more. A spacing below 8 after an accepted beat is a
+deliberate overrun, and the model drops that beat as the RTL must. The
+generator checks these rules as it writes each case.
+
+Cases
+-----
+
+Every case starts from a core reset. The figures are those the generator
+prints for ``LANES = 10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - beats
+     - content
+     - figures
+   * - ``workload``
+     - 3,144
+     - Impulse timing at 8-cycle and 9-cycle spacing (frozen taps, one tap of
+       0.5 at lag 0, receive input zero but one impulse), then 3,000 samples
+       at 8-cycle spacing with adaptation from zero taps, a donor at 1.5 kHz
+       offset and a known echo channel.
+     - residual echo falls by 5.3 dB
+   * - ``impulse_lags``
+     - 3,120
+     - One nonzero tap at each lag in turn, every path used, an impulse and
+       its response. Three passes: 8-cycle spacing, alternating 8 and 9, and
+       random gaps of up to 61 cycles with ``DELAY`` 7.
+     -
+   * - ``converge``
+     - 65,000
+     - Known echo channel at bulk delay 128, converter spacing (8 or 9
+       cycles, 8.14 on average). The taps are held at zero over the first 500
+       samples, then adapt with ``STEP`` falling from 7 to 13. Capture,
+       restarted once, and read back with the taps by APB.
+     - residual echo falls by 21.0 dB (at least 20 dB required)
+   * - ``delay255``
+     - 3,000
+     - ``DELAY`` 255 and the echo at a bulk delay of 255 samples, from reset.
+     - residual echo falls by 6.2 dB
+   * - ``loop``
+     - 18,092
+     - Pull-in at +14 kHz from reset and at -14 kHz from 0, source switch
+       own, ``fw_in``, own under an offset, recovery from starting words of
+       -14.5 kHz (offset +1 kHz) and +13 kHz (offset -6 kHz), then sparse
+       traffic with one data symbol in four and ``THRESH`` holding the rest.
+     - within 100 Hz one data symbol after each start; sparse traffic moves
+       the word by at most 6 Hz (200 Hz allowed)
+   * - ``taps``
+     - 382
+     - Reset values and write and read of every register, host tap writes
+       and reads with adaptation on and frozen, clipped bursts at ``STEP`` 0
+       driving taps to plus and minus ``2**23-1``, ``TAP_SAT`` and its clear,
+       overrun by beats 5 and 7 cycles after an accepted one and its clear.
+     - 73 of 80 taps at a rail
+
+The residual echo is the residual ``e`` less the donor and noise that went
+into the receive sample, summed over both branches, and each fall compares the
+first 500 samples against the last 500 (from sample 255 in ``delay255``).
+
+The ``converge`` case is long because sign-error LMS converges slowly when the
+donor is stronger than the echo, as it must be with a loop gain below 0.5.
+The echo starts about 6.5 dB below the donor, and each of the 80 taps moves
+at every sample by a step that does not shrink with the error, so even with a
+falling step the excess error only falls roughly as the inverse of the number
+of samples. With this channel the fall first reaches 20 dB after about 50,000
+samples and stays above it from about 60,000. The bulk delay of 128 samples
+is there for a second reason. The donor fills only 288 of the 512 bins, so it
+can be partly predicted from samples 4 to 23 back. Without the delay the
+taps would take that prediction as echo, at about 8 dB below the donor, and
+no fall of 20 dB could be measured.
+
+The ``loop`` case sends data in every second symbol (every fourth in the
+sparse part). A symbol whose neighbours carry data correlates its data with
+theirs as well as its cyclic prefix with itself, which gives a phase error of
+about 30 degrees rms per symbol. With idle neighbours the estimate is exact
+to within the noise, so pull-in can be shown in one or two symbols with
+``KP`` 8 and ``KI`` 0. The full-traffic behaviour of the loop, with the reset
+gains, runs in ``workload``, ``converge`` and ``delay255``.
+
+Running
+-------
+
+``python3 tests/gen_cases.py`` writes all cases in about 35 seconds, most of
+it for ``converge``. Names select cases, ``--lanes N`` writes them for another
+lane count, and ``--out DIR`` writes them elsewhere. The output is the same
+on every run. ``python3 -m pytest tests/test_model.py`` checks the model
+against the specification's formulas in about a second: the rounding helper,
+the NCO table in all four quadrants, the CORDIC angle and magnitude, the wrap
+of the integrator, lag 0 four samples back at several lags and bulk delays,
+unwritten reference words, the timing and value of one LMS update, and the
+overrun rule. The CORDIC angle is within 4 LSB of ``atan2`` for large
+correlations, since the rounding of its angle table leaves errors of up to
+about 3.6 LSB.
+
+Testbench
+=========
+
+``tb/tarawera_ecr_tb.sv`` is the self-checking top-level testbench. It is
+written from the specification and the interface specification, and places the
+block once, as ``dut``, with its default parameters. ``clk`` runs at the period
+given by ``+period_ns`` (8 ns) and ``apb_clk`` at 20 ns with its first rising
+edge at 6.7 ns, so that no edge of one clock meets an edge of the other.
+``test_mode`` and ``scan_en`` are held low. Every run begins with both resets
+asserted together for 200 ns, and ``+test=NAME`` selects the run. A run ends
+with ``BENCH PASS``, or with one ``BENCH FAIL`` line for each failure (the run,
+the entry or sample number, the expected and the received value) and a count.
+
+The bench changes its inputs on falling clock edges and samples the outputs on
+rising edges, which keeps it free of races with the design in any simulator.
+Cycles are numbered by the rising edge of ``clk`` that samples them. A receive
+beat sampled at edge ``T`` whose ``tx_valid`` is sampled at edge ``T+6`` has a
+latency of 6.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - compared
+     - seconds
+   * - ``workload``
+     - case ``workload``
+     - every beat, ``fw_out`` word and read; the three figures
+     - 0.5
+   * - ``impulse_lags``
+     - case ``impulse_lags``
+     - every beat, ``fw_out`` word and read
+     - 1.1
+   * - ``converge``
+     - case ``converge``
+     - every beat, ``fw_out`` word and read
+     - 8.4
+   * - ``delay255``
+     - case ``delay255``
+     - every beat, ``fw_out`` word and read
+     - 0.6
+   * - ``loop``
+     - case ``loop``
+     - every beat, ``fw_out`` word and read
+     - 2.6
+   * - ``taps``
+     - case ``taps``
+     - every beat, ``fw_out`` word and read
+     - 0.2
+   * - ``resets``
+     - the bench's own stream and transfers
+     - the reset rules of the interface specification
+     - 0.1
+   * - ``host_slots``
+     - the bench's own stream and transfers
+     - host tap writes, tap snapshots and capture reads against the stream
+     - 0.3
+
+The times are those of the sign-off bench check (Verilator) on this machine
+with 10 lanes, 14 seconds in all, most of it for ``converge``.
+
+The bench keeps its own account of the receive port. A beat is accepted when it
+comes 8 or more cycles after the last accepted beat, or when it is the first
+after a core reset has passed its synchroniser. The synchroniser holds the core
+for the first two rising edges of ``clk`` after ``rst_n`` rises, so the first
+beat that can be accepted is sampled at the third. Every accepted beat must
+leave exactly 6 cycles later. A ``tx_valid`` with no accepted sample waiting
+fails, and so does a sample that has not left 16 cycles after it arrived.
+``tx_valid`` and ``fw_out_valid`` must be low at every edge at which ``rst_n``
+is low. They, ``apb_pready`` and ``apb_pslverr`` must never be unknown once
+the reset has acted (from the second edge of each clock in reset).
+
+In the case runs, each ``tx_valid`` beat is compared with the next entry of
+``NAME.tx.hex``, each ``fw_out_valid`` pulse with ``NAME.fw.hex``, and each
+read with its expected value under its mask. An entry still waiting 64 cycles
+after the last operation fails. An APB transfer without ``apb_pready`` after
+64 wait states fails as hung. A watchdog ends a case run after the time its
+stimulus needs plus 20,000 cycles, and the bench's own runs after 200 us.
+
+Figures
+-------
+
+``workload`` prints the figures that sign-off compares with the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured as
+     - RTL
+   * - ``latency_cycles``
+     - cycles from the edge that accepts a receive beat to the edge that
+       samples its ``tx_valid``, the same for every beat
+     - 6
+   * - ``cycles_per_sample``
+     - mean spacing of the ``tx_valid`` beats over the section marked 2 (the
+       3,000 samples at 8-cycle spacing)
+     - 8.000
+   * - ``ref_to_cancel_cycles``
+     - the larger of the two impulse-timing sections, described below
+     - 22
+   * - ``sustained_start_ns``, ``sustained_end_ns``
+     - arrival of the first and departure of the last sample of the section
+       marked 2, the window for the power activity
+     - 12532.0, 204516.0
+
+In each section marked 1 the taps are frozen with one tap at lag 0, and the
+receive input is zero except for one impulse. The impulse is the first sample
+with nonzero data, and its transmit beat leaves in cycle ``t``. The first later
+sample with a nonzero transmit output is the first that carries the
+cancellation of that beat, since its own input is zero. The sample before it,
+which arrived in cycle ``a``, is the last that does not. So every receive
+sample arriving ``a - t + 1`` or more cycles after ``t`` is cancelled with it,
+and ``N = a - t + 1``. At 8-cycle spacing the impulse is sample 8 and leaves in
+cycle 261, sample 12 is the first cancelled and sample 11 arrived in cycle 279,
+so ``N`` is 19. At 9-cycle spacing ``N`` is 22, which is the figure.
+
+Resets
+------
+
+The ``resets`` run first records a reference stream of 96 samples from
+power-on, with pseudo-random data at a mix of 8-cycle and 9-cycle spacing.
+While ``rst_n`` is low and while its release is in the synchroniser, the bench
+drives ``rx_valid`` and ``fw_in_valid`` in every cycle with junk data. The
+first beat after each core reset is driven in the first cycle in which it can
+be accepted, and the 96 transmit samples that follow must equal the reference.
+After them the bench selects ``fw_in`` as the source with ``SYMLEN`` at 64. The
+one ``fw_out`` pulse of the next update point must carry zero, which shows that
+no ``fw_in`` word from before or during the reset was kept.
+
+The core reset, and then both resets together, are asserted for exactly 200 ns
+in mid-traffic, during a read, with the stream running and ``fw_in`` words
+arriving. In the stream that follows each of them the APB reset is asserted
+alone during a write to ``THRESH``, and the stream must go on unchanged. A
+transfer that a reset meets must end as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - the transfer ends
+     - response
+   * - any
+     - before the assertion
+     - OKAY, with the right read data
+   * - APB or both
+     - at the first or second ``apb_clk`` edge after the assertion
+     - error
+   * - core
+     - at the first or second ``apb_clk`` edge after the assertion
+     - error, or OKAY with the data read before the reset
+   * - core
+     - at the third or fourth edge
+     - error
+   * - any
+     - later
+     - failure
+
+The core reset reaches the APB side through two flops, so a transfer that
+completes at one of the next two edges may still end OKAY. From 80 ns after
+each assertion a read and a write must end at once, with no wait state and
+with ``apb_pslverr``. After the release the bench starts an access in the first
+``apb_clk`` cycle after the synchronisers, which is after two rising edges of
+``clk`` and then two of ``apb_clk`` for a core reset, or two of ``apb_clk``
+for the APB reset alone. It must end OKAY. After a core reset, taps 0 and
+``8*LANES-1``, the eleven writable registers, ``STATUS``, ``FREQ`` and
+``INTEG`` must read their reset values. After the APB reset alone the registers
+keep the values written before it, and the write in flight leaves either the
+old or the new value.
+
+Last, the core reset and the APB reset are each asserted in every ``apb_clk``
+cycle of a write and of a read of ``GAIN``, 15 ns into the cycle. The bridge
+takes 8 cycles to write and 7 to read, as the run measures before the sweep.
+Every point checks the response by the table, the accesses during the reset,
+the first access after it, and ``GAIN`` afterwards.
+
+Host access against the stream
+------------------------------
+
+The ``host_slots`` run freezes adaptation and streams samples at 8-cycle
+spacing. It writes sixteen different taps. The ``TAP_CMD`` write of each starts
+at an ``apb_clk`` edge of its own phase against the sample period. The two
+periods repeat together every 320 ns, so sixteen consecutive edges fall 4 ns
+apart in the period, and the write reaches the core in each of the eight slots
+twice. Each tap must read back exactly as written, all sixteen again at the
+end, and a ``TAP_INDEX`` of ``8*LANES`` must read zero.
+
+For the snapshot, a core reset clears the taps, ``STEP`` is set to 15 and the
+receive input is held at 1000 + j500 on both branches, so every tap moves in
+one direction for the few hundred samples that the test takes. Four rounds
+each read a tap twice while frozen, let it adapt for three snapshots
+(``TAP_RI`` then ``TAP_RQ``), take a fourth snapshot whose ``TAP_RQ`` is read
+only after the freeze, 10 samples later, and read the tap twice frozen again.
+The frozen reads must agree, and each half of every snapshot must lie between
+the values before and after. The fourth snapshot's I may equal the frozen I
+only when its Q equals the frozen Q, which catches halves taken in different
+cycles.
+
+For the capture, the bench arms capture on the running stream and reads up to
+32 words while it runs, alternating between the branches and 8 samples behind
+the word being written. Each ``CAP_LO`` read starts at one of the sixteen
+phases, so some of them meet a capture write. ``CAP_BUSY`` must be set during
+the capture and ``CAP_DONE`` after it, and every word must then read back as
+it did during the capture.
+
+Four-state runs
+---------------
+
+``tools/sim.mk`` runs the same bench in the four-state simulator, with logs in
+``build/sim/``. ``make sim`` runs the eight runs above, ``make sim-random``
+runs ``resets`` from three random start states of the design, and ``make
+sim-xcheck`` runs ``+test=xcheck``. That mode leaves every input but the
+clocks, resets, ``test_mode`` and ``scan_en`` unknown during a 200 ns reset,
+drives the valid and select inputs low from the release, and fails if
+``tx_valid``, ``fw_out_valid``, ``apb_pready`` or ``apb_pslverr`` is unknown
+at any edge after the release, over 40 samples and four transfers.
+
+Not checked here
+----------------
+
+The bench does not make a host tap write meet an LMS update in the same cycle,
+because with adaptation on the value read back depends on updates that only
+the model can predict, and the cases write taps only with the stream stopped.
+Arming capture while it runs, ``fw_in_valid`` at the update point and changes
+of ``LOOP_SRC`` are covered only as far as the cases reach them.
