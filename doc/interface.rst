@@ -275,8 +275,9 @@ ignore writes, with an OKAY response. Bits not listed read zero.
    * - 0x020
      - ``THRESH``
      - RW
-     - 0
-     - 23:0 magnitude below which a symbol is held
+     - 1
+     - 23:0 CORDIC magnitude ``M`` below which a symbol is held; the reset
+       value holds every symbol whose sum is zero
    * - 0x024
      - ``STATUS``
      - mixed
@@ -415,7 +416,9 @@ Both together
    As for the core reset, and the bridge is idle afterwards.
 
 An APB access is OKAY only when the core's acknowledge arrives while the
-APB side sees the core out of reset. The first access after either reset has
+APB side sees the core out of reset. Because the APB side sees a core reset
+two ``apb_clk`` edges late, a read that the core acknowledged just before its
+reset can still end OKAY, with the data read before the reset. The first access after either reset has
 ended and passed its synchroniser completes normally.
 
 APB bridge

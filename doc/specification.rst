@@ -171,7 +171,11 @@ old taps and job ``p+2`` uses the new ones. For every tap
    u  = rnd(g * 2**10, STEP)       (STEP from 0 to 15)
    w  = w + u, clamped to [-(2**23-1), 2**23-1]
 
-A clamp sets the sticky ``TAP_SAT`` status bit. The update for sample ``p`` is
+A clamp sets the sticky ``TAP_SAT`` status bit. The clamp applies to every
+enabled update, so a host-written ``-2**23`` becomes ``-(2**23-1)`` at its next
+update. ``STEP`` is read when each tap's term is formed, which for tap 0 of a
+lane is the last slot of the previous period; a change of ``STEP`` that must
+apply from a known sample is made with adaptation frozen for one sample. The update for sample ``p`` is
 enabled when ``ADAPT`` is set, ``FREEZE`` is clear and
 ``min(p, 511) >= D + 2L + 4``, all as they stand when sample ``p`` is in its
 residual stage. The last condition keeps the update idle until the regressor
@@ -314,11 +318,14 @@ The update of symbol ``nL`` takes effect at update point ``U``, when sample
 ``nL + 4`` is in slot 0, so ``W(nL+4)`` is the new word. At ``U``:
 
 1. the effective source takes the value of ``LOOP_SRC``;
-2. with the own loop selected, the filter is updated unless the symbol is held,
+2. with the own loop selected (``KP``, ``KI`` and ``THRESH`` are read between the
+   end of the symbol and ``U``), the filter is updated unless the symbol is held,
    and the applied word becomes ``word``. A symbol is held when it is not clean
    or when ``M < THRESH``, so that symbols without signal, such as the idle
    symbols of a lightly loaded cell, do not steer the loop. A held symbol
-   changes neither ``integ`` nor the applied word. ``LOOP_HOLD`` shows the
+   changes neither ``integ`` nor the applied word. A zero sum gives an angle
+   of 18182 (every table step in one direction), so the reset value of
+   ``THRESH`` is 1, which holds it. ``LOOP_HOLD`` shows the
    hold decision of the last update point in either mode;
 3. with ``fw_in`` selected, the applied word and the integrator take the last
    word received on ``fw_in`` (``integ`` takes its low 23 bits);

@@ -115,8 +115,10 @@ module ecr_canceller #(
     assign lane_write[l] = tap_write && (tap_index[7:3] == 5'(l));
 
     // The gate stays open for three cycles after local slot 7, so the sums of
-    // lag 2l+1 complete and tap_sat clears before the lane clock stops.
-    assign lane_enable[l] = pair_active[PAIR] || (pair_drain[PAIR] != 2'd0) || lane_write[l];
+    // lag 2l+1 complete and tap_sat clears before the lane clock stops. It is
+    // also open during reset, so that a simulation that starts with the reset
+    // already low still clocks the reset into every lane register.
+    assign lane_enable[l] = pair_active[PAIR] || (pair_drain[PAIR] != 2'd0) || lane_write[l] || !rst_n;
 
     ecr_lane u_lane (
       .clk           (clk),

@@ -320,7 +320,7 @@ module ecr_lane (
     logic [47:0] value;
 
     assign host_write = tap_write && (tap_index == 3'(k));
-    assign tap_enable = host_write || (update_fire && (phase == 3'(k)));
+    assign tap_enable = host_write || (update_fire && (phase == 3'(k))) || !rst_n;
 
     ecr_clock_gate u_tap_gate (
       .clk         (lane_clk),

@@ -158,7 +158,7 @@ module ecr_regs #(
       symlen <= 10'd548;
       kp <= 4'd3;
       ki <= 4'd2;
-      thresh <= '0;
+      thresh <= 24'd1;
       tap_index <= '0;
       tap_write_i <= '0;
       tap_write_q <= '0;
