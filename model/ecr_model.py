@@ -153,7 +153,7 @@ def loop_filter(integ, angle, kp, ki):
 
 
 class EcrModel:
-    def __init__(self, lanes=10):
+    def __init__(self, lanes=8):
         self.lanes = lanes
         self.lags = 2 * lanes
         self.reset()

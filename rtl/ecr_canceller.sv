@@ -5,7 +5,7 @@
 // regressor take lane 0's operand, and lane 0's lag-0 sums are the echo sum.
 
 module ecr_canceller #(
-  parameter int LANES = 10
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

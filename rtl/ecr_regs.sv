@@ -4,7 +4,7 @@
 // returns the memory word, which can take a few cycles while capture writes.
 
 module ecr_regs #(
-  parameter int LANES = 10
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

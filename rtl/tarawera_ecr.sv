@@ -1,7 +1,7 @@
 // Echo canceller top level
 
 module tarawera_ecr #(
-  parameter int LANES = 10
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -578,7 +578,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write (all by default)")
-    parser.add_argument("--lanes", type=int, default=10)
+    parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     options = parser.parse_args()
     for name in options.names:
