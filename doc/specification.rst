@@ -112,7 +112,8 @@ Canceller
 Taps and lags
 -------------
 
-The canceller has ``L = LANES`` lanes (10 planned) and ``2L`` lags. Lag ``d``
+The canceller has ``L = LANES`` lanes (8, from the trial synthesis) and ``2L``
+lags, 16 taps for each path, a span of 1.0 us. Lag ``d``
 holds one complex tap ``w[i][j][d]`` for every path from transmit branch ``j``
 to receive branch ``i``. Lane ``l`` holds lags ``2l`` and ``2l+1``, eight taps
 in all, numbered ``k = 4a + 2i + j`` for lag ``2l + a``. The host addresses a
@@ -453,8 +454,13 @@ is 22. Both are within the limit of 24. The testbench reports the larger as
 Size
 ====
 
-The lane count ``LANES`` is the sizing parameter (4 to 12). It is set from the
-trial synthesis cell count, which is recorded in the run records.
+The lane count ``LANES`` is the sizing parameter (4 to 12). The trial
+synthesis (run records, "Trial synthesis") counted 105,300 cells at 8 lanes,
+124,359 at 10 and 144,551 at 12, so a lane costs about 9,800 cells and the rest
+of the block about 26,500. ``LANES`` is 8, the count nearest the planned
+105,000 cells. The plan's estimate of 7,200 cells a lane left out the partial
+sums' working and carry-in registers, the tap read multiplexer and the
+rounding and saturation of the update, which together take about 2,600.
 
 Clocks, resets and modes
 ========================
