@@ -458,9 +458,8 @@ The lane count ``LANES`` is the sizing parameter (4 to 12). The trial
 synthesis (run records, "Trial synthesis") counted 105,300 cells at 8 lanes,
 124,359 at 10 and 144,551 at 12, so a lane costs about 9,800 cells and the rest
 of the block about 26,500. ``LANES`` is 8, the count nearest the planned
-105,000 cells. The plan's estimate of 7,200 cells a lane left out the partial
-sums' working and carry-in registers, the tap read multiplexer and the
-rounding and saturation of the update, which together take about 2,600.
+105,000 cells. The plan's estimate was 7,200 cells a lane; the count of each
+unit is in the run record.
 
 Clocks, resets and modes
 ========================
