@@ -181,12 +181,24 @@ prints for ``LANES = 10``.
      - within 100 Hz one data symbol after each start; sparse traffic moves
        the word by at most 6 Hz (200 Hz allowed)
    * - ``taps``
-     - 382
+     - 450
      - Reset values and write and read of every register, host tap writes
        and reads with adaptation on and frozen, clipped bursts at ``STEP`` 0
        driving taps to plus and minus ``2**23-1``, ``TAP_SAT`` and its clear,
        overrun by beats 5 and 7 cycles after an accepted one and its clear.
+       Then ``TAP_WI`` and ``TAP_WQ`` in eight patterns that set and clear
+       every bit, and the clamp of one tap half at a time in every lane.
      - 73 of 80 taps at a rail
+
+The end of ``taps`` checks two things that the rest of the case hides. Each
+half of the tap write data is read back after a write of the other half, and
+the tap is written and read back, so a bit that changes on an unrelated write
+is seen. Then ``GAIN`` is set to zero, so the regressors fall to zero and every
+update term is zero. A tap half written as ``-2**23`` is then the only one that
+can clamp, and its next update must set ``TAP_SAT`` and leave ``-(2**23-1)``.
+This is done for the I and the Q half of one tap in each lane, with ``TAP_SAT``
+cleared before each, because during the clipped bursts every lane clamps at
+once and a lane that failed to report its own clamp would go unnoticed.
 
 The residual echo is the residual ``e`` less the donor and noise that went
 into the receive sample, summed over both branches, and each fall compares the
@@ -279,7 +291,7 @@ Runs
    * - ``taps``
      - case ``taps``
      - every beat, ``fw_out`` word and read
-     - 0.2
+     - 0.3
    * - ``resets``
      - the bench's own stream and transfers
      - the reset rules of the interface specification
@@ -456,3 +468,30 @@ because with adaptation on the value read back depends on updates that only
 the model can predict, and the cases write taps only with the stream stopped.
 Arming capture while it runs, ``fw_in_valid`` at the update point and changes
 of ``LOOP_SRC`` are covered only as far as the cases reach them.
+
+Mutants that no output shows
+----------------------------
+
+The sign-off mutant check leaves a few survivors that cannot change any
+output under the interface specification, so no test is written for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why no output changes
+   * - no reset on the first flop of a bridge synchroniser (``u_ack_sync``)
+     - During an APB reset of 200 ns the flop follows the acknowledge level,
+       which falls within a few ``clk`` cycles of the request, so it is low at
+       the release as it would be after a reset.
+   * - no reset on a lane's ``product_tag``
+     - The lane clock runs during a core reset, so the register takes the
+       cleared select stage at the first edge.
+   * - lane gate open in every cycle, or closed one or two cycles early
+       (``pair_drain``)
+     - Only the last sum and tag of a period are left in the lane registers.
+       They are completed with the same values at the next edge of the lane
+       clock (the next period or a host tap write) before anything reads them.
+   * - broadcast register loaded in every cycle but slot 2
+     - Its source changes only at slot 1, so it holds the new word from slot 3,
+       long before the lanes load it at the end of the period.

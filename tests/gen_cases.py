@@ -562,6 +562,48 @@ def case_taps(lanes):
     case.read(STATUS, mask=OVERRUN, expected=OVERRUN)
     case.write(STATUS, OVERRUN)
     case.read(STATUS, mask=OVERRUN, expected=0)
+
+    # every bit of TAP_WI and TAP_WQ, each half read back after a write of the other
+    case.write(CTRL, ADAPT | FREEZE)
+    patterns = (0x555555, 0xAAAAAA, 0x333333, 0xCCCCCC, 0x0F0F0F, 0xF0F0F0, 0x00FF00, 0xFF00FF)
+    for number, real in enumerate(patterns):
+        imag = real ^ 0xFFFFFF
+        index = (9 * number + 2) % taps
+        case.write(TAP_INDEX, index)
+        if number % 2:
+            case.write(TAP_WQ, imag)
+            case.write(TAP_WI, real)
+        else:
+            case.write(TAP_WI, real)
+            case.write(TAP_WQ, imag)
+        case.write(TAP_CMD, 1)
+        case.read(TAP_WI, expected=real)
+        case.read(TAP_WQ, expected=imag)
+        assert case.tap_read(index) == (wrap(real, 24), wrap(imag, 24))
+
+    # With no gain the regressors fall to zero, so every update term is zero and
+    # a written -2**23 is the only tap that can clamp. Each half of one tap in
+    # every lane is clamped alone, so that TAP_SAT shows that lane's own report.
+    case.write(GAIN, 0)
+    for _ in range(2 * lanes + 8):
+        case.sample(0)
+    for lane in range(lanes):
+        for half in range(2):
+            index = 8 * lane + (3 * lane + half) % 8
+            other = int(rng.integers(-(1 << 22), 1 << 22))
+            real, imag = (-(1 << 23), other) if half == 0 else (other, -(1 << 23))
+            case.tap_write(index, real, imag)
+            case.write(STATUS, TAP_SAT)
+            case.read(STATUS, mask=TAP_SAT, expected=0)
+            case.write(CTRL, ADAPT)
+            case.sample(0)
+            case.write(CTRL, ADAPT | FREEZE)
+            case.sample(0)
+            case.read(STATUS, mask=TAP_SAT, expected=TAP_SAT)
+            clamped = (-TAP_LIMIT, other) if half == 0 else (other, -TAP_LIMIT)
+            assert case.tap_read(index) == clamped
+    case.write(STATUS, TAP_SAT)
+    case.write(GAIN, 4096)
     return case
 
 
