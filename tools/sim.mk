@@ -1,0 +1,53 @@
+# Testbench runs in Poppy, the four-state simulator
+
+SIM_DIR := build/sim
+SIM_TOP := tarawera_ecr_tb
+SIM_BENCH := $(wildcard tb/*.sv)
+SIM_RUNS := workload impulse_lags converge delay255 loop taps resets host_slots
+SIM_SEEDS := 1 2 3
+
+# clock-gate cell model, read from the PDK at run time
+SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The runs have no delays, so the hold checks in the macro models would fire at every
+# clock edge. They are switched off.
+POPPY_FLAGS := --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/cache
+
+# a run passes when the bench printed BENCH PASS and no BENCH FAIL
+sim_verdict = ! grep -q 'BENCH FAIL' $(1) && grep -qx 'BENCH PASS' $(1) \
+	|| { tail -n 20 $(1); echo "$(1): failed"; exit 1; }
+
+.PHONY: sim sim-random sim-xcheck $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-random-,$(SIM_SEEDS))
+.PHONY: $(SIM_DIR)/files.f
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+$(SIM_DIR):
+	mkdir -p $@
+
+# written on every call, since it is cheap and follows PDK_ROOT
+$(SIM_DIR)/files.f: | $(SIM_DIR)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) > $@
+	printf -- '-v %s\n' $(SIM_CELLS) >> $@
+	printf '%s\n' $(SIM_BENCH) >> $@
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/files.f
+	poppy sim -f $< --top $(SIM_TOP) --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
+		> $(SIM_DIR)/$*.log 2>&1 || true
+	@$(call sim_verdict,$(SIM_DIR)/$*.log)
+
+# resets from a random start state of the design
+sim-random: $(addprefix sim-random-,$(SIM_SEEDS))
+
+$(addprefix sim-random-,$(SIM_SEEDS)): sim-random-%: $(SIM_DIR)/files.f
+	poppy sim -f $< --top $(SIM_TOP) --seed $* $(POPPY_FLAGS) \
+		--two-state=random:$* --two-state-module tarawera_ecr +test=resets +period_ns=8 \
+		> $(SIM_DIR)/random_$*.log 2>&1 || true
+	@$(call sim_verdict,$(SIM_DIR)/random_$*.log)
+
+# no control output unknown after reset
+sim-xcheck: $(SIM_DIR)/files.f
+	poppy sim -f $< --top $(SIM_TOP) --seed 1 $(POPPY_FLAGS) +test=xcheck +period_ns=8 \
+		> $(SIM_DIR)/xcheck.log 2>&1 || true
+	@$(call sim_verdict,$(SIM_DIR)/xcheck.log)
