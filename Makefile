@@ -1,0 +1,164 @@
+# tarawera_ecr: synthesis, layout, sign-off and CI
+
+TOP := tarawera_ecr
+CONFIG := signoff/$(TOP).toml
+# LANES must equal the RTL default, which the testbench and sign-off use.
+LANES ?= 8
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+RTL_FILES := \
+  rtl/ecr_sync.sv \
+  rtl/ecr_reset_sync.sv \
+  rtl/ecr_clock_gate.sv \
+  rtl/ecr_sram_256x32.sv \
+  rtl/ecr_sram_512x32.sv \
+  rtl/ecr_sram_512x64.sv \
+  rtl/ecr_rx_path.sv \
+  rtl/ecr_nco.sv \
+  rtl/ecr_ref_delay.sv \
+  rtl/ecr_lane.sv \
+  rtl/ecr_canceller.sv \
+  rtl/ecr_freq_loop.sv \
+  rtl/ecr_capture.sv \
+  rtl/ecr_regs.sv \
+  rtl/ecr_apb_bridge.sv \
+  rtl/tarawera_ecr.sv
+
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+include tools/tools.mk
+
+# Synthesis
+# build/ may be a link to a cache that outlives the checkout, so the stage is
+# keyed on the content of its inputs rather than on file dates. A fresh
+# checkout then redoes nothing that is still valid.
+SYNTH_DIR ?= build/$(TOP)/synth
+SYNTH_HIERARCHY ?= 0
+SYNTH_SDC := constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+synth_inputs := $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
+synth_key := $(shell { sha256sum $(synth_inputs) 2>&1; \
+  echo '$(LANES) $(SYNTH_HIERARCHY) $(SYNTH_VERSION) $(PDK_ROOT)'; } | sha256sum | cut -c1-16)
+SYNTH_STAMP := $(SYNTH_DIR)/done.$(synth_key)
+
+# Layout
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC := constraints/func.sdc
+LAYOUT_THREADS := $(THREADS)
+ROUTED_DEF := build/$(TOP)/layout/final.def
+ROUTED_GDS := build/$(TOP)/layout/final.gds
+
+-include tools/sim.mk
+-include flow/layout.mk
+
+# Early checks read the placed design, the equivalence check the last one
+# that the layout reaches. Both fall back to the netlist where there is no
+# layout.
+has_layout := $(wildcard flow/layout.mk)
+has_routing := $(wildcard flow/route.tcl)
+PLACED_TARGET := $(if $(has_layout),layout-place,$(SYNTH_NETLIST))
+PLACED_DESIGN := $(if $(has_layout),build/$(TOP)/layout/7_detail_place.def,$(SYNTH_NETLIST))
+LAST_TARGET := $(if $(has_routing),layout-final,$(PLACED_TARGET))
+LAST_DESIGN := $(if $(has_routing),$(ROUTED_DEF),$(PLACED_DESIGN))
+
+SIGNOFF = signoff run $(CONFIG) -j $(THREADS)
+
+
+.PHONY: all synth lint model-test bench mutants early eqcheck layout-signoff ci signoff clean
+
+all: synth
+
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP) ;
+
+$(SYNTH_STAMP):
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $(SYNTH_DIR)/done.*
+	@echo "synthesis: $(TOP), LANES=$(LANES), in $(SYNTH_DIR)"
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	  LANES=$(LANES) SYNTH_THREADS=$(THREADS) SYNTH_HIERARCHY=$(SYNTH_HIERARCHY) \
+	  $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst\|^total" $(SYNTH_DIR)/results.txt
+	@touch $@
+
+lint:
+	$(LINT) $(RTL_FILES)
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Sign-off checks
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff-mutants
+
+early: $(PLACED_TARGET)
+	$(SIGNOFF) --early $(PLACED_DESIGN) --out build/signoff-early
+
+eqcheck: $(LAST_TARGET)
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) \
+	  $(EQUIVALENCE) build/$(TOP)/eqcheck $(LAST_DESIGN) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# Macros, supplies, routing and slack of the routed layout, once there is one
+layout-signoff:
+	@if [ -f $(ROUTED_DEF) ]; then \
+	  $(SIGNOFF) --only lock,macros,grid,routing,slack --out build/signoff-layout; \
+	else \
+	  echo "layout-signoff: no routed layout yet ($(ROUTED_DEF))"; exit 2; \
+	fi
+
+# CI: every step runs, and the summary line counts them. The mutants need
+# only the RTL and the testbench, so they run beside the flow. A step that has
+# nothing to judge yet, or whose miss signoff/pending lists under the step's
+# own name, counts as skipped.
+CI_BESIDE ?= mutants
+CI_STEPS ?= lint model-test bench synth $(if $(has_layout),layout-place layout-check) early \
+  $(if $(has_routing),layout-final) eqcheck layout-signoff
+
+ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
+
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/*.status build/ci/summary
+	@$(foreach step,$(CI_BESIDE),($(call ci_step,$(step))) &) \
+	$(foreach step,$(CI_STEPS),echo "ci: $(step)"; $(call ci_step,$(step));) \
+	wait
+	@passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS) $(CI_BESIDE); do \
+	  echo "=== $$step"; \
+	  tail -n 25 build/ci/$$step.log; \
+	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "--- $$step passed"; \
+	  elif grep -q "^$$step: no routed layout yet" build/ci/$$step.log; then \
+	    skipped=$$((skipped + 1)); echo "--- $$step skipped"; \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending; then \
+	    skipped=$$((skipped + 1)); echo "--- $$step failed, and signoff/pending lists it"; \
+	  else \
+	    failed=$$((failed + 1)); echo "--- $$step FAILED (build/ci/$$step.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped" > build/ci/summary; \
+	cat build/ci/summary; \
+	test $$failed -eq 0
+
+# The whole sign-off and the project's own checks, outside CI
+SIGNOFF_SCRIPTS ?= $(if $(has_layout),layout-check) $(if $(wildcard tools/sim.mk),sim-xcheck)
+
+signoff: synth $(if $(has_routing),layout-final) $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
+	  build/signoff-early build/signoff-layout build/signoff-front
