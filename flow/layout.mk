@@ -1,0 +1,92 @@
+# Layout stages of tarawera_ecr
+
+LAYOUT_TOP ?= tarawera_ecr
+LAYOUT_NETLIST ?= build/$(LAYOUT_TOP)/synth/$(LAYOUT_TOP).v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_DIR ?= build/$(LAYOUT_TOP)/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_PYTHON ?= python3
+LAYOUT_VIEWER ?= openroad -exit -no_init -no_splash
+LAYOUT_KLAYOUT ?= klayout
+LAYOUT_SETTINGS ?=
+
+layout_common := flow/settings.tcl flow/stage.tcl $(LAYOUT_SETTINGS)
+layout_env = LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+  LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_REPORTS=$(LAYOUT_DIR)/reports LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+
+# Stage rule: $(1) stage, $(2) input database or netlist, $(3) script,
+# $(4) further inputs
+# A stage is redone only when the hash of its inputs changes, so new file
+# times, as in a fresh checkout over a kept build folder, redo nothing.
+define layout_stage
+$(LAYOUT_DIR)/$(1).inputs: $(2) $(3) $(4) $(layout_common) layout-always
+	@mkdir -p $$(@D)
+	@{ echo '$$(PNR) $$(PNR_ARGS) $$(LAYOUT_THREADS)'; \
+	  sha256sum $$(filter-out layout-always,$$^); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@$$(layout_env) LAYOUT_IN=$(2) LAYOUT_OUT=$$@ \
+	  $$(PNR) $$(PNR_ARGS) $(3) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(LAYOUT_NETLIST),flow/floorplan.tcl,flow/macros.tcl))
+$(eval $(call layout_stage,2_pins,$(LAYOUT_DIR)/1_floorplan.odb,flow/pins.tcl,doc/interface.rst))
+$(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_pins.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,4_scan_swap,$(LAYOUT_DIR)/3_pdn.odb,flow/scan_swap.tcl))
+$(eval $(call layout_stage,5_global_place,$(LAYOUT_DIR)/4_scan_swap.odb,flow/place.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,flow/scan_stitch.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,flow/detail_place.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_cts,$(LAYOUT_DIR)/7_detail_place.odb,flow/cts.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_cts.odb,flow/route.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_route.odb,flow/fill.tcl))
+
+# Hand-off layout
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_fill.odb
+	cp $(LAYOUT_DIR)/10_fill.def $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	$(LAYOUT_KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
+	  > $(LAYOUT_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/merge_gds.log; exit 1; }
+
+# Density, congestion and timing of the placed design
+$(LAYOUT_DIR)/reports/placed.done: $(LAYOUT_DIR)/7_detail_place.odb flow/place_report.tcl
+	@mkdir -p $(@D)
+	@echo "layout: placement reports"
+	@$(layout_env) LAYOUT_IN=$< $(PNR) $(PNR_ARGS) flow/place_report.tcl \
+	  > $(LAYOUT_DIR)/logs/place_report.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/place_report.log; exit 1; }
+	@touch $@
+
+.PHONY: layout-always layout-floorplan layout-pins layout-pdn layout-scan-swap \
+  layout-global-place layout-scan-stitch layout-place layout-place-report layout-cts \
+  layout-route layout-fill layout-final layout-check layout-picture
+layout-always:
+
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+layout-pins: $(LAYOUT_DIR)/2_pins.odb
+layout-pdn: $(LAYOUT_DIR)/3_pdn.odb
+layout-scan-swap: $(LAYOUT_DIR)/4_scan_swap.odb
+layout-global-place: $(LAYOUT_DIR)/5_global_place.odb
+layout-scan-stitch: $(LAYOUT_DIR)/6_scan_stitch.odb
+layout-place: $(LAYOUT_DIR)/7_detail_place.odb
+layout-place-report: $(LAYOUT_DIR)/reports/placed.done
+layout-cts: $(LAYOUT_DIR)/8_cts.odb
+layout-route: $(LAYOUT_DIR)/9_route.odb
+layout-fill: $(LAYOUT_DIR)/10_fill.odb
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+
+# Floorplan and scan targets
+layout-check: $(LAYOUT_DIR)/7_detail_place.odb
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py \
+	  --start $(LAYOUT_DIR)/4_scan_swap.def $(LAYOUT_DIR)/7_detail_place.def
+
+# Picture of the placed design
+layout-picture: doc/layout.png
+doc/layout.png: $(LAYOUT_DIR)/7_detail_place.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/7_detail_place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1

@@ -1,0 +1,120 @@
+# Layout settings of tarawera_ecr, by stage
+
+# Kit
+set kit_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+set tech_lef $kit_dir/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set cell_libs(slow) $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(fast) $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set derate_early 0.95
+set derate_late 1.05
+
+# Floorplan
+set core_utilisation 0.63
+set core_aspect 1.6
+# Margins are whole tracks in x and whole rows in y.
+set core_margin {10.08 11.34}
+# Fixed {width height} in um from RTL freeze on. Left empty, the core is
+# sized from the netlist.
+set core_size {}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set south_band_modules {*u_canceller.* *u_rx_path.* *u_nco.*}
+set south_band_limits {0.5 0.7}
+
+# Macros
+set macro_halo 20.0
+set macro_channel 40.0
+set capture_channel 60.0
+set macro_patterns {
+  ref0 *u_ref_sram0*
+  ref1 *u_ref_sram1*
+  cor0 *u_cor_sram0*
+  cor1 *u_cor_sram1*
+  cap0 *u_cap_sram0*
+  cap1 *u_cap_sram1*
+}
+
+# Pins
+set pin_table [file normalize [file join [file dirname [info script]] .. doc interface.rst]]
+set pin_layer(south) Metal2
+set pin_layer(north) Metal2
+set pin_layer(west) Metal3
+set pin_layer(east) Metal3
+set pin_pitch 4.8
+set pin_macro_clearance 30.0
+
+# Power grid
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+# Each Metal5 strap lies centred over a rail of its own net (VDD on odd rows,
+# VSS on even ones), so the rails' via stacks to TopMetal1 pass it.
+set strap_metal5 {-width 2.0 -spacing 1.78 -pitch 105.84 -offset 25.46 -starts_with POWER}
+set strap_top {-width 4.0 -spacing 4.0 -pitch 75.6 -offset 18.9}
+set strap_sram {-width 2.0 -spacing 2.0 -pitch 15.0 -offset 4.0}
+
+# Scan
+set scan_chains 16
+set scan_apb_chain 15
+set scan_clocks {clk apb_clk}
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_sync_first_stage {*_sync.meta*}
+set scan_column_width 30.0
+set port_buffer sg13g2_buf_2
+
+# Placement
+set place_density 0.68
+set place_seed 1
+set place_lane_guides 0
+set place_repair_timing 0
+set lane_pattern {*g_lane\[%d\].u_lane.*}
+set lane_spine_width 240.0
+set lane_guide_margin 30.0
+# The kit's Liberty allows a fanout of 8, tighter than the SDC's 20, and
+# sign-off holds every pin to it.
+set place_max_fanout 8
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+# Clusters of 8 keep the tree's leaves within the kit's fanout limit.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+# Hold into the SRAMs needs the extra margin at the fast corner.
+set hold_margin 0.1
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Decap cells are left out, because they break rule M1.b of the kit.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set fill_excluded_layers {TopMetal2}
+
+# Placement reports
+set report_bin 50.0
+set report_paths 20
+set picture_width 900
+
+# Trial settings
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

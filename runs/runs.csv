@@ -1,0 +1,12 @@
+run,date,commit,stage,lanes,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,note
+place-01,2026-12-23,a53c05d+,place,10,,,-1.11,-77.25,-0.357,565,,capture channel under soft blockage; seed 1; u_regs.step to lane term fails
+place-02,2026-12-23,a53c05d+,place,10,136233,2571281,-0.24,-0.76,-0.48,871,,capture channel under soft blockage; seed 2
+place-03,2026-12-23,a53c05d+,place,10,136178,2571101,-0.48,-4.05,-0.35,175,,capture channel under soft blockage; seed 3
+place-04,2026-12-23,a53c05d+,place,10,136184,2571606,-0.045,-0.10,-0.34,465,,capture channel open; seed 1; kept
+place-05,2026-12-23,a53c05d+,place,10,135930,2568990,-0.03,-0.07,-0.42,561,,capture channel open; seed 2
+place-06,2026-12-23,a53c05d+,place,10,136251,2571678,-0.02,-0.02,-0.43,302,,capture channel open; seed 3
+place-07,2026-12-23,a53c05d+,global place,10,,,,,,,,lane regions; HPWL 11.78 m against 6.01 m; detailed placement 9540 sites short; dropped
+place-08,2026-12-23,a53c05d+,place,10,134083,2552081,0.00,0.00,-0.36,480,,repair_timing before detailed placement; channel blocked; not kept
+place-09,2026-12-23,abcfb47,place,10,136304,2573001,-1.932,-4.87,-0.376,113,,flow as kept; clk -0.32 from u_regs.gain; apb_rst_n to apb_pready fails by constraint
+cts-01,2026-12-23,abcfb47,cts,10,139737,2629064,-1.680,-3.25,0.100,,,clk +0.02; hold repaired at both corners; apb_rst_n to apb_pready fails by constraint
+route-01,2026-12-23,abcfb47,route,10,139874,2637688,-1.664,-3.22,0.073,185,0,extracted; clk +0.12; no antenna; IR drop 1.85% at 0.47 W of default activity
