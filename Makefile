@@ -72,7 +72,7 @@ LAST_DESIGN := $(if $(has_routing),$(ROUTED_DEF),$(PLACED_DESIGN))
 SIGNOFF = signoff run $(CONFIG) -j $(THREADS)
 
 
-.PHONY: all synth lint model-test bench mutants early eqcheck layout-signoff ci signoff clean
+.PHONY: all synth lint model-test bench mutants early equivalence layout-signoff ci signoff clean
 
 all: synth
 
@@ -107,9 +107,9 @@ mutants:
 early: $(PLACED_TARGET)
 	$(SIGNOFF) --early $(PLACED_DESIGN) --out build/signoff-early
 
-eqcheck: $(LAST_TARGET)
+equivalence: $(LAST_TARGET)
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) \
-	  $(EQUIVALENCE) build/$(TOP)/eqcheck $(LAST_DESIGN) $(SYNTH_DIR)/stages $(RTL_FILES)
+	  $(EQUIVALENCE) build/$(TOP)/equivalence $(LAST_DESIGN) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # Macros, supplies, routing and slack of the routed layout, once there is one
 layout-signoff:
@@ -125,7 +125,7 @@ layout-signoff:
 # own name, counts as skipped.
 CI_BESIDE ?= mutants
 CI_STEPS ?= lint model-test bench synth $(if $(has_layout),layout-place layout-check) early \
-  $(if $(has_routing),layout-final) eqcheck layout-signoff
+  $(if $(has_routing),layout-final) equivalence layout-signoff
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
 

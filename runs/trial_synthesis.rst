@@ -126,7 +126,7 @@ Timing
 ======
 
 Synthesis keeps no hold timing, and its slack rests on estimated wires, so the
-figures below only show where the long paths are. gatesyn's estimate of the
+figures below only show where the long paths are. the synthesis tool's estimate of the
 layout, with port buffers, clock tree and repair, meets 8 ns in all three flat
 runs:
 
