@@ -528,6 +528,52 @@ reset synchronisers are bypassed. Sixteen scan chains run from ``scan_in`` to
 ``scan_out``: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``, so no chain
 mixes clocks.
 
+Floorplan
+=========
+
+The outline is a rectangle of 1.6:1 sized for 63% starting utilisation
+(standard cells and macros over the core). At 8 lanes the netlist holds
+1.627 mm2 of cells, every flop counted as the scan flop that replaces it, and
+0.559 mm2 of SRAM, so the core is 3.47 mm2, 2356.32 by 1474.20 um, inside a die
+of 2376.48 by 1496.88 um. The floorplan script computes this from the netlist;
+the numbers are fixed at RTL freeze.
+
+The data flow runs from the south pins through the lanes and back out, so the
+lanes, the receive path and the NCO, which hold 87% of the cell area, take the
+south band. The band is 70% of the core height, the upper limit of its
+setting, and placement lets the lanes spread north around the reference
+memories. The memories are placed by query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - place
+     - reason
+   * - ``u_ref_sram0``, ``u_ref_sram1``
+     - side by side astride the centre line, just north of the lane band
+     - the broadcast starts at their read registers in the spine
+   * - ``u_cap_sram0``, ``u_cap_sram1``
+     - north-west and north-east corners, against the north edge
+     - leaves the north edge between them for the 149 north pins
+   * - ``u_cor_sram0``, ``u_cor_sram1``
+     - under the capture memories, against the west and east edges, with a
+       channel of 60 um under each capture memory for its pins
+     - the correlators sit beside them
+
+Every memory is in R0, so its pins face south towards the logic, with a halo
+of 20 um and channels of at least 40 um. The 108 south pins are centred on
+``clk`` and ``rst_n`` at a pitch of 4.8 um, ``rx_*`` to the west and ``tx_*`` to
+the east, in the order of the interface table. Signals route on Metal1 to
+Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins; Metal5 straps cross each
+memory's Metal4 supply pins. TopMetal2 is left to the chip.
+
+The ``clk`` tree starts at the south-centre pin and reaches about 12,000
+flops, the lane and tap clock gates and the six memories. The kit's fanout
+limit of 8 binds the tree too. The ``apb_clk`` tree is small and stays in the
+north centre.
+
 RTL structure
 =============
 

@@ -14,7 +14,7 @@ testbench never runs Python.
 Model
 -----
 
-``EcrModel(lanes=10)`` holds one instance of the block after a core reset.
+``EcrModel(lanes=8)`` holds one instance of the block after a core reset.
 Its methods are the events that the testbench drives:
 
 .. list-table::
@@ -139,7 +139,7 @@ Cases
 -----
 
 Every case starts from a core reset. The figures are those the generator
-prints for ``LANES = 10``.
+prints for ``LANES = 8``.
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,9 @@ prints for ``LANES = 10``.
        0.5 at lag 0, receive input zero but one impulse), then 3,000 samples
        at 8-cycle spacing with adaptation from zero taps, a donor at 1.5 kHz
        offset and a known echo channel.
-     - residual echo falls by 5.3 dB
+     - residual echo falls by 5.4 dB
    * - ``impulse_lags``
-     - 3,120
+     - 2,112
      - One nonzero tap at each lag in turn, every path used, an impulse and
        its response. Three passes: 8-cycle spacing, alternating 8 and 9, and
        random gaps of up to 61 cycles with ``DELAY`` 7.
@@ -171,7 +171,7 @@ prints for ``LANES = 10``.
    * - ``delay255``
      - 3,000
      - ``DELAY`` 255 and the echo at a bulk delay of 255 samples, from reset.
-     - residual echo falls by 6.2 dB
+     - residual echo falls by 5.9 dB
    * - ``loop``
      - 18,092
      - Pull-in at +14 kHz from reset and at -14 kHz from 0, source switch
@@ -181,14 +181,14 @@ prints for ``LANES = 10``.
      - within 100 Hz one data symbol after each start; sparse traffic moves
        the word by at most 6 Hz (200 Hz allowed)
    * - ``taps``
-     - 450
+     - 438
      - Reset values and write and read of every register, host tap writes
        and reads with adaptation on and frozen, clipped bursts at ``STEP`` 0
        driving taps to plus and minus ``2**23-1``, ``TAP_SAT`` and its clear,
        overrun by beats 5 and 7 cycles after an accepted one and its clear.
        Then ``TAP_WI`` and ``TAP_WQ`` in eight patterns that set and clear
        every bit, and the clamp of one tap half at a time in every lane.
-     - 73 of 80 taps at a rail
+     - 62 of 64 taps at a rail
 
 The end of ``taps`` checks two things that the rest of the case hides. Each
 half of the tap write data is read back after a write of the other half, and
@@ -206,7 +206,7 @@ first 500 samples against the last 500 (from sample 255 in ``delay255``).
 
 The ``converge`` case is long because sign-error LMS converges slowly when the
 donor is stronger than the echo, as it must be with a loop gain below 0.5.
-The echo starts about 6.5 dB below the donor, and each of the 80 taps moves
+The echo starts about 6.5 dB below the donor, and each of the 64 taps moves
 at every sample by a step that does not shrink with the error, so even with a
 falling step the excess error only falls roughly as the inverse of the number
 of samples. With this channel the fall first reaches 20 dB after about 50,000
@@ -302,7 +302,9 @@ Runs
      - 0.3
 
 The times are those of the sign-off bench check (Verilator) on this machine
-with 10 lanes, 14 seconds in all, most of it for ``converge``.
+with 10 lanes, 14 seconds in all, most of it for ``converge``. At 8 lanes the
+same check took 58 s of wall time including the build (sign-off run of commit
+9af688b).
 
 The bench keeps its own account of the receive port. A beat is accepted when it
 comes 8 or more cycles after the last accepted beat, or when it is the first
