@@ -86,7 +86,10 @@ layout-check: $(LAYOUT_DIR)/7_detail_place.odb
 	  --start $(LAYOUT_DIR)/4_scan_swap.def $(LAYOUT_DIR)/7_detail_place.def
 
 # Picture of the placed design
-layout-picture: doc/layout.png
-doc/layout.png: $(LAYOUT_DIR)/7_detail_place.odb scripts/layout_picture.tcl
+layout-picture: doc/layout.png doc/layout_density.png
+doc/layout_density.png: $(LAYOUT_DIR)/7_detail_place.odb scripts/layout_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/7_detail_place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+doc/layout.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_STYLE=routed LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1

@@ -113,6 +113,7 @@ set fill_excluded_layers {TopMetal2}
 set report_bin 50.0
 set report_paths 20
 set picture_width 900
+set routed_picture_width 640
 
 # Trial settings
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
