@@ -58,6 +58,7 @@ ROUTED_GDS := build/$(TOP)/layout/final.gds
 
 -include tools/sim.mk
 -include flow/layout.mk
+-include flow/scan.mk
 
 # Early checks read the placed design, the equivalence check the last one
 # that the layout reaches. Both fall back to the netlist where there is no
@@ -154,7 +155,8 @@ ci:
 	test $$failed -eq 0
 
 # The whole sign-off and the project's own checks, outside CI
-SIGNOFF_SCRIPTS ?= $(if $(has_layout),layout-check) $(if $(wildcard tools/sim.mk),sim-xcheck)
+SIGNOFF_SCRIPTS ?= $(if $(has_layout),layout-check) $(if $(wildcard tools/sim.mk),sim-xcheck) \
+  $(if $(wildcard flow/scan.mk),scan-check)
 
 signoff: synth $(if $(has_routing),layout-final) $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF)

@@ -497,3 +497,66 @@ output under the interface specification, so no test is written for them.
    * - broadcast register loaded in every cycle but slot 2
      - Its source changes only at slot 1, so it holds the new word from slot 3,
        long before the lanes load it at the end of the period.
+
+Scan shift simulation
+=====================
+
+``make scan-check`` flushes every scan chain of the routed layout. It writes
+the routed netlist, without supplies, from
+``build/tarawera_ecr/layout/final.def`` into ``build/scan/`` and traces the
+chains in that netlist. Each chain is followed from its ``scan_in`` pin
+through buffers to a flop's ``SCD``, and on from that flop's ``Q``, until it
+reaches a ``scan_out`` pin. The trace fails when a chain breaks, forks, ends
+on another chain's ``scan_out`` or passes an odd number of inverters, and when
+a chain holds flops of more than one clock. The clock of each flop is traced
+back through the tree and the clock gates to its pin. It also fails when a flop
+has no scan input or lies on no chain. The chain list,
+``build/scan/chains.txt``, gives each chain's number, length, clock and first
+and last flop.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` runs the netlist in Verilator
+with cell models that Yosys makes from the kit's Liberty at run time. Yosys
+skips the clock gate, whose Liberty is a statetable, so
+``tests/scan/sg13g2_slgcp_1.sv`` models it. The SRAMs are empty shells,
+because shift never reads them. ``test_mode`` and ``scan_en`` are held at 1 and
+both resets high, and both clocks run at 40 ns, in phase. The chain lengths
+come from the chain list as plusargs. The bench shifts ``2L + 64`` bits of a
+pseudo-random pattern into all chains at once (``L`` is the longest chain),
+with a different bit stream on each chain, and checks that every ``scan_out``
+returns its chain's stream delayed by exactly that chain's length. The flops
+start from random values, so only the bits after the first flush are
+compared. A failing chain's line gives the number of mismatches and the length
+at which the chain does shift, if there is one. The run ends with ``N passed,
+N failed`` and exits non-zero on any failure. The simulation has no delays, so
+it shows the order of the chains and not their timing, which the sign-off
+timing of the ``shift`` mode covers.
+
+.. list-table:: Chains of the routed layout
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - bits compared
+   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
+     - ``clk``
+     - 791
+     - 858
+   * - 3, 7, 11 and 14
+     - ``clk``
+     - 792
+     - 857
+   * - 15
+     - ``apb_clk``
+     - 76
+     - 1,573
+
+All 11,945 flops lie on a chain, and all 16 chains passed. From an empty
+``build/scan/`` the check took 174 s of wall time on 8 threads, of which the
+Verilator build took 165 s, the trace about 13 s, the netlist 2 s and the
+1,648 shift cycles (66 us simulated) well under a second. Given a chain list
+in which chain 3 was one flop short, the bench failed that chain with 448
+mismatches and reported that it shifts as 792 flops. In a copy of the netlist
+where one flop of chain 7 took its scan input from the flop two places before
+it, the trace stopped at the fork, and the bench, run on that copy with the
+true chain list, failed chain 7 as shifting 791 flops.
