@@ -141,6 +141,7 @@ layout before fill.
 Unchecked
 =========
 
-Timing and sign-off's routing check were not repeated with the fill in. The
+Timing was not repeated with the fill in. Sign-off's macros and routing checks
+passed later on the filled layout of the 8-lane netlist, not on this one. The
 kit's DRC and LVS decks have not been run, and neither has sign-off's drop
 check on a simulated workload.
