@@ -58,6 +58,9 @@ module ecr_canceller #(
   logic [55:0] pair_broadcast [PAIRS];
   logic [3:0]  pair_error     [PAIRS];
   logic        pair_update    [PAIRS];
+  // STEP is cloned with the rest, because the bank is far from the lanes'
+  // shifters (-1.11 ns in one trial placement).
+  logic [3:0]  pair_step      [PAIRS];
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     always_ff @(posedge clk or negedge rst_n) begin
@@ -68,12 +71,14 @@ module ecr_canceller #(
         pair_broadcast[p] <= '0;
         pair_error[p] <= '0;
         pair_update[p] <= 1'b0;
+        pair_step[p] <= '0;
       end else begin
         pair_active[p] <= !slot[3];
         pair_phase[p] <= slot[2:0];
         pair_broadcast[p] <= bcast;
         pair_error[p] <= error_register;
         pair_update[p] <= enable_register;
+        pair_step[p] <= step;
         if (pair_active[p] && (pair_phase[p] == 3'd7)) begin
           pair_drain[p] <= 2'd3;
         end else if (pair_drain[p] != 2'd0) begin
@@ -130,7 +135,7 @@ module ecr_canceller #(
       .broadcast     (pair_broadcast[PAIR]),
       .error_sign    (pair_error[PAIR]),
       .update_enable (pair_update[PAIR]),
-      .step          (step),
+      .step          (pair_step[PAIR]),
       .regressor_in  (regressor_chain[l]),
       .regressor_out (regressor_chain[l + 1]),
       .carry_in      (sum_chain[l + 1]),
@@ -148,11 +153,29 @@ module ecr_canceller #(
   assign tap_sat = |lane_sat;
 
   // Tap read
+  // Each lane's selected tap is registered beside the lane, because the read
+  // path runs from the register bank out to the farthest lane and back
+  // (-0.94 ns at placement). The host reads a tap many cycles after it sets
+  // TAP_INDEX, and both halves still come from one cycle.
+  logic [47:0] lane_rdata_q [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_rdata_q[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_rdata_q[l] <= lane_rdata[l];
+      end
+    end
+  end
+
   always_comb begin
     tap_rdata = '0;
     for (int l = 0; l < LANES; l++) begin
       if (tap_index[7:3] == 5'(l)) begin
-        tap_rdata = lane_rdata[l];
+        tap_rdata = lane_rdata_q[l];
       end
     end
   end

@@ -98,6 +98,20 @@ module ecr_rx_path (
   assign output_slot = (slot == 4'd4);
 
   // Input register
+  // Gain copy
+  // GAIN is registered here, beside the gain multipliers, because the bank
+  // sits at the north centre of the die (-0.32 ns at placement). A host write
+  // reaches the multipliers one cycle later.
+  logic [15:0] gain_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_copy <= 16'd4096;
+    end else begin
+      gain_copy <= gain;
+    end
+  end
+
   logic [47:0] sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +139,7 @@ module ecr_rx_path (
     assign received = sample[12*part +: 12];
     assign lane_sum = echo_sum[26*part +: 26];
     assign derot_value = derot[16*part +: 16];
-    assign gain_signed = {1'b0, gain};
+    assign gain_signed = {1'b0, gain_copy};
 
     // Echo register. The echo output is this register, so it shows the
     // estimate that the residual used only until slot 4, which covers the
