@@ -100,7 +100,7 @@ model-test:
 
 # Sign-off checks
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
