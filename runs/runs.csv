@@ -10,3 +10,10 @@ place-08,2026-12-23,a53c05d+,place,10,134083,2552081,0.00,0.00,-0.36,480,,repair
 place-09,2026-12-23,abcfb47,place,10,136304,2573001,-1.932,-4.87,-0.376,113,,flow as kept; clk -0.32 from u_regs.gain; apb_rst_n to apb_pready fails by constraint
 cts-01,2026-12-23,abcfb47,cts,10,139737,2629064,-1.680,-3.25,0.100,,,clk +0.02; hold repaired at both corners; apb_rst_n to apb_pready fails by constraint
 route-01,2026-12-23,abcfb47,route,10,139874,2637688,-1.664,-3.22,0.073,185,0,extracted; clk +0.12; no antenna; IR drop 1.85% at 0.47 W of default activity
+synth-08,2026-12-23,abcfb47,synthesis,8,105300,1458715,,,,,,trial synthesis at 8 lanes; LANES set to 8
+place-10,2026-12-23,4011fab,place,8,115563,2251252,-0.936,-1.30,-0.356,565,,reset bound stops at register reset pins; worst path TAP_INDEX to the tap read mux and back
+cts-02,2026-12-23,4011fab,cts,8,117595,2288334,-0.020,-0.02,0.100,,,
+route-02,2026-12-23,4011fab,route,8,117841,2285580,0.000,0.00,0.076,542,0,first full sign-off run on this layout (signoff-01)
+place-11,2026-12-24,15d2149,place,8,115577,2274300,-0.094,-0.13,-0.422,573,,tap read registered per lane; GAIN and STEP copies beside their users
+cts-03,2026-12-24,15d2149,cts,8,118353,2313235,-0.020,-0.02,0.100,,,
+route-03,2026-12-24,15d2149,route,8,118601,2314397,0.000,0.00,0.064,442,0,RTL freeze; final sign-off run on this layout (signoff-02)
