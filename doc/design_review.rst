@@ -83,23 +83,27 @@ reading of the plan. Later rows come from the project's own work.
      - high
      - Capture macros in the north corners, correlator macros under them on
        the west and east edges, the north pins between.
-     - Floorplan check script in CI, on the placed design; placed layout
-       picture.
+     - Floorplan check script (``make layout-check``) in CI on the placed
+       design and after routing: macro corners, edges, orientation, halos,
+       pin sides and order; layout pictures of the placed and routed design.
    * - R9
      - The lanes and spine are about 70% of the cell area, so a 50/50 band split
        runs the south band at 76% local utilisation.
      - high
      - Band heights from the trial synthesis area split.
      - Trial placement density map and global-route overflow in the run
-       records.
+       records ("Layout of the trial outline"): the south band at its 70%
+       limit, the densest 50 um bin at 86%, and detailed routing with no
+       violations at every layout since.
    * - R10
      - The kit's Liberty fanout limit is 8, so one broadcast register cannot
        drive 10 to 12 lanes, and the operand buffering was not in the estimate.
      - medium
      - One central broadcast register, a clone per pair of lanes, an operand
        register per lane, buffering below the clones.
-     - Sign-off electrical check (fanout); placed timing of the multiplier
-       stage in the run records.
+     - Sign-off electrical check (fanout, slew and capacitance at every pin,
+       19 items passing on the routed layout); placed timing of the lane
+       operands and products in the run records.
    * - R11
      - One enable for all 384 tap flops needs 16 three-operand adders a lane.
      - medium
@@ -137,3 +141,25 @@ reading of the plan. Later rows come from the project's own work.
        samples back. The slot table is in the specification.
      - Bench run ``workload``: ``ref_to_cancel_cycles`` measured by impulse
        timing at 8 and 9-cycle spacing; ``impulse_lags`` bit-exact.
+   * - P1
+     - The tap read path runs from the register bank at the north centre to
+       the farthest lane and back in one cycle: -0.94 ns at placement at 8
+       lanes. ``GAIN`` and ``STEP`` reach across the die the same way.
+     - medium
+     - The selected tap of each lane is registered beside it; ``GAIN`` has a
+       copy in the receive path and ``STEP`` a clone per lane pair.
+     - Run records, "Placed timing at 8 lanes": -0.094 ns after the change.
+   * - P2
+     - A zero symbol sum gives a CORDIC angle of 18182, so with ``THRESH`` at 0
+       a silent input moved the frequency word by kilohertz.
+     - medium
+     - ``THRESH`` resets to 1, which holds a zero sum.
+     - Bench runs ``impulse_lags`` and ``taps`` (silent input between
+       impulses, word unchanged), ``loop``.
+   * - P3
+     - The lane and tap clock gates were closed during reset, so a simulation
+       that began with the reset already low never reset the taps.
+     - low
+     - The gates are open while the reset is asserted.
+     - Four-state random-start reset runs of the bench; sign-off gate-level
+       runs from random starts.
