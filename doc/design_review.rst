@@ -154,8 +154,9 @@ reading of the plan. Later rows come from the project's own work.
        a silent input moved the frequency word by kilohertz.
      - medium
      - ``THRESH`` resets to 1, which holds a zero sum.
-     - Bench runs ``impulse_lags`` and ``taps`` (silent input between
-       impulses, word unchanged), ``loop``.
+     - Bench runs ``impulse_lags`` and ``taps``, whose input is silent
+       between impulses, with ``fw_out`` compared against the model, which
+       holds a zero sum.
    * - P3
      - The lane and tap clock gates were closed during reset, so a simulation
        that began with the reset already low never reset the taps.
