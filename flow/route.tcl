@@ -11,7 +11,7 @@ foreach {layer adjustment} $route_adjustment {
 # Global routes and repair on their wires
 global_route -congestion_report_file [report_file route_congestion.rpt]
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -101,6 +101,12 @@ set cts_max_skew 0.15
 # Hold into the SRAMs needs the extra margin at the fast corner.
 set hold_margin 0.1
 
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# while the flow's repair sees placement estimates or nominal extraction.
+# Repair aims this far past zero setup slack so that sign-off still meets it
+# (route-03 met in the flow and missed by 0.24 ns in sign-off).
+set setup_margin 0.3
+
 # Routing
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
