@@ -17,3 +17,5 @@ route-02,2026-12-23,4011fab,route,8,117841,2285580,0.000,0.00,0.076,542,0,first 
 place-11,2026-12-24,15d2149,place,8,115577,2274300,-0.094,-0.13,-0.422,573,,tap read registered per lane; GAIN and STEP copies beside their users
 cts-03,2026-12-24,15d2149,cts,8,118353,2313235,-0.020,-0.02,0.100,,,
 route-03,2026-12-24,15d2149,route,8,118601,2314397,0.000,0.00,0.064,442,0,RTL freeze; final sign-off run on this layout (signoff-02)
+cts-04,2026-12-24,551e2f2,cts,8,118482,2317485,-0.015,-0.02,0.100,,,setup repair margin 0.3 ns
+route-04,2026-12-24,551e2f2,route,8,119065,2320306,0.000,0.00,0.006,456,0,sign-off slack 36 of 36 in both modes and corners (signoff-03)
