@@ -13,9 +13,9 @@ route-01,2026-12-23,abcfb47,route,10,139874,2637688,-1.664,-3.22,0.073,185,0,ext
 synth-08,2026-12-23,abcfb47,synthesis,8,105300,1458715,,,,,,trial synthesis at 8 lanes; LANES set to 8
 place-10,2026-12-23,4011fab,place,8,115563,2251252,-0.936,-1.30,-0.356,565,,reset bound stops at register reset pins; worst path TAP_INDEX to the tap read mux and back
 cts-02,2026-12-23,4011fab,cts,8,117595,2288334,-0.020,-0.02,0.100,,,
-route-02,2026-12-23,4011fab,route,8,117841,2285580,0.000,0.00,0.076,542,0,first full sign-off run on this layout (signoff-01)
+route-02,2026-12-23,4011fab,route,8,117841,2285580,0.000,0.00,0.076,542,0,first full sign-off run on this layout (signoff-01); stopped in drc after 21 checks passed
 place-11,2026-12-24,15d2149,place,8,115577,2274300,-0.094,-0.13,-0.422,573,,tap read registered per lane; GAIN and STEP copies beside their users
 cts-03,2026-12-24,15d2149,cts,8,118353,2313235,-0.020,-0.02,0.100,,,
-route-03,2026-12-24,15d2149,route,8,118601,2314397,0.000,0.00,0.064,442,0,RTL freeze; final sign-off run on this layout (signoff-02)
+route-03,2026-12-24,15d2149,route,8,118601,2314397,0.000,0.00,0.064,442,0,RTL freeze; sign-off slack -0.242 ns at slow on 13 endpoints (signoff-02); stopped after the routing and macros checks passed
 cts-04,2026-12-24,551e2f2,cts,8,118482,2317485,-0.015,-0.02,0.100,,,setup repair margin 0.3 ns
 route-04,2026-12-24,551e2f2,route,8,119065,2320306,0.000,0.00,0.006,456,0,sign-off slack 36 of 36 in both modes and corners (signoff-03)
