@@ -533,9 +533,9 @@ Floorplan
 
 The outline is a rectangle of 1.6:1 sized for 63% starting utilisation
 (standard cells and macros over the core). At 8 lanes the netlist holds
-1.627 mm2 of cells, every flop counted as the scan flop that replaces it, and
-0.559 mm2 of SRAM, so the core is 3.47 mm2, 2356.32 by 1474.20 um, inside a die
-of 2376.48 by 1496.88 um. The floorplan script computes this from the netlist;
+1.654 mm2 of cells, every flop counted as the scan flop that replaces it, and
+0.559 mm2 of SRAM, so the core is 3.51 mm2, 2370.24 by 1481.76 um, inside a die
+of 2390.40 by 1504.44 um. The floorplan script computes this from the netlist;
 the numbers are fixed at RTL freeze.
 
 The data flow runs from the south pins through the lanes and back out, so the
@@ -569,7 +569,7 @@ Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, which are the block's supply pins; Metal5 straps cross each
 memory's Metal4 supply pins. TopMetal2 is left to the chip.
 
-The ``clk`` tree starts at the south-centre pin and reaches about 12,000
+The ``clk`` tree starts at the south-centre pin and reaches about 12,400
 flops, the lane and tap clock gates and the six memories. The kit's fanout
 limit of 8 binds the tree too. The ``apb_clk`` tree is small and stays in the
 north centre.
