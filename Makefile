@@ -59,6 +59,7 @@ ROUTED_GDS := build/$(TOP)/layout/final.gds
 -include tools/sim.mk
 -include flow/layout.mk
 -include flow/scan.mk
+-include flow/handoff.mk
 
 # Early checks read the placed design, the equivalence check the last one
 # that the layout reaches. Both fall back to the netlist where there is no

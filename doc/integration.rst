@@ -33,6 +33,17 @@ Views
 
 The timing views are written one corner per session, from constraints without
 the driving-cell lines, so that the fast view carries the fast clock-to-output.
+The views are for the functional mode, with ``test_mode`` and ``scan_en`` held
+at 0. The model leaves out the 8 ns bounds that the constraints put on the
+resets, so ``rst_n`` and ``apb_rst_n`` appear with plain setup and hold checks
+against ``clk`` and ``apb_clk``.
+
+The kit's extraction rules are nominal. We scale them as sign-off does, to 1.12
+times the nominal capacitance at the slow corner and 0.88 times at the fast
+one, and the SPEF files carry the factor in their capacitance unit (for example
+``*C_UNIT 1.12 PF``). The typical view is timed on nominal parasitics, which
+are not handed over. The netlist contains neither supply connections nor fill
+and decap cells.
 
 Placement in the chip
 =====================
