@@ -45,6 +45,14 @@ one, and the SPEF files carry the factor in their capacitance unit (for example
 are not handed over. The netlist contains neither supply connections nor fill
 and decap cells.
 
+The constraints count the port budgets from the mean clock arrival at the
+registers with a helper procedure of the sign-off installation
+(``at_mean_arrival`` from its ``sdc.tcl``), so the SDC files read only where
+that installation is present. An integrator without it replaces each
+``{*}$core_clock`` or ``{*}$apb_clock`` by ``-clock clk`` or ``-clock apb_clk``
+and adds the block's insertion delay, about 1.94 ns on ``clk`` at the slow
+corner, as the reference.
+
 Placement in the chip
 =====================
 
