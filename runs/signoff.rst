@@ -126,3 +126,21 @@ did not exist yet; the next run records it.
      - 119,062, 1.762 mm2
    * - router and DRC markers
      - 0, 0
+
+signoff-04: route-04, recorded
+==============================
+
+The same layout with the ``[[retimed]]`` entry, run with ``--record`` at
+commit ``ac530d3``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 1962 s
+   PASS  gatesim      16 of 16 items passed, 2043 s
+   PASS  lvs          12 of 12 items passed, 2315 s
+   PASS  ir           2 of 2 items passed, 2336 s
+   PASS  rtl          7 of 7 items passed, 2656 s
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``.
