@@ -560,3 +560,13 @@ mismatches and reported that it shifts as 792 flops. In a copy of the netlist
 where one flop of chain 7 took its scan input from the flop two places before
 it, the trace stopped at the fork, and the bench, run on that copy with the
 true chain list, failed chain 7 as shifting 791 flops.
+
+Four-state reset check
+======================
+
+``make sim-xcheck`` runs the bench's ``xcheck`` mode in the four-state
+simulator: after reset no control output (``tx_valid``, ``fw_out_valid``,
+``apb_pready``, ``apb_pslverr``) may be unknown. It passes on the frozen RTL.
+It was seen failing on a copy of the RTL whose ``tx_valid`` register resets to
+an unknown value: three failures, the first ``tx_valid x ... unknown at cycle
+25``, and the closing line ``BENCH FAIL xcheck: 3 failures``.
