@@ -50,8 +50,8 @@ against the 7,200 cells of the plan, and the rest of the block about 26,500
 cells. So 10 lanes come out 18% over the plan, and 8 lanes come within 0.3% of
 105,000. ``LANES`` is therefore set to 8, which gives each transmit-to-receive
 path 16 taps (1.0 us) in place of 20. Note that every synthesised
-figure stays far below the ceiling of the sign-off size check (1.5 times
-210,000 cells).
+figure stays below the ceiling of the sign-off size check (1.5 times
+105,000 cells, or 157,500).
 
 Units at 10 lanes
 =================

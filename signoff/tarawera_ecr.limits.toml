@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 105,000 cells; the ceiling is twice that
-cells = 210000
+# planned size of the statement of work; the size check allows 1.5 times it
+cells = 105000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +80,8 @@ max = 8
 [[goal]]
 figure = "bench_ref_to_cancel_cycles"
 max = 24
+
+# outline frozen at RTL freeze: 63% starting utilisation at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 3600000

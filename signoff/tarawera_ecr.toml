@@ -1,10 +1,15 @@
 include = "signoff/tarawera_ecr.limits.toml"
 design = "design.json"
 
+# Trial layouts are judged with -D synth=FOLDER -D layout=FOLDER.
+[vars]
+synth = "build/tarawera_ecr/synth"
+layout = "build/tarawera_ecr/layout"
+
 [files]
-synth = "build/tarawera_ecr/synth/tarawera_ecr.v"
-def = "build/tarawera_ecr/layout/final.def"
-gds = "build/tarawera_ecr/layout/final.gds"
+synth = "$synth/tarawera_ecr.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Memories of the kit
 [[macro]]
