@@ -50,28 +50,23 @@ synth_key := $(shell { sha256sum $(synth_inputs) 2>&1; \
 SYNTH_STAMP := $(SYNTH_DIR)/done.$(synth_key)
 
 # Layout
+LAYOUT_DIR ?= build/$(TOP)/layout
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_THREADS := $(THREADS)
-ROUTED_DEF := build/$(TOP)/layout/final.def
-ROUTED_GDS := build/$(TOP)/layout/final.gds
+PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
+ROUTED_DEF := $(LAYOUT_DIR)/final.def
+ROUTED_GDS := $(LAYOUT_DIR)/final.gds
 
--include tools/sim.mk
--include flow/layout.mk
--include flow/scan.mk
--include flow/handoff.mk
+include tools/sim.mk
+include flow/layout.mk
+include flow/scan.mk
+include flow/handoff.mk
 
-# Early checks read the placed design, the equivalence check the last one
-# that the layout reaches. Both fall back to the netlist where there is no
-# layout.
-has_layout := $(wildcard flow/layout.mk)
-has_routing := $(wildcard flow/route.tcl)
-PLACED_TARGET := $(if $(has_layout),layout-place,$(SYNTH_NETLIST))
-PLACED_DESIGN := $(if $(has_layout),build/$(TOP)/layout/7_detail_place.def,$(SYNTH_NETLIST))
-LAST_TARGET := $(if $(has_routing),layout-final,$(PLACED_TARGET))
-LAST_DESIGN := $(if $(has_routing),$(ROUTED_DEF),$(PLACED_DESIGN))
-
-SIGNOFF = signoff run $(CONFIG) -j $(THREADS)
+# Sign-off judges the netlist and layout of the folders above. SIGNOFF_FLAGS
+# takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run $(CONFIG) -j $(THREADS) -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR)
 
 
 .PHONY: all synth lint model-test bench mutants early equivalence layout-signoff ci signoff clean
@@ -106,28 +101,23 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
-early: $(PLACED_TARGET)
-	$(SIGNOFF) --early $(PLACED_DESIGN) --out build/signoff-early
+early: layout-place
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
 
-equivalence: $(LAST_TARGET)
+equivalence: layout-final
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) \
-	  $(EQUIVALENCE) build/$(TOP)/equivalence $(LAST_DESIGN) $(SYNTH_DIR)/stages $(RTL_FILES)
+	  $(EQUIVALENCE) build/$(TOP)/equivalence $(ROUTED_DEF) $(SYNTH_DIR)/stages $(RTL_FILES)
 
-# Macros, supplies, routing and slack of the routed layout, once there is one
-layout-signoff:
-	@if [ -f $(ROUTED_DEF) ]; then \
-	  $(SIGNOFF) --only lock,macros,grid,routing,slack --out build/signoff-layout; \
-	else \
-	  echo "layout-signoff: no routed layout yet ($(ROUTED_DEF))"; exit 2; \
-	fi
+# Macros, supplies, routing and slack of the routed layout
+layout-signoff: layout-final
+	$(SIGNOFF) --only lock,macros,grid,routing,slack --out build/signoff-layout
 
 # CI: every step runs, and the summary line counts them. The mutants need
-# only the RTL and the testbench, so they run beside the flow. A step that has
-# nothing to judge yet, or whose miss signoff/pending lists under the step's
-# own name, counts as skipped.
+# only the RTL and the testbench, so they run beside the flow. A step whose
+# miss signoff/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench synth $(if $(has_layout),layout-place layout-check) early \
-  $(if $(has_routing),layout-final) equivalence layout-signoff
+CI_STEPS ?= lint model-test bench synth layout-place layout-check early \
+  layout-final equivalence layout-signoff
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
 
@@ -143,8 +133,6 @@ ci:
 	  tail -n 25 build/ci/$$step.log; \
 	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "--- $$step passed"; \
-	  elif grep -q "^$$step: no routed layout yet" build/ci/$$step.log; then \
-	    skipped=$$((skipped + 1)); echo "--- $$step skipped"; \
 	  elif grep -q "^$$step[[:space:]]" signoff/pending; then \
 	    skipped=$$((skipped + 1)); echo "--- $$step failed, and signoff/pending lists it"; \
 	  else \
@@ -156,11 +144,10 @@ ci:
 	test $$failed -eq 0
 
 # The whole sign-off and the project's own checks, outside CI
-SIGNOFF_SCRIPTS ?= $(if $(has_layout),layout-check) $(if $(wildcard tools/sim.mk),sim-xcheck) \
-  $(if $(wildcard flow/scan.mk),scan-check)
+SIGNOFF_SCRIPTS ?= layout-check sim-xcheck scan-check
 
-signoff: synth $(if $(has_routing),layout-final) $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF)
+signoff: synth layout-final $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
