@@ -180,9 +180,11 @@ module ecr_lane (
   end
 
   // Accumulate
-  // An even tap starts a sum from the next lag, an odd tap completes it.
-  logic signed [25:0] sum_re [2][2];
-  logic signed [25:0] sum_im [2][2];
+  // An even tap starts a sum from the next lag, an odd tap completes it. The
+  // partial sums are packed words indexed {lag, branch}, because synthesis and
+  // sign-off's RTL reader name the bits of an unpacked array differently.
+  logic [3:0][25:0]   sum_re;
+  logic [3:0][25:0]   sum_im;
   logic signed [25:0] work_re;
   logic signed [25:0] work_im;
   logic signed [25:0] addend_re;
@@ -203,8 +205,8 @@ module ecr_lane (
       addend_re = branch ? carry[77:52] : carry[25:0];
       addend_im = branch ? carry[103:78] : carry[51:26];
     end else begin
-      addend_re = sum_re[1][branch];
-      addend_im = sum_im[1][branch];
+      addend_re = sum_re[{1'b1, branch}];
+      addend_im = sum_im[{1'b1, branch}];
     end
     total_re = addend_re + 26'(combined_re);
     total_im = addend_im + 26'(combined_im);
@@ -214,23 +216,19 @@ module ecr_lane (
     if (!rst_n) begin
       work_re <= '0;
       work_im <= '0;
-      for (int a = 0; a < 2; a++) begin
-        for (int i = 0; i < 2; i++) begin
-          sum_re[a][i] <= '0;
-          sum_im[a][i] <= '0;
-        end
-      end
+      sum_re <= '0;
+      sum_im <= '0;
     end else begin
       work_re <= total_re;
       work_im <= total_im;
       if (combined_tag[3] && combined_tag[0]) begin
-        sum_re[lag][branch] <= total_re;
-        sum_im[lag][branch] <= total_im;
+        sum_re[{lag, branch}] <= total_re;
+        sum_im[{lag, branch}] <= total_im;
       end
     end
   end
 
-  assign head_sum = {sum_im[0][1], sum_re[0][1], sum_im[0][0], sum_re[0][0]};
+  assign head_sum = {sum_im[1], sum_re[1], sum_im[0], sum_re[0]};
 
   // Update term for the tap of the next slot
   logic [2:0]         next_tap;

@@ -80,18 +80,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.address", "u_apb_bridge.write_data", "u_apb_bridge.write", "u_apb_bridge.held_read_data"]
 reason = "held transfer and read data, read only after the request or acknowledge has passed its synchroniser"
 
-# Register matching
-# The RTL reader names a register after the net it drives across a module
-# port (lane l's carry_in is lane l+1's sum register, the receive path's
-# echo_value is its echo register), so the register-by-register comparison
-# with the RTL finds no partner for 1,656 of them and then 7,919 next states
-# differ. The equivalence check of the routed netlist with the RTL
-# (make equivalence, in CI) proves these units, so here they rest on the
-# random runs.
-[[retimed]]
-registers = ["u_canceller.*", "u_rx_path.*", "u_freq_loop.*", "u_nco.*"]
-reason = "registers named after port nets in the RTL reader; proved equal by the project's equivalence check of the routed netlist"
-
 # Resets
 [[crossing]]
 scheme = "reset"
