@@ -125,7 +125,13 @@ the list in signoff-03, where they looked like the readers of the unpaired
 sums. The netlist logic of such a register is a plain enable, for example
 ``lane_error_sign`` loads ``pair_error`` through one ``a22oi`` and an inverter,
 and the equivalence check proves the same netlist equal to the RTL. The check's
-RTL reader declares the gating cell as a black box in its cell list. The
+RTL reader declares the gating cell as a black box in its cell list.
+
+A third trial (build folder ``gate-trial/so-rtl-gate``, 536 s) gave the clock gate
+wrapper, for every reader but synthesis, the cell's function written out as a
+latch open while the clock is low and an AND, so that the reader would see the
+gate as an enable. The figures were the same as trial 2, 9,575 registers
+differing, so the wrapper went back to the plain cell instance. The
 failure is listed in ``signoff/pending`` with a reason starting ``tool:``, and
 the equivalence check (``make equivalence``) stands in for these registers.
 
