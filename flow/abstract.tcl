@@ -7,7 +7,8 @@ set out_dir $::env(HANDOFF_DIR)
 
 read_db $::env(LAYOUT_IN)
 
-write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+# The antenna figures of the pins are written over afterwards from the DEF.
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_ABSTRACT)
 
 # Fill and decap cells have no signal pin, so the netlist leaves them out.
 set physical_cells {}

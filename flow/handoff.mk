@@ -1,34 +1,56 @@
 # Hand-off views of tarawera_ecr
 
+# The layout and the sign-off run that the views and figures come from. The
+# release takes its own, for example
+#   make handoff handoff-check HANDOFF_LAYOUT=build/release/layout HANDOFF_SIGNOFF=build/signoff-release
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/$(LAYOUT_TOP)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_THREADS ?= 4
-HANDOFF_DATABASE ?= $(LAYOUT_DIR)/10_fill.odb
-HANDOFF_GDS ?= $(LAYOUT_DIR)/final.gds
+HANDOFF_THREADS ?= 2
+HANDOFF_DATABASE ?= $(HANDOFF_LAYOUT)/10_fill.odb
+HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/final.def
+HANDOFF_GDS ?= $(HANDOFF_LAYOUT)/final.gds
 HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMING_SDC ?= constraints/func.sdc
+HANDOFF_PYTHON ?= python3
+HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_EXTRACTOR ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 handoff_name := $(HANDOFF_DIR)/$(LAYOUT_TOP)
 handoff_sdc := $(HANDOFF_WORK)/func_views.sdc
+handoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).spef)
+handoff_scripts := flow/settings.tcl scripts/handoff_views.tcl
+
+# Kit views that the antenna figures read
+handoff_kit := $(FLOW_HOME)/platforms/ihp-sg13g2
+handoff_sram_lefs := $(foreach master,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist,$(firstword $(wildcard $(handoff_kit)/lef/$(master).lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) missing-lef-of-$(master)))
+handoff_lefs := $(handoff_kit)/lef/sg13g2_tech.lef $(handoff_kit)/lef/sg13g2_stdcell.lef $(handoff_sram_lefs)
 
 # The constraints hold test_mode and scan_en at 0 only where LAYOUT_SDC is
 # unset, so it is taken out of the environment to get functional views.
 handoff_env = env -u LAYOUT_SDC LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_THREADS=$(HANDOFF_THREADS) \
   LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_IN=$(HANDOFF_DATABASE) \
-  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(handoff_sdc)
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_SDC=$(handoff_sdc)
+
+# A timer's log passes only without a warning or an error.
+handoff_clean_log = ! grep -E -i -m 5 '(^|[^a-z])(warning|error)[^a-z]' $(1)
 
 # Routed layout
-# The database and the GDS are compared by content and never named as
+# The database, DEF and GDS are compared by content and never named as
 # prerequisites. As prerequisites they would bring in the layout stages'
 # rules, which can rerun a stage. Build them with make layout-final first.
 handoff-layout:
-	@for file in $(HANDOFF_DATABASE) $(HANDOFF_GDS); do \
+	@for file in $(HANDOFF_DATABASE) $(HANDOFF_DEF) $(HANDOFF_GDS); do \
 	  test -f $$file || { echo "handoff: no routed layout yet ($$file)"; exit 2; }; \
 	done
 
 $(HANDOFF_WORK)/database.inputs: handoff-layout
 	@mkdir -p $(@D)
-	@sha256sum $(HANDOFF_DATABASE) > $@.new
+	@sha256sum $(HANDOFF_DATABASE) $(HANDOFF_DEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(handoff_name).gds: handoff-layout
@@ -49,13 +71,31 @@ $(2) &: $(HANDOFF_WORK)/$(1).inputs
 	  || { tail -n 30 $(HANDOFF_WORK)/$(1).log; rm -f $(2); exit 1; }
 endef
 
-$(eval $(call handoff_session,abstract,$(handoff_name).lef $(handoff_name).v,flow/abstract.tcl))
-$(eval $(call handoff_session,slow,$(handoff_name)_slow.lib $(handoff_name)_slow.spef,flow/handoff.tcl,$(handoff_sdc),\
-  HANDOFF_CORNER=slow HANDOFF_LIB=$(handoff_name)_slow.lib HANDOFF_SPEF=$(handoff_name)_slow.spef))
-$(eval $(call handoff_session,typ,$(handoff_name)_typ.lib,flow/handoff.tcl,$(handoff_sdc),\
-  HANDOFF_CORNER=typ HANDOFF_LIB=$(handoff_name)_typ.lib HANDOFF_SPEF=$(HANDOFF_WORK)/$(LAYOUT_TOP)_typ.spef))
-$(eval $(call handoff_session,fast,$(handoff_name)_fast.lib $(handoff_name)_fast.spef,flow/handoff.tcl,$(handoff_sdc),\
-  HANDOFF_CORNER=fast HANDOFF_LIB=$(handoff_name)_fast.lib HANDOFF_SPEF=$(handoff_name)_fast.spef))
+$(eval $(call handoff_session,abstract,$(HANDOFF_WORK)/abstract.lef $(handoff_name).v,flow/abstract.tcl,,\
+  HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(corner),$(handoff_name)_$(corner).lib,\
+  flow/handoff.tcl,$(handoff_sdc) $(handoff_name)_$(corner).spef,\
+  HANDOFF_CORNER=$(corner) HANDOFF_LIB=$(handoff_name)_$(corner).lib HANDOFF_SPEF=$(handoff_name)_$(corner).spef)))
+
+# Parasitics
+# The place-and-route tool's own extraction gave setup slack 127 ps below
+# sign-off's at the slow corner on route-04, so the open extractor that
+# sign-off runs writes the SPEF files.
+$(HANDOFF_WORK)/parasitics.inputs: $(HANDOFF_WORK)/database.inputs scripts/handoff_spef.tcl flow/settings.tcl handoff-layout
+	@{ echo '$(HANDOFF_EXTRACTOR)'; sha256sum $(filter-out handoff-layout,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(handoff_spefs) &: $(HANDOFF_WORK)/parasitics.inputs
+	@echo "handoff: parasitics"
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_DEF=$(HANDOFF_DEF) \
+	  $(HANDOFF_EXTRACTOR) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/parasitics.log; rm -f $(handoff_spefs); exit 1; }
+
+# Abstract with the antenna figures of every signal pin
+$(handoff_name).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/database.inputs scripts/lef_antenna.py
+	@echo "handoff: antenna figures"
+	@$(HANDOFF_PYTHON) scripts/lef_antenna.py --def $(HANDOFF_DEF) $(foreach lef,$(handoff_lefs),--lef $(lef)) \
+	  --abstract $< --out $@ --table $(HANDOFF_WORK)/antenna.tsv
 
 # Constraints
 # write_timing_model counts the driving cell of the clock port into every
@@ -64,12 +104,63 @@ $(handoff_sdc): $(HANDOFF_TIMING_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(handoff_name).%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's file is read by any timer: the port references are resolved on
+# the routed layout, with the clock arrivals of all three corners.
+define handoff_mode
+$(handoff_name).$(1).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl $(handoff_scripts) $(handoff_name).v $(handoff_spefs)
+	@echo "handoff: constraints of $(1)"
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_MODE=$(1) \
+	  HANDOFF_MODE_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@.new \
+	  $$(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/sdc_$(1).log; rm -f $$@.new; exit 1; }
+	@$$(call handoff_clean_log,$(HANDOFF_WORK)/sdc_$(1).log) || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
 .PHONY: handoff handoff-layout
 handoff: $(handoff_name).gds $(handoff_name).lef $(handoff_name).v \
-  $(foreach corner,slow typ fast,$(handoff_name)_$(corner).lib) \
-  $(foreach corner,slow fast,$(handoff_name)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib) $(handoff_spefs) \
   $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc)
+
+# Timing of the views
+# A fresh timer reads only the hand-off netlist, SPEF, SDC and the kit's
+# Liberty, one mode and corner at a time. Its worst slack must come within
+# 5 ps of the sign-off run's, and the clock and port figures of the
+# integration notes come from the same sessions.
+handoff_figures := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/timing/$(mode)_$(corner).tsv))
+
+define handoff_timing
+$(HANDOFF_WORK)/timing/$(1)_$(2).tsv: $(handoff_name).$(1).sdc scripts/clock_report.tcl $(handoff_scripts) \
+  $(handoff_name).v $(handoff_name)_$(2).spef
+	@mkdir -p $$(@D)
+	@echo "handoff: timing of $(1) at $(2)"
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_SDC=$(handoff_name).$(1).sdc HANDOFF_FIGURES=$$@.new \
+	  $$(HANDOFF_TIMER) scripts/clock_report.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $$(@D)/$(1)_$(2).log; rm -f $$@.new; exit 1; }
+	@$$(call handoff_clean_log,$$(@D)/$(1)_$(2).log) || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing,$(mode),$(corner)))))
+
+.PHONY: handoff-check
+handoff-check: $(handoff_figures) scripts/handoff_figures.py
+	$(HANDOFF_PYTHON) scripts/handoff_figures.py --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --out $(HANDOFF_DIR)/timing.rst $(handoff_figures)
+
+# Placed cells by unit, from the final DEF
+# The viewer writes each unit's cells, the macros and the pins to a list, and
+# KLayout draws it.
+.PHONY: handoff-picture
+handoff-picture: doc/layout_units.png
+doc/layout_units.png: $(HANDOFF_WORK)/database.inputs scripts/layout_picture.tcl scripts/units_picture.py \
+  flow/stage.tcl flow/settings.tcl
+	@echo "handoff: picture of the units"
+	@LAYOUT_DEF=$(HANDOFF_DEF) LAYOUT_STYLE=units LAYOUT_SHAPES=$(HANDOFF_WORK)/units.tsv \
+	  LAYOUT_THREADS=$(HANDOFF_THREADS) $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(HANDOFF_WORK)/picture.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/picture.log; exit 1; }
+	@$(LAYOUT_KLAYOUT) -zz -r scripts/units_picture.py -rd shapes=$(HANDOFF_WORK)/units.tsv -rd picture=$@ \
+	  -rd picture_width=900 >> $(HANDOFF_WORK)/picture.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/picture.log; exit 1; }

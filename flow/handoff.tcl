@@ -1,4 +1,4 @@
-# Parasitics and timing model of one corner
+# Timing model of one corner
 
 source [file join [file dirname [info script]] stage.tcl]
 
@@ -12,28 +12,8 @@ set sram_corner(typ) typ_1p20V_25C
 read_libraries $corner
 read_db $::env(LAYOUT_IN)
 
-# Parasitics
-# The kit's extraction rules are nominal. Sign-off takes the slow corner at
-# 1.12 and the fast one at 0.88 times the nominal capacitance, so we scale the
-# SPEF's capacitance unit alike rather than every value.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef $::env(HANDOFF_SPEF)
-write_spef $spef.nominal
-
-set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set channel [open $spef.nominal]
-set text [read $channel]
-close $channel
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
-  error "no capacitance unit in $spef.nominal"
-}
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
-unset text
-file delete $spef.nominal
-
-read_spef $spef
+# Parasitics of the hand-off, extracted from the DEF
+read_spef $::env(HANDOFF_SPEF)
 
 # Timing model
 set ::clock_tree_built 1
