@@ -12,6 +12,63 @@ foreach {layer adjustment} $route_adjustment {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 
+# SRAM clocks
+# An SRAM gives its read data 6.4 to 6.8 ns after the clock at the slow corner,
+# while the paths into it had 1.4 ns to spare on route-04. We move each SRAM's
+# clock pin sram_clock_lift buffer levels up the tree, so that it is clocked
+# ahead of the registers that take its data. This gains the read paths setup
+# time, and the paths into the SRAM hold time at the fast corner.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+set srams [lmap inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach inst $srams {
+  set pin [$inst findITerm $sram_clock_pin]
+  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set buffer [$driver getInst]
+    set inputs [lmap iterm [$buffer getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set parent [[lindex $inputs 0] getNet]
+    set alone [expr {[net_loads $net] == 1}]
+    if {[llength $inputs] != 1 || [net_loads $parent] + 1 - $alone > $place_max_fanout} {
+      break
+    }
+    $pin disconnect
+    $pin connect $parent
+    if {$alone} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "sram clock: [$inst getName] on [[$pin getNet] getName], $level levels up"
+}
+
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again before the repair.
 set ::clock_tree_built 1

@@ -8,6 +8,8 @@ LAYOUT_THREADS ?= 8
 LAYOUT_PYTHON ?= python3
 LAYOUT_VIEWER ?= openroad -exit -no_init -no_splash
 LAYOUT_KLAYOUT ?= klayout
+LAYOUT_EXTRACTOR ?= openroad -exit -no_init -no_splash
+LAYOUT_MODES ?= func shift
 LAYOUT_SETTINGS ?=
 
 layout_common := flow/settings.tcl flow/stage.tcl $(LAYOUT_SETTINGS)
@@ -16,7 +18,7 @@ layout_env = LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_REPORTS=$(LAYOUT_DIR)/reports LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # Stage rule: $(1) stage, $(2) input database or netlist, $(3) script,
-# $(4) further inputs
+# $(4) further inputs, $(5) further settings
 # A stage is redone only when the hash of its inputs changes, so new file
 # times, as in a fresh checkout over a kept build folder, redo nothing.
 define layout_stage
@@ -29,9 +31,50 @@ $(LAYOUT_DIR)/$(1).inputs: $(2) $(3) $(4) $(layout_common) layout-always
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: $(1)"
-	@$$(layout_env) LAYOUT_IN=$(2) LAYOUT_OUT=$$@ \
+	@$$(layout_env) $(5) LAYOUT_IN=$(2) LAYOUT_OUT=$$@ \
 	  $$(PNR) $$(PNR_ARGS) $(3) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+
+# Extraction rule: $(1) routed stage, $(2) earlier routed stage
+# The stage's DEF is extracted as sign-off extracts it, and the file
+# $(1).parasitics lists one SPEF for each corner. Where the DEF is the same
+# as the earlier stage's, as after an ECO that found nothing to fix, the
+# earlier stage's SPEF files serve.
+define layout_extraction
+$(LAYOUT_DIR)/$(1).parasitics.inputs: $(LAYOUT_DIR)/$(1).odb flow/extract.tcl $(layout_common) layout-always \
+  $(if $(2),$(LAYOUT_DIR)/$(2).parasitics)
+	@{ echo '$$(LAYOUT_EXTRACTOR)'; \
+	  sha256sum $$(filter-out layout-always,$$^); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).parasitics: $(LAYOUT_DIR)/$(1).parasitics.inputs
+	@if [ -n "$(2)" ] && cmp -s $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(2).def; then \
+	  echo "layout: $(1) extraction, the same as $(2)'s"; \
+	  cp $(LAYOUT_DIR)/$(2).parasitics $$@; \
+	else \
+	  echo "layout: $(1) extraction"; \
+	  $$(layout_env) LAYOUT_IN=$(LAYOUT_DIR)/$(1).def LAYOUT_OUT=$$@ \
+	    $$(LAYOUT_EXTRACTOR) flow/extract.tcl > $(LAYOUT_DIR)/logs/$(1)_extraction.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/logs/$(1)_extraction.log; rm -f $$@; exit 1; }; \
+	fi
+endef
+
+# Timing rule: $(1) mode
+define layout_timing
+$(LAYOUT_DIR)/reports/timing_$(1).inputs: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/9_eco.parasitics \
+  flow/extract.tcl flow/timing.tcl constraints/$(1).sdc $(layout_common) layout-always
+	@mkdir -p $$(@D)
+	@{ echo '$$(PNR) $$(PNR_ARGS) $$(LAYOUT_THREADS)'; \
+	  sha256sum $$(filter-out layout-always,$$^); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/reports/final_summary_$(1).txt: $(LAYOUT_DIR)/reports/timing_$(1).inputs
+	@echo "layout: timing of $(1)"
+	@$$(layout_env) LAYOUT_MODE=$(1) LAYOUT_IN=$(LAYOUT_DIR)/9_eco.odb \
+	  LAYOUT_PARASITICS=$(LAYOUT_DIR)/9_eco.parasitics \
+	  $$(PNR) $$(PNR_ARGS) flow/timing.tcl > $(LAYOUT_DIR)/logs/timing_$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/timing_$(1).log; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(LAYOUT_NETLIST),flow/floorplan.tcl,flow/macros.tcl))
@@ -43,7 +86,13 @@ $(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,flow/s
 $(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,flow/detail_place.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_cts,$(LAYOUT_DIR)/7_detail_place.odb,flow/cts.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_cts.odb,flow/route.tcl,$(LAYOUT_SDC)))
-$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_route.odb,flow/fill.tcl))
+$(eval $(call layout_extraction,9_route))
+$(eval $(call layout_stage,9_eco,$(LAYOUT_DIR)/9_route.odb,flow/eco.tcl,\
+  $(LAYOUT_DIR)/9_route.parasitics flow/extract.tcl $(LAYOUT_SDC),\
+  LAYOUT_PARASITICS=$(LAYOUT_DIR)/9_route.parasitics))
+$(eval $(call layout_extraction,9_eco,9_route))
+$(foreach mode,$(LAYOUT_MODES),$(eval $(call layout_timing,$(mode))))
+$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_eco.odb,flow/fill.tcl))
 
 # Hand-off layout
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_fill.odb
@@ -64,7 +113,7 @@ $(LAYOUT_DIR)/reports/placed.done: $(LAYOUT_DIR)/7_detail_place.odb flow/place_r
 
 .PHONY: layout-always layout-floorplan layout-pins layout-pdn layout-scan-swap \
   layout-global-place layout-scan-stitch layout-place layout-place-report layout-cts \
-  layout-route layout-fill layout-final layout-check layout-picture
+  layout-route layout-eco layout-timing layout-fill layout-final layout-check layout-picture
 layout-always:
 
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -77,8 +126,10 @@ layout-place: $(LAYOUT_DIR)/7_detail_place.odb
 layout-place-report: $(LAYOUT_DIR)/reports/placed.done
 layout-cts: $(LAYOUT_DIR)/8_cts.odb
 layout-route: $(LAYOUT_DIR)/9_route.odb
+layout-eco: $(LAYOUT_DIR)/9_eco.odb
+layout-timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_summary_$(mode).txt)
 layout-fill: $(LAYOUT_DIR)/10_fill.odb
-layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds layout-timing
 
 # Floorplan and scan targets
 layout-check: $(LAYOUT_DIR)/7_detail_place.odb

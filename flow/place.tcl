@@ -93,4 +93,105 @@ if {$place_lane_guides} {
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Registers beside their sources
+# Two kinds of register are drawn away from the logic that feeds them, and
+# each goes back to its source with the gates of its load enable.
+# - A register that takes SRAM read data: the read leaves about 1 ns of the
+#   period, and on route-04 a buffer drove 104 fF to such a register 500 um
+#   from the SRAM's pin.
+# - A lane hand-off register: the partial sums of lag 2l leave the lane for
+#   the carry register of the next lower lane, which has the whole period to
+#   take them, but placement pulled them halfway there, so the adder output
+#   drove a long wire inside the accumulate path (485 um at 1.2 ns of slew).
+proc private_fanin {inst pins depth} {
+  set cone {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$pins ne "" && [[$iterm getMTerm] getName] ni $pins} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      if {![$source isOutputSignal] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads == 1 && $depth > 0} {
+        lappend cone $driver {*}[private_fanin $driver "" [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $cone
+}
+
+# Farthest driver of the cone's inputs, or an SRAM's pin where one feeds it
+proc cone_source {register cone} {
+  global register_data_pin
+  lassign [$register getLocation] x y
+  set best {}
+  set distance -1
+  set sram {}
+  foreach inst [concat [list $register] $cone] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$inst eq $register && [[$iterm getMTerm] getName] ni $register_data_pin} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        if {![$source isOutputSignal] || $driver in $cone} {
+          continue
+        }
+        if {[[$driver getMaster] isBlock]} {
+          set box [$source getBBox]
+          set sram [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+          continue
+        }
+        lassign [$driver getLocation] sx sy
+        set d [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$d > $distance} {
+          set distance $d
+          set best [list $sx $sy]
+        }
+      }
+    }
+  }
+  if {$sram ne ""} {
+    return [list sram {*}$sram]
+  }
+  return [list logic {*}$best]
+}
+
+set moved [dict create sram 0 handoff 0]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set enable [private_fanin $inst $register_data_pin $source_cone_depth]
+  lassign [cone_source $inst $enable] kind x y
+  if {$kind eq "sram"} {
+    set target sram
+  } elseif {[regexp $lane_handoff_pattern [plain_name $inst]]} {
+    set target handoff
+  } else {
+    continue
+  }
+  lassign [$inst getLocation] rx ry
+  if {$x eq "" || abs($x - $rx) + abs($y - $ry) < [dbu $source_distance]} {
+    continue
+  }
+  foreach cell [concat [list $inst] $enable] {
+    $cell setLocation $x $y
+  }
+  dict incr moved $target
+}
+puts "registers moved to their sources: [dict get $moved sram] beside SRAM pins,\
+  [dict get $moved handoff] lane hand-off registers beside their adders"
+
 save_stage

@@ -18,18 +18,9 @@ check_placement -verbose
 global_route -congestion_report_file [report_file route_congestion.rpt]
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 
-# Fill cells go in before the detailed route, which then routes around them.
-filler_placement $fill_cells
-global_connect
-
-detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter $route_iterations
-check_antennas -report_file [report_file route_antennas.rpt]
-
-# Extraction drops the router's patches, so the database is written first.
-save_stage 1
-
-# Timing on extracted wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Timing on the global routes
+# The ECO stage times the detailed routes on extracted parasitics.
+estimate_parasitics -global_routing
 set timing [report_file route_timing.txt]
 report_clock_skew > $timing
 foreach corner {slow fast} {
@@ -37,3 +28,11 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -format end -group_path_count 5 >> $timing
 }
 write_summary route_summary.txt [route_overflow [report_file route_congestion.rpt]]
+
+# Fill cells go in before the detailed route, which then routes around them.
+filler_placement $fill_cells
+global_connect
+
+detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter $route_iterations
+check_antennas -report_file [report_file route_antennas.rpt]
+save_stage 1

@@ -24,9 +24,10 @@ set core_utilisation 0.63
 set core_aspect 1.6
 # Margins are whole tracks in x and whole rows in y.
 set core_margin {10.08 11.34}
-# Fixed {width height} in um from RTL freeze on. Left empty, the core is
-# sized from the netlist.
-set core_size {}
+# The outline was frozen at RTL freeze, from 63% starting utilisation at 1.6:1
+# (die 2390.40 x 1504.44 um). Left empty, the core would be sized from each
+# netlist and drift with synthesis.
+set core_size {2370.24 1481.76}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set south_band_modules {*u_canceller.* *u_rx_path.* *u_nco.*}
@@ -86,6 +87,13 @@ set place_repair_timing 0
 set lane_pattern {*g_lane\[%d\].u_lane.*}
 set lane_spine_width 240.0
 set lane_guide_margin 30.0
+# Partial sums of lag 2l. Synthesis names the lane's sums either by lag,
+# branch and bit, or by bit of the packed words indexed {lag, branch}, in
+# which lag 0 holds bits 0 to 51.
+set lane_handoff_pattern {\.u_lane\.sum_(re|im)(\[0\]\[[01]\]\[[0-9]+\]|\[([0-9]|[1-4][0-9]|5[01])\])([^\[]|$)}
+set register_data_pin D
+set source_cone_depth 4
+set source_distance 40.0
 # The kit's Liberty allows a fanout of 8, tighter than the SDC's 20, and
 # sign-off holds every pin to it.
 set place_max_fanout 8
@@ -98,14 +106,26 @@ set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
-# Hold into the SRAMs needs the extra margin at the fast corner.
-set hold_margin 0.1
+set sram_clock_pin A_CLK
+set sram_clock_lift 2
+# Hold repair on placement and global-route estimates aims at the ECO
+# stage's hold margin plus the 0.021 ns by which sign-off's hold fell short of
+# the global-route estimate at the 5th percentile on route-04.
+set hold_margin 0.07
 
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
-# while the flow's repair sees placement estimates or nominal extraction.
-# Repair aims this far past zero setup slack so that sign-off still meets it
-# (route-03 met in the flow and missed by 0.24 ns in sign-off).
-set setup_margin 0.3
+# Repair on placement and global-route estimates aims this far past zero
+# setup slack. On route-04, sign-off's slack of the endpoints within 0.5 ns
+# of failing fell short of the global-route estimate by up to 0.083 ns at the
+# 5th percentile (median 0.015 ns). The ECO stage mends the rest on extracted
+# parasitics.
+set setup_margin 0.1
+
+# Extraction
+# Sign-off extracts once with the kit's nominal rules, then times the slow
+# corner at 1.12 and the fast one at 0.88 times that capacitance, with the
+# resistance unchanged. The flow's extraction does the same.
+set extraction_rules $kit_dir/rcx_patterns.rules
+set extraction_scale {slow 1.12 fast 0.88}
 
 # Routing
 set antenna_cell sg13g2_antennanp
@@ -114,6 +134,21 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set fill_excluded_layers {TopMetal2}
+
+# ECO
+# The ECO stage times on sign-off's own extraction, within 1 ps of sign-off's
+# slack, so it aims at zero setup slack. It keeps 0.05 ns of hold slack at
+# the fast corner for the chip's clock tree: the ports are timed from the mean
+# clock arrival with no minimum input delay, so any skew between a
+# neighbouring block's registers and ours comes off their hold slack. The
+# repair also pads ends just above its aim, so where it works, hold lands
+# near 0.1 ns.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+set eco_antenna_rounds 3
+
+# Timing of the final layout, in sign-off's modes
+set timing_modes {func constraints/func.sdc shift constraints/shift.sdc}
 
 # Placement reports
 set report_bin 50.0

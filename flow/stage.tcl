@@ -33,13 +33,17 @@ proc read_libraries {{corners slow}} {
   }
 }
 
-proc read_kit {} {
+proc read_lefs {} {
   global tech_lef cell_lef sram_masters
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
     read_lef [sram_file $master lef]
   }
+}
+
+proc read_kit {} {
+  read_lefs
   read_libraries
 }
 
@@ -59,6 +63,22 @@ proc open_stage {{corners slow} {tree 0}} {
   read_db $::env(LAYOUT_IN)
   set ::clock_tree_built $tree
   read_constraints
+}
+
+# Extracted parasitics of every corner, as the extraction step lists them
+proc read_parasitics {listing} {
+  set input [open $listing]
+  set corners {}
+  foreach line [split [string trim [read $input]] \n] {
+    lassign $line corner path
+    read_spef -corner $corner $path
+    lappend corners $corner
+  }
+  close $input
+  if {[llength $corners] == 0} {
+    error "$listing lists no parasitics"
+  }
+  return $corners
 }
 
 proc save_stage {{def 0}} {
@@ -138,8 +158,8 @@ proc cell_owners {patterns} {
   return $owner
 }
 
-# Figures of a stage for the run records
-proc write_summary {name {overflow ""}} {
+# Cells and area, macros included in the area, fill left out
+proc cell_figures {} {
   set cells 0
   set area 0.0
   foreach inst [[block] getInsts] {
@@ -152,6 +172,12 @@ proc write_summary {name {overflow ""}} {
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
+  return [list $cells $area]
+}
+
+# Figures of a stage for the run records
+proc write_summary {name {overflow ""}} {
+  lassign [cell_figures] cells area
   set summary [open [report_file $name] w]
   puts $summary [format "cells %d" $cells]
   puts $summary [format "area_um2 %.0f" $area]

@@ -19,3 +19,8 @@ cts-03,2026-12-24,15d2149,cts,8,118353,2313235,-0.020,-0.02,0.100,,,
 route-03,2026-12-24,15d2149,route,8,118601,2314397,0.000,0.00,0.064,442,0,RTL freeze; sign-off slack -0.242 ns at slow on 13 endpoints (signoff-02); stopped after the routing and macros checks passed
 cts-04,2026-12-24,551e2f2,cts,8,118482,2317485,-0.015,-0.02,0.100,,,setup repair margin 0.3 ns
 route-04,2026-12-24,551e2f2,route,8,119065,2320306,0.000,0.00,0.006,456,0,sign-off slack 36 of 36 in both modes and corners (signoff-03)
+closure-01,2026-12-24,8f40602+,route,8,119065,2320306,0.000,0.00,0.006,456,0,outline frozen in the settings; final.def identical to route-04; figures from the old route report (router's own extraction at nominal capacitance)
+closure-02,2026-12-24,8f40602+,eco,8,119579,2324047,0.000,0.00,0.102,456,0,extraction as sign-off's and ECO stage (hold aim 0.05 ns): 519 hold buffers; flow +0.114/+0.102 ns against sign-off +0.114/+0.101 (so-02)
+closure-03,2026-12-24,8f40602+,eco,8,118237,2314696,0.000,0.00,0.088,452,0,setup margin 0.1 ns; SRAM clocks two tree levels up; lane hand-off registers at their adders; setup +0.028 ns at slow from capture SRAM read
+closure-04,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,SRAM read registers at their pins; hold margin 0.07 ns; the ECO stage found nothing below its aims; sign-off +0.307/+0.053 ns (so-04) and 119.7 mW (so-04p)
+closure-05,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,fresh folder: final.def identical to closure-04; 10.1 minutes from netlist to GDS and timing reports; an idle ECO now reuses the routed extraction

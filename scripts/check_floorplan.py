@@ -6,12 +6,16 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_TOP = "Metal5"
 UTILISATION_TOLERANCE = 0.02
 CHAIN_BALANCE = 1
+# Outline frozen at RTL freeze, in um
+FROZEN_DIE = (2390.40, 1504.44)
+FROZEN_CORE = (2370.24, 1481.76)
 
 
 class Report:
@@ -216,6 +220,72 @@ def core_box(layout, cells):
         boxes.append((x, y, x + width, y + height))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def check_outline(report, layout, cells, settings):
+    units = layout["units"]
+    die = layout["die"]
+    core = core_box(layout, cells)
+    die_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    core_size = ((core[2] - core[0]) / units, (core[3] - core[1]) / units)
+    margins = ((core[0] - die[0]) / units, (core[1] - die[1]) / units,
+               (die[2] - core[2]) / units, (die[3] - core[3]) / units)
+
+    def exact(size, frozen):
+        return all(round(value * units) == round(target * units) for value, target in zip(size, frozen))
+
+    report.check(exact(die_size, FROZEN_DIE), "die %.2f x %.2f um against the frozen %.2f x %.2f um" % (
+        die_size + FROZEN_DIE))
+    report.check(exact(core_size, FROZEN_CORE), "core %.2f x %.2f um against the frozen %.2f x %.2f um" % (
+        core_size + FROZEN_CORE))
+    report.check(margins[0] == margins[2] and margins[1] == margins[3],
+                 "core centred in the die (margins %.2f %.2f %.2f %.2f um)" % margins)
+    setting = tuple(float(value) for value in settings["core_size"].split())
+    report.check(setting == FROZEN_CORE, "core_size setting %s is the frozen core" % (settings["core_size"] or "{}"))
+
+
+def special_shapes(text):
+    """Rectangles of the special wiring, by net and layer, in database units."""
+    shapes = {}
+    match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not match:
+        return shapes
+    for statement in re.split(r";\s*\n", match.group(1)):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        for wire in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(.*?)(?=\bNEW\b|$)", statement, re.S):
+            layer, width = wire.group(1), int(wire.group(2))
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", wire.group(3))
+            previous = None
+            for x, y in points:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous is not None:
+                    half = width // 2
+                    shapes.setdefault((net, layer), []).append(
+                        (min(x, previous[0]) - half, min(y, previous[1]) - half,
+                         max(x, previous[0]) + half, max(y, previous[1]) + half))
+                previous = (x, y)
+    return shapes
+
+
+def check_supply_sources(report, path, config):
+    """Every supply feed point of the sign-off configuration lies on a strap of its net."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(path).read(8192)).group(1))
+    shapes = special_shapes(open(path).read())
+    with open(config, "rb") as source:
+        sources = tomllib.load(source).get("power", {}).get("sources", {})
+    report.check(bool(sources), "supply feed points listed in %s" % os.path.basename(config))
+    for net, points in sorted(sources.items()):
+        off = []
+        for layer, x, y in points:
+            x, y = round(x * units), round(y * units)
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in shapes.get((net, layer), [])):
+                off.append("%s %.2f %.2f" % (layer, x / units, y / units))
+        report.check(points and not off, "%d feed points of %s on its straps" % (len(points), net) +
+                     (" (%d off, such as %s)" % (len(off), off[0]) if off else ""))
 
 
 def check_utilisation(report, layout, cells, settings):
@@ -453,6 +523,7 @@ def main():
     parser.add_argument("--start", help="DEF at the start of placement, for the utilisation")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
+    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "tarawera_ecr.toml"))
     arguments = parser.parse_args()
 
     report = Report()
@@ -461,6 +532,8 @@ def main():
     layout = read_def(arguments.placed)
     check_settings(report, settings)
     check_layers(report, layout)
+    check_outline(report, layout, cells, settings)
+    check_supply_sources(report, arguments.placed, arguments.config)
     if arguments.start:
         check_utilisation(report, read_def(arguments.start), cells, settings)
     boxes = check_macros(report, layout, cells, settings)
