@@ -10,9 +10,12 @@ SIM_SEEDS := 1 2 3
 SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
+SIM_THREADS ?= 2
+
 # The runs have no delays, so the hold checks in the macro models would fire at every
 # clock edge. They are switched off.
-POPPY_FLAGS := --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/cache
+POPPY_FLAGS := --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/cache \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # a run passes when the bench printed BENCH PASS and no BENCH FAIL
 sim_verdict = ! grep -q 'BENCH FAIL' $(1) && grep -qx 'BENCH PASS' $(1) \
@@ -51,3 +54,44 @@ sim-xcheck: $(SIM_DIR)/files.f
 	poppy sim -f $< --top $(SIM_TOP) --seed 1 $(POPPY_FLAGS) +test=xcheck +period_ns=8 \
 		> $(SIM_DIR)/xcheck.log 2>&1 || true
 	@$(call sim_verdict,$(SIM_DIR)/xcheck.log)
+
+# Checks inside the design: the slot schedule of the lane clock gates and the
+# broadcast register, and the reset values of registers that no port shows.
+# The bench reaches inside the design, so it runs here and not in sign-off.
+INSIDE_DIR := $(SIM_DIR)/inside
+INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv
+INSIDE_RUNS := workload impulse_lags taps resets host_slots
+INSIDE_MUTANTS := 1 5 30 94 102 109
+INSIDE_MUTANT_RUN := resets
+
+.PHONY: sim-inside sim-inside-mutants $(addprefix sim-inside-,$(INSIDE_RUNS))
+.PHONY: $(INSIDE_DIR)/files.f $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
+
+sim-inside: $(addprefix sim-inside-,$(INSIDE_RUNS))
+
+$(INSIDE_DIR)/files.f:
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) > $@
+	printf -- '-v %s\n' $(SIM_CELLS) >> $@
+	printf '%s\n' $(INSIDE_BENCH) >> $@
+
+$(addprefix sim-inside-,$(INSIDE_RUNS)): sim-inside-%: $(INSIDE_DIR)/files.f
+	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
+		> $(INSIDE_DIR)/$*.log 2>&1 || true
+	@grep -h '^lane 0 gate\|^broadcast register\|^reset values' $(INSIDE_DIR)/$*.log
+	@$(call sim_verdict,$(INSIDE_DIR)/$*.log)
+
+# Each sign-off survivor that these checks answer must fail them. Its RTL
+# copy is written from the current RTL into the build folder.
+sim-inside-mutants: $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
+
+$(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)): sim-inside-mutant-%:
+	python3 tests/mutants/mutate.py $* --out $(INSIDE_DIR)/mutant_$* $(RTL_FILES)
+	cp $(INSIDE_DIR)/mutant_$*/files.txt $(INSIDE_DIR)/mutant_$*/files.f
+	printf '%s\n' $(SRAM_MODELS) >> $(INSIDE_DIR)/mutant_$*/files.f
+	printf -- '-v %s\n' $(SIM_CELLS) >> $(INSIDE_DIR)/mutant_$*/files.f
+	printf '%s\n' $(INSIDE_BENCH) >> $(INSIDE_DIR)/mutant_$*/files.f
+	poppy sim -f $(INSIDE_DIR)/mutant_$*/files.f --top inside_tb --seed 1 $(POPPY_FLAGS) \
+		+test=$(INSIDE_MUTANT_RUN) +period_ns=8 > $(INSIDE_DIR)/mutant_$*.log 2>&1 || true
+	@grep -m 1 'BENCH FAIL' $(INSIDE_DIR)/mutant_$*.log \
+		|| { tail -n 20 $(INSIDE_DIR)/mutant_$*.log; echo "mutant $*: not caught"; exit 1; }
