@@ -59,6 +59,8 @@ ROUTED_DEF := $(LAYOUT_DIR)/final.def
 ROUTED_GDS := $(LAYOUT_DIR)/final.gds
 
 include tools/sim.mk
+include tools/latency.mk
+include tests/proofs.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/handoff.mk
@@ -116,8 +118,8 @@ layout-signoff: layout-final
 # only the RTL and the testbench, so they run beside the flow. A step whose
 # miss signoff/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench synth layout-place layout-check early \
-  layout-final equivalence layout-signoff
+CI_STEPS ?= lint model-test bench sim-inside sim-inside-mutants synth layout-place layout-check \
+  early layout-final equivalence layout-signoff
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
 
@@ -144,11 +146,11 @@ ci:
 	test $$failed -eq 0
 
 # The whole sign-off and the project's own checks, outside CI
-SIGNOFF_SCRIPTS ?= layout-check sim-xcheck scan-check
+SIGNOFF_SCRIPTS ?= layout-check sim-xcheck sim-inside scan-check latency
 
 signoff: synth layout-final $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
-	  build/signoff-early build/signoff-layout build/signoff-front
+	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs

@@ -362,6 +362,61 @@ and ``N = a - t + 1``. At 8-cycle spacing the impulse is sample 8 and leaves in
 cycle 261, sample 12 is the first cancelled and sample 11 arrived in cycle 279,
 so ``N`` is 19. At 9-cycle spacing ``N`` is 22, which is the figure.
 
+The run also prints the latency of the samples that came 8, 9, and 10 or
+more cycles after the sample before them (``latency at spacing 8: 6 to 6
+cycles over 3070 samples``). The bench already fails any beat that does not
+leave exactly 6 cycles after it arrived, so these lines only show which
+spacings the run reached.
+
+Latency measurements
+--------------------
+
+Both latencies are measured on the RTL and on the two netlists, with the
+clone registers of the broadcast, error sign and slot counter in place. ``make
+latency`` runs ``workload`` on each of them in the four-state simulator and
+writes the table below into ``build/latency/latency.txt``. The receive to
+transmit figures come from the lines by spacing above, and the reference to
+cancellation figures from the two impulse-timing sections.
+
+.. list-table:: Latency in core cycles (limits 8 and 24)
+   :header-rows: 1
+
+   * - design
+     - receive to transmit, 8-cycle spacing
+     - receive to transmit, 9-cycle spacing
+     - reference to cancellation, 8-cycle spacing
+     - reference to cancellation, 9-cycle spacing
+     - run
+   * - RTL
+     - 6
+     - 6
+     - 19
+     - 22
+     - latency-01, and sign-off's bench check in bench-01
+   * - synthesised netlist, that of layout route-04
+     - 6
+     - 6
+     - 19
+     - 22
+     - latency-01
+   * - routed netlist, layout route-04
+     - 6
+     - 6
+     - 19
+     - 22
+     - latency-01
+
+The runs are recorded in the run record "Latency on the RTL and both
+netlists". The netlists run with the kit's cell models and no delays, from
+unknown values. The routed netlist is written from the layout's DEF by
+OpenROAD (``read_def``, ``write_verilog``) without fill, decap and antenna
+cells. It has scan flops, and the bench holds ``scan_en`` and ``test_mode`` at
+0. ``LATENCY_SYNTH`` and ``LATENCY_LAYOUT`` name the folders of the
+synthesised netlist (``tarawera_ecr.v``) and of the layout (``final.def``),
+by default ``build/tarawera_ecr/synth`` and ``build/tarawera_ecr/layout``, so
+the same targets measure a release layout. The table fails to build when a run
+fails or a figure is missing from its log.
+
 Resets
 ------
 
@@ -462,6 +517,9 @@ drives the valid and select inputs low from the release, and fails if
 ``tx_valid``, ``fw_out_valid``, ``apb_pready`` or ``apb_pslverr`` is unknown
 at any edge after the release, over 40 samples and four transfers.
 
+``make sim-inside`` runs the checks inside the design that the next section
+describes.
+
 Not checked here
 ----------------
 
@@ -471,32 +529,133 @@ the model can predict, and the cases write taps only with the stream stopped.
 Arming capture while it runs, ``fw_in_valid`` at the update point and changes
 of ``LOOP_SRC`` are covered only as far as the cases reach them.
 
-Mutants that no output shows
-----------------------------
+Checks inside the design
+========================
 
-The sign-off mutant check leaves a few survivors that cannot change any
-output under the interface specification, so no test is written for them.
+Some behaviour that the specification requires cannot be seen at the ports.
+The lanes must be clock-gated, and a gate that stays open changes no data. The
+central broadcast register is loaded at the end of slot 2, and a load one slot
+later reaches the lanes with the same word. A register with a reset reads its
+reset value while the reset is asserted, and for a few registers nothing at
+the ports depends on it. ``tb/inside/inside_tb.sv`` checks these. It places the
+top-level testbench as ``bench`` and watches the design through hierarchical
+names, so it is not one of the sign-off bench's files, which must stay at the
+ports and also run on flat netlists. ``make sim-inside`` runs it in the
+four-state simulator for ``workload``, ``impulse_lags``, ``taps``, ``resets``
+and ``host_slots``, with logs in ``build/sim/inside/``. A failure is counted
+as a bench failure, so the run ends with ``BENCH FAIL``. The bench is written
+for 8 lanes.
 
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - why no output changes
-   * - no reset on the first flop of a bridge synchroniser (``u_ack_sync``)
-     - During an APB reset of 200 ns the flop follows the acknowledge level,
+   * - check
+     - signals
+     - rule
+   * - lane clock gates
+     - ``u_canceller.g_lane[l].u_lane.u_lane_gate.enable`` and the lane's
+       eight ``g_tap[k].u_tap_gate.enable``
+     - For a sample accepted at edge ``T``, the enable must be high in the
+       cycles sampled by edges ``T+2`` to ``T+12`` (lane slots 0 to 10 of the
+       lane schedule). In every other cycle it must be low, unless one of the
+       lane's tap gates is open for a host tap write, and then it must be high.
+   * - broadcast register
+     - ``u_ref_delay.slot`` and ``u_ref_delay.bcast``, ports of the reference
+       unit
+     - ``bcast`` may change only at an edge that ends slot 2.
+   * - lane tag pipeline in reset
+     - ``rst_n``, ``select_tag``, ``product_tag`` and ``combined_tag`` of each
+       lane
+     - At every ``clk`` edge at which the lane's reset is asserted, all three
+       tags read zero.
+   * - bridge synchronisers in reset
+     - ``clk``, ``rst_n``, ``q`` and the first stage ``meta`` of
+       ``u_apb_bridge.u_core_alive_sync``, ``u_ack_sync``, ``u_request_sync``
+       and ``u_apb_alive_sync``
+     - At every edge of its clock at which its reset is asserted, both stages
+       read the instance's ``RESET_VALUE``.
+
+Acceptance is tracked at the ports by the bench's own rule, so the schedule is
+not read from the design. The gate window was seen to be exact: with the
+window starting one edge earlier or later, or ending one edge earlier or later,
+the ``taps`` run fails. Each run prints how many cycles it saw each lane gate
+open in a period, stopped and open for a host write, how many loads of the
+broadcast register it saw and how many edges in reset. It fails when a lane
+gate was never seen both open and stopped, when the broadcast register never
+changed or when no edge fell in a reset, since it would then have checked
+nothing.
+
+Sign-off's mutant check (run signoff-04) left six survivors, each of which
+changes no output port under the interface specification. Its runs see only
+the ports, so it still lists them. ``make sim-inside-mutants`` writes each of
+them into a copy of the current RTL in the build folder
+(``tests/mutants/mutate.py``) and runs ``resets`` with the checks above. Each
+was caught (run inside-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+     - caught by, failures in ``resets``
+   * - 1
+     - first stage of ``u_ack_sync`` without reset
+     - During an APB reset of 200 ns the stage follows the acknowledge level,
        which falls within a few ``clk`` cycles of the request, so it is low at
        the release as it would be after a reset.
-   * - no reset on a lane's ``product_tag``
+     - synchroniser reset, 15
+   * - 5
+     - ``product_tag`` of lane 3 without reset (the copy leaves it unreset in
+       every lane)
      - The lane clock runs during a core reset, so the register takes the
        cleared select stage at the first edge.
-   * - lane gate open in every cycle, or closed one or two cycles early
-       (``pair_drain``)
-     - Only the last sum and tag of a period are left in the lane registers.
-       They are completed with the same values at the next edge of the lane
-       clock (the next period or a host tap write) before anything reads them.
-   * - broadcast register loaded in every cycle but slot 2
+     - lane tag reset, 648
+   * - 30
+     - ``pair_drain`` loaded with 3 in every cycle but the last slot of a
+       period (lanes 0 and 1)
+     - The lane gate is open in every cycle, which changes no register.
+     - lane clock gates, 6,590
+   * - 94
+     - bit 0 of the next ``pair_drain`` inverted outside the last slot
+       (lanes 0 and 1)
+     - The count never reaches zero, so the gate is open in every cycle.
+     - lane clock gates, 6,590
+   * - 102
+     - bit 1 of the next ``pair_drain`` stuck at 0 (lanes 0 and 1)
+     - The gate closes two cycles early. Only the last sum and tag of a period
+       are then left in the lane registers, and the next edge of the lane
+       clock (the next period or a host tap write) completes them with the
+       same values before anything reads them.
+     - lane clock gates, 24
+   * - 109
+     - broadcast register loaded in every cycle but slot 2
      - Its source changes only at slot 1, so it holds the new word from slot 3,
        long before the lanes load it at the end of the period.
+     - broadcast register, 447
+
+The reasons in the third column come from reading the RTL, and only that of
+mutant 1 is proved, as described below. The sign-off list names the pair of
+the three ``pair_drain`` mutants only by the register, so the copies change
+pair 0. Mutants 1 and 5 fail at power-on and again at resets in mid-traffic,
+the last at 59.9 us and 26.8 us. Sign-off's check still reports the six as
+survivors (run mutants-01), and its bars are met without them.
+
+Mutant 1 is also proved to change no port of the bridge. ``make proofs``
+(``tests/proofs.mk``) places the bridge and its mutant copy side by side
+behind the two reset synchronisers, with ``test_mode`` low and one step of the
+proof a nanosecond:
+``clk`` runs at 8 ns and ``apb_clk`` at 20 ns or slower, at any phase, both
+resets start asserted and every reset is held for at least 200 ns, and a model
+of the register bank answers each request once, within 8 core cycles. By the
+RTL the bank answers one cycle after a request, or about five cycles after it
+for a ``CAP_LO`` read, which waits for the capture memory. PDR proves that the
+APB outputs and the request to the register bank agree in every step, and the
+held address, data and direction whenever a request is out. A cover run
+reaches a transfer that ends without error after both resets, so the
+assumptions leave room for traffic. With resets as short as 8 ns allowed, the
+same proof fails within a minute: the acknowledge level is still high when
+the APB reset is released, and ``apb_pready`` of the two copies then differs.
 
 Scan shift simulation
 =====================

@@ -692,6 +692,34 @@ module tarawera_ecr_tb;
 
     $display("FIGURE latency_cycles %0d", measured_latency);
 
+    // latency by spacing from the previous sample, the last group for longer gaps
+    for (int spacing = SPACING; spacing <= SPACING + 2; spacing++) begin
+      longint lowest;
+      longint highest;
+      int count;
+      lowest = -1;
+      highest = -1;
+      count = 0;
+      for (int n = 1; n < departed_count; n++) begin
+        longint gap;
+        longint latency;
+        gap = arrival_cycle[n] - arrival_cycle[n - 1];
+        latency = departure_cycle[n] - arrival_cycle[n];
+        if (gap == spacing || (spacing == SPACING + 2 && gap > spacing)) begin
+          if (count == 0 || latency < lowest) lowest = latency;
+          if (count == 0 || latency > highest) highest = latency;
+          count = count + 1;
+        end
+      end
+      if (spacing == SPACING + 2) begin
+        $display("latency at spacing %0d or more: %0d to %0d cycles over %0d samples",
+                 spacing, lowest, highest, count);
+      end else begin
+        $display("latency at spacing %0d: %0d to %0d cycles over %0d samples",
+                 spacing, lowest, highest, count);
+      end
+    end
+
     // the marked section, else the longest run at 8-cycle spacing
     best_start = 0;
     best_length = 0;

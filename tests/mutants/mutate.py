@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Write a copy of the RTL with one of the sign-off check's surviving mutants."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Each change is (file, pattern, replacement), and the pattern must match
+# exactly once in the current RTL. A rename in the RTL therefore stops the
+# copy instead of leaving an unmutated design. The numbers and wording follow
+# the mutant list of sign-off run signoff-04 (mutants/mutants.csv).
+MUTANTS = {
+    1: {
+        "change": "u_apb_bridge.u_ack_sync.meta is never reset",
+        "edits": [
+            ("rtl/ecr_sync.sv", r"\Z",
+             "\n// first stage without reset, for u_ack_sync only\n"
+             "module ecr_sync_unreset #(\n"
+             "  parameter logic RESET_VALUE = 1'b0\n"
+             ") (\n"
+             "  input  logic clk,\n"
+             "  input  logic rst_n,\n"
+             "  input  logic d,\n"
+             "  output logic q\n"
+             ");\n\n"
+             "  logic meta;\n\n"
+             "  always_ff @(posedge clk) begin\n"
+             "    meta <= d;\n"
+             "  end\n\n"
+             "  always_ff @(posedge clk or negedge rst_n) begin\n"
+             "    if (!rst_n) begin\n"
+             "      q <= RESET_VALUE;\n"
+             "    end else begin\n"
+             "      q <= meta;\n"
+             "    end\n"
+             "  end\n\n"
+             "endmodule\n"),
+            ("rtl/ecr_apb_bridge.sv",
+             r"ecr_sync(\s*#\(\s*\.RESET_VALUE\(1'b0\)\s*\)\s*u_ack_sync\b)",
+             r"ecr_sync_unreset\1"),
+        ],
+    },
+    5: {
+        "change": "u_canceller.g_lane[3].u_lane.product_tag is never reset",
+        "edits": [
+            ("rtl/ecr_lane.sv", r"\n\s*product_tag <= '0;", ""),
+        ],
+    },
+    30: {
+        "change": "'pair_active[p] && (pair_phase[p] == 3'd7)' inverted, in the logic of pair_drain",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"if \(pair_active\[p\] && \(pair_phase\[p\] == 3'd7\)\) begin(\s*pair_drain\[p\] <= 2'd3;)",
+             r"if ((p == PAIR_MUTATED) ^ (pair_active[p] && (pair_phase[p] == 3'd7))) begin\1"),
+        ],
+    },
+    94: {
+        "change": "bit 0 of the value after 'pair_drain[p] <= pair_drain[p] - 2'd1;' inverted "
+                  "in 'pair_drain[p] <= 2'd3;'",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"(pair_drain\[p\] <= 2'd3;\s*)end else if \(pair_drain\[p\] != 2'd0\) begin\s*"
+             r"pair_drain\[p\] <= pair_drain\[p\] - 2'd1;\s*end",
+             r"\1end else begin\n"
+             r"          pair_drain[p] <= ((pair_drain[p] != 2'd0) ? pair_drain[p] - 2'd1 : pair_drain[p])"
+             r" ^ {1'b0, p == PAIR_MUTATED};\n"
+             r"        end"),
+        ],
+    },
+    102: {
+        "change": "bit 1 of the value after 'pair_drain[p] <= 2'd3;' stuck at 0",
+        "edits": [
+            ("rtl/ecr_canceller.sv", r"pair_drain\[p\] <= 2'd3;",
+             r"pair_drain[p] <= (p == PAIR_MUTATED) ? 2'd1 : 2'd3;"),
+            ("rtl/ecr_canceller.sv", r"pair_drain\[p\] <= pair_drain\[p\] - 2'd1;",
+             r"pair_drain[p] <= (pair_drain[p] - 2'd1) & ((p == PAIR_MUTATED) ? 2'd1 : 2'd3);"),
+        ],
+    },
+    109: {
+        "change": "u_ref_delay.broadcast_slot inverted as the condition of 'bcast <= {delayed1, delayed0};'",
+        "edits": [
+            ("rtl/ecr_ref_delay.sv",
+             r"end else if \(broadcast_slot\) begin(\s*bcast <= \{delayed1, delayed0\};)",
+             r"end else if (!broadcast_slot) begin\1"),
+        ],
+    },
+}
+
+# The sign-off list does not name the pair of the three pair_drain mutants.
+PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("number", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("--out", required=True, help="folder of the mutated copy")
+    parser.add_argument("--pair", type=int, default=0, help="pair of lanes for the pair_drain mutants")
+    parser.add_argument("--suffix", default="",
+                        help="appended to every module of the copy, so that it can stand beside the original")
+    parser.add_argument("files", nargs="+", help="the RTL files, as the Makefile lists them")
+    args = parser.parse_args()
+
+    mutant = MUTANTS[args.number]
+    edits = list(mutant["edits"])
+    if args.number in (30, 94, 102):
+        declaration = rf"\1\n  localparam int PAIR_MUTATED = {args.pair};"
+        edits.insert(0, ("rtl/ecr_canceller.sv", PAIR_PATTERN, declaration))
+
+    texts = {name: pathlib.Path(name).read_text() for name in args.files}
+    for name, pattern, replacement in edits:
+        if name not in texts:
+            sys.exit(f"mutant {args.number}: {name} is not among the RTL files")
+        matches = len(re.findall(pattern, texts[name]))
+        if matches != 1:
+            sys.exit(f"mutant {args.number}: {name} matches '{pattern}' {matches} times, not once")
+        texts[name] = re.sub(pattern, replacement, texts[name])
+
+    if args.suffix:
+        names = set()
+        for text in texts.values():
+            names.update(re.findall(r"^\s*module\s+(\w+)", text, flags=re.MULTILINE))
+        for name in texts:
+            for module in names:
+                texts[name] = re.sub(rf"\b{module}\b", module + args.suffix, texts[name])
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    listed = []
+    for name, text in texts.items():
+        path = out / pathlib.Path(name).name
+        path.write_text(text)
+        listed.append(str(path))
+    (out / "files.txt").write_text("\n".join(listed) + "\n")
+    print(f"mutant {args.number}: {mutant['change']}; copy in {out}")
+
+
+if __name__ == "__main__":
+    main()
