@@ -451,6 +451,10 @@ after a transmit sample left is cancelled with it is 19. At 9-cycle spacing it
 is 22. Both are within the limit of 24. The testbench reports the larger as
 ``ref_to_cancel_cycles``.
 
+Both latencies are measured on the RTL and on the synthesised and routed
+netlists, at 8-cycle and 9-cycle spacing. The table is in the verification
+document, section "Latency measurements".
+
 Size
 ====
 
@@ -535,8 +539,9 @@ The outline is a rectangle of 1.6:1 sized for 63% starting utilisation
 (standard cells and macros over the core). At 8 lanes the netlist holds
 1.654 mm2 of cells, every flop counted as the scan flop that replaces it, and
 0.559 mm2 of SRAM, so the core is 3.51 mm2, 2370.24 by 1481.76 um, inside a die
-of 2390.40 by 1504.44 um. The floorplan script computes this from the netlist;
-the numbers are fixed at RTL freeze.
+of 2390.40 by 1504.44 um. These figures were fixed at RTL freeze. The flow's
+settings hold the core size, and the floorplan check holds the die and core to
+them exactly, so the outline no longer follows each synthesis.
 
 The data flow runs from the south pins through the lanes and back out, so the
 lanes, the receive path and the NCO, which hold 87% of the cell area, take the
@@ -569,10 +574,27 @@ Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, which are the block's supply pins; Metal5 straps cross each
 memory's Metal4 supply pins. TopMetal2 is left to the chip.
 
+Registers that take SRAM read data are placed at the SRAM's pins after global
+placement, and each lane's lag-0 partial-sum registers beside their adder. The
+long wire to the next lane is then on the carry side, which has the whole
+period, rather than behind the adder.
+
 The ``clk`` tree starts at the south-centre pin and reaches about 12,400
 flops, the lane and tap clock gates and the six memories. The kit's fanout
-limit of 8 binds the tree too. The ``apb_clk`` tree is small and stays in the
-north centre.
+limit of 8 binds the tree too. Each SRAM's clock pin is driven from two
+buffer levels higher in the tree than the tree builder put it, so the SRAMs
+are clocked about 0.4 ns ahead of the registers that take their read data.
+The read takes 6.4 to 6.8 ns at the slow corner, and the paths into the SRAMs
+keep more than 0.8 ns. The ``apb_clk`` tree is small and stays in the north
+centre.
+
+The flow extracts each routed stage as sign-off does (the kit's nominal rules,
+the slow corner at 1.12 and the fast corner at 0.88 times the nominal
+capacitance) and times each mode on its own. Its last report agreed with
+sign-off within 1 ps on closure-02 and closure-04. Repair on estimates aims
+0.1 ns past zero setup slack and 0.07 ns past zero hold slack. An ECO stage
+repairs what is left on the extracted parasitics and keeps 0.05 ns of hold
+slack at the fast corner for the chip's clock tree.
 
 RTL structure
 =============
