@@ -38,8 +38,8 @@ latency-netlists:
 	@mkdir -p $(dir $(latency_netlist.routed))
 	@echo "latency: routed netlist from $(LATENCY_LAYOUT)/final.def"
 	@rm -f $(latency_netlist.routed)
-	@LATENCY_DEF=$(LATENCY_LAYOUT)/final.def LATENCY_NETLIST=$(latency_netlist.routed) \
-	  openroad -exit -no_init -no_splash -threads $(LATENCY_THREADS) tests/latency/routed_netlist.tcl \
+	@SCAN_DEF=$(LATENCY_LAYOUT)/final.def SCAN_NETLIST=$(latency_netlist.routed) LAYOUT_THREADS=$(LATENCY_THREADS) \
+	  openroad -exit -no_init -no_splash flow/scan_netlist.tcl \
 	  > $(dir $(latency_netlist.routed))netlist.log 2>&1 \
 	  || { tail -n 20 $(dir $(latency_netlist.routed))netlist.log; rm -f $(latency_netlist.routed); exit 1; }
 	@test -s $(latency_netlist.routed) || { echo "latency: no routed netlist written"; exit 1; }
