@@ -1,4 +1,4 @@
-# Routed netlist for the scan shift simulation
+# Logic netlist of a routed layout, for the scan shift and gate-level runs
 
 source [file join [file dirname [info script]] stage.tcl]
 
