@@ -2,7 +2,8 @@
 
 # The layout and the sign-off run that the views and figures come from. The
 # release takes its own, for example
-#   make handoff handoff-check HANDOFF_LAYOUT=build/release/layout HANDOFF_SIGNOFF=build/signoff-release
+#   make handoff handoff-check handoff-doc HANDOFF_LAYOUT=build/release/layout \
+#     HANDOFF_SIGNOFF=build/signoff-release HANDOFF_RUN=signoff-release
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_SIGNOFF ?= build/signoff/$(LAYOUT_TOP)
 HANDOFF_DIR ?= build/handoff
@@ -126,8 +127,8 @@ handoff: $(handoff_name).gds $(handoff_name).lef $(handoff_name).v \
 # Timing of the views
 # A fresh timer reads only the hand-off netlist, SPEF, SDC and the kit's
 # Liberty, one mode and corner at a time. Its worst slack must come within
-# 5 ps of the sign-off run's, and the clock and port figures of the
-# integration notes come from the same sessions.
+# 5 ps of the sign-off run's, and the clock, port and reference figures of
+# the integration notes come from the same sessions.
 handoff_figures := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/timing/$(mode)_$(corner).tsv))
 
@@ -146,10 +147,24 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_timing,$(mode),$(corner)))))
 
+# The figure tables name the sign-off run and the layout's commit, which a
+# release run gives, for example HANDOFF_RUN=signoff-release HANDOFF_COMMIT=1a2b3c4.
+HANDOFF_RUN ?= $(HANDOFF_SIGNOFF)
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+
 .PHONY: handoff-check
-handoff-check: $(handoff_figures) scripts/handoff_figures.py
+handoff-check: $(handoff_figures) $(handoff_name).lef scripts/handoff_figures.py
 	$(HANDOFF_PYTHON) scripts/handoff_figures.py --signoff $(HANDOFF_SIGNOFF)/report.json \
-	  --out $(HANDOFF_DIR)/timing.rst $(handoff_figures)
+	  --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' --antenna $(HANDOFF_WORK)/antenna.tsv \
+	  --abstract $(handoff_name).lef --tech-lef $(handoff_kit)/lef/sg13g2_tech.lef \
+	  --out $(HANDOFF_DIR)/handoff_figures.rst $(handoff_figures)
+
+# Figures of the integration notes
+# Only a passing check is copied, so the notes never show a layout whose
+# views missed sign-off's timing.
+.PHONY: handoff-doc
+handoff-doc: handoff-check
+	cp $(HANDOFF_DIR)/handoff_figures.rst doc/handoff_figures.rst
 
 # Placed cells by unit, from the final DEF
 # The viewer writes each unit's cells, the macros and the pins to a list, and

@@ -13,12 +13,12 @@ proc figure {args} {
   puts $::figures [join $args \t]
 }
 proc ns {seconds} {
-  return [format %.4f [sta::time_sta_ui $seconds]]
+  return [format %.5f [sta::time_sta_ui $seconds]]
 }
 
 # Worst slack
-figure worst setup [format %.4f [worst_slack -max]]
-figure worst hold [format %.4f [worst_slack -min]]
+figure worst setup [format %.5f [worst_slack -max]]
+figure worst hold [format %.5f [worst_slack -min]]
 
 # Interfaces
 set interfaces {
@@ -41,6 +41,20 @@ foreach {interface side patterns} $interfaces {
   }
 }
 
+# Clock uncertainty
+# The timer has no query for a clock's uncertainty, so it is measured as the
+# slack that the worst frequency-word input path gains once it is zero.
+proc fw_in_slack {delay} {
+  set ends [find_timing_paths -from [get_ports fw_in*] -path_delay $delay -group_path_count 1 -sort_by_slack]
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set with_uncertainty [list [fw_in_slack max] [fw_in_slack min]]
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+foreach delay {max min} check {setup hold} before $with_uncertainty {
+  figure uncertainty clk $check [format %.5f [expr {[fw_in_slack $delay] - $before}]]
+}
+
 # Insertion delay
 # The derates are taken off here, so the latencies are those of the extracted
 # tree alone. Sinks are the rising-edge clock pins of flops and SRAMs.
@@ -60,14 +74,35 @@ proc latency_range {pins} {
   set values [lmap pin $pins {latency $pin}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  return [list [format %.4f $low] [format %.4f $high] [format %.4f [expr {$high - $low}]] [llength $values]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [lmap value [list $low $high [expr {$high - $low}] $mean] {format %.5f $value}]
 }
 foreach clock {clk apb_clk} {
   set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
   if {[llength $sinks] == 0} {
     error "$clock reaches no register"
   }
-  figure clock $clock all {*}[latency_range $sinks]
+  figure clock $clock all {*}[latency_range $sinks] [llength $sinks]
+}
+
+# Reference pins of the port delays
+set sdc_file [open $::env(HANDOFF_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set references [dict create]
+foreach {match clock pin} [regexp -all -inline -- {-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+  dict lappend references $clock $pin
+}
+foreach clock {clk apb_clk} {
+  if {![dict exists $references $clock]} {
+    error "the constraints give $clock no reference pin"
+  }
+  set pins [lsort -unique [dict get $references $clock]]
+  if {[llength $pins] != 1} {
+    error "the constraints give $clock [llength $pins] reference pins"
+  }
+  set pin [lindex $pins 0]
+  figure reference $clock $pin [format %.5f [latency [get_pins $pin]]]
 }
 
 # Registers behind the frequency word
@@ -91,8 +126,10 @@ proc clock_pins_of {pins} {
 }
 set launch [get_fanin -to [get_ports fw_out*] -startpoints_only -flat]
 set capture [get_fanout -from [get_ports fw_in*] -endpoints_only -flat]
-figure clock clk fw_out {*}[latency_range [clock_pins_of $launch]]
-figure clock clk fw_in {*}[latency_range [clock_pins_of $capture]]
+set launch_pins [clock_pins_of $launch]
+set capture_pins [clock_pins_of $capture]
+figure clock clk fw_out {*}[latency_range $launch_pins] [llength $launch_pins]
+figure clock clk fw_in {*}[latency_range $capture_pins] [llength $capture_pins]
 
 close $figures
 puts "clock_report: $mode $corner written"
