@@ -392,22 +392,24 @@ cancellation figures from the two impulse-timing sections.
      - 6
      - 19
      - 22
-     - latency-01, and sign-off's bench check in bench-01
-   * - synthesised netlist, that of layout route-04
+     - latency-02, and sign-off's bench check in signoff-05
+   * - synthesised netlist, that of layout route-05
      - 6
      - 6
      - 19
      - 22
-     - latency-01
-   * - routed netlist, layout route-04
+     - latency-02
+   * - routed netlist, layout route-05
      - 6
      - 6
      - 19
      - 22
-     - latency-01
+     - latency-02
 
-The runs are recorded in the run record "Latency on the RTL and both
-netlists". The netlists run with the kit's cell models and no delays, from
+Run latency-02 is the ``make latency`` step of ``make signoff`` in the fresh
+clone of commit ``80a405f`` that built the release layout, route-05 (run
+signoff-05). Run latency-01 gave the same figures on route-04. Both are
+recorded in the run record "Latency on the RTL and both netlists". The netlists run with the kit's cell models and no delays, from
 unknown values. The routed netlist is written from the layout's DEF by
 OpenROAD (``read_def``, ``write_verilog``) without fill, decap and antenna
 cells. It has scan flops, and the bench holds ``scan_en`` and ``test_mode`` at

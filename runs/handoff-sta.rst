@@ -188,3 +188,28 @@ Not checked
 Only OpenSTA read the hand-off SDC files. The Liberty timing views were
 written but not compared with the flat timing. The antenna figures were not
 checked by an antenna run at chip level, since there is no chip here.
+
+handoff-02: the release layout
+==============================
+
+In the fresh clone of commit ``80a405f`` that built route-05 (run
+signoff-05), ``make handoff handoff-check handoff-doc handoff-picture
+HANDOFF_RUN=signoff-05 HANDOFF_COMMIT=80a405f HANDOFF_THREADS=4`` wrote the
+views, timed them in fresh sessions and wrote the integration figures in 18
+minutes. Every session ran without a warning or an error, and every worst
+slack came within 1.1 ps of sign-off:
+
+.. code-block:: text
+
+   mode   corner   setup  sign-off  ps     hold   sign-off  ps
+   func   slow     0.339  0.339     0.0    0.194  0.194     0.0
+   func   typical  2.224  2.223    +1.1    0.112  0.112     0.0
+   func   fast     2.765  2.766    -1.0    0.061  0.061     0.0
+   shift  slow     1.177  1.177     0.0    0.194  0.194     0.0
+   shift  typical  4.045  4.045     0.0    0.112  0.112     0.0
+   shift  fast     5.558  5.558     0.0    0.061  0.061     0.0
+
+The figures of the integration notes are those of this run. The frequency
+word has a setup window of 4.12 ns at the slow corner, and the receiving
+instance may be clocked up to 0.35 ns after the driving one at the fast
+corner.

@@ -52,3 +52,18 @@ Not covered: the runs have no delays, so they show cycles and not timing,
 which sign-off's timing checks cover. Only ``workload`` runs here, since it
 holds both impulse-timing sections. A release layout is measured by rerunning
 the targets with ``LATENCY_SYNTH`` and ``LATENCY_LAYOUT`` set to its folders.
+
+latency-02: the release layout
+==============================
+
+``make signoff`` in the fresh clone of commit ``80a405f`` ran ``make
+latency`` on its own build: the RTL, the synthesised netlist and the routed
+netlist of route-05, the release layout (run signoff-05). The figures equal
+those of latency-01:
+
+.. code-block:: text
+
+   design  rx to tx, 8  rx to tx, 9  ref to cancel, 8  ref to cancel, 9
+   rtl     6            6            19                22
+   synth   6            6            19                22
+   routed  6            6            19                22

@@ -24,3 +24,4 @@ closure-02,2026-12-24,8f40602+,eco,8,119579,2324047,0.000,0.00,0.102,456,0,extra
 closure-03,2026-12-24,8f40602+,eco,8,118237,2314696,0.000,0.00,0.088,452,0,setup margin 0.1 ns; SRAM clocks two tree levels up; lane hand-off registers at their adders; setup +0.028 ns at slow from capture SRAM read
 closure-04,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,SRAM read registers at their pins; hold margin 0.07 ns; the ECO stage found nothing below its aims; sign-off +0.307/+0.053 ns (so-04) and 119.7 mW (so-04p)
 closure-05,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,fresh folder: final.def identical to closure-04; 10.1 minutes from netlist to GDS and timing reports; an idle ECO now reuses the routed extraction
+route-05,2026-12-24,80a405f,eco,8,118271,2317381,0.000,0.00,0.061,536,0,fresh clone with an empty build folder; lane sums as packed words; flow +0.339/+0.061 ns equal to sign-off; SIGNOFF OPEN on rtl only (signoff-05)

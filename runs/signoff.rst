@@ -144,3 +144,65 @@ commit ``ac530d3``.
    SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Its figures are recorded in ``runs/signoff.csv``.
+
+signoff-05: route-05 from a fresh clone, recorded
+=================================================
+
+A fresh clone of commit ``80a405f`` with an empty build folder ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record``: synthesis, the layout flow with
+its ECO stage, the project's own checks and the whole sign-off, in 55 minutes.
+The layout, route-05, is the first on the frozen outline, the flow's
+extraction and the packed lane sums. Its DEF is identical to the one that the
+same commit built in the working build folder before (run int2). The clone lay
+outside the project's usual place, so the lock check had no locked copy to
+compare and was not applicable; ``signoff lock`` passes in the project.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 532 s
+   PASS  clocks       16 of 16 items passed, 1042 s
+   PASS  routing      6 of 6 items passed, 1548 s
+   PASS  power        4 of 4 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 2035 s
+   PASS  gatesim      16 of 16 items passed, 2130 s
+   OPEN  rtl          5 of 6 items passed, 2202 s
+         fail registers: 9575 of 12466 registers' next states differ from the RTL
+   PASS  mutants      2 of 2 items passed, 2344 s
+   PASS  lvs          12 of 12 items passed, 2363 s
+   PASS  ir           2 of 2 items passed, 2464 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN tarawera_ecr (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The rtl check pairs every register now, and its open item is the one that
+``signoff/pending`` lists (``runs/rtl-check.rst``). The recorded figures moved
+against signoff-04 as the closure work intended: setup slack from +0.134 to
++0.339 ns, hold slack from +0.036 to +0.061 ns, cell area 0.2% down, wire
+length 2.2% up.
+
+.. list-table:: Main figures of signoff-05
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func``, slow
+     - +0.339 ns
+   * - hold slack, fast
+     - +0.061 ns
+   * - clock insertion, ``clk``, slow (mean)
+     - 1.871 ns
+   * - clock skew
+     - 0.180 ns
+   * - power (workload)
+     - 120.5 mW
+   * - static IR drop
+     - 0.13% (1.61 mV)
+   * - core and die
+     - 2370.24 x 1481.76 um, 2390.40 x 1504.44 um (3,596,213 um2)
+   * - utilisation at the end
+     - 66.0%
+   * - placed cells, cell area
+     - 118,271, 1.759 mm2
+   * - router and DRC markers
+     - 0, 0
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 90% over all modules, 85% in control logic
