@@ -588,7 +588,10 @@ changed or when no edge fell in a reset, since it would then have checked
 nothing.
 
 Sign-off's mutant check (run signoff-04) left six survivors, each of which
-changes no output port under the interface specification. Its runs see only
+changes no output port under the interface specification. Since the lanes'
+sums became packed words, the check numbers the same six 1, 5, 31, 94, 103 and
+110 (run signoff-05); the table keeps the numbers of signoff-04, which the
+make targets use. Its runs see only
 the ports, so it still lists them. ``make sim-inside-mutants`` writes each of
 them into a copy of the current RTL in the build folder
 (``tests/mutants/mutate.py``) and runs ``resets`` with the checks above. Each
