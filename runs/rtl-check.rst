@@ -135,7 +135,12 @@ differing, so the wrapper went back to the plain cell instance. The
 failure is listed in ``signoff/pending`` with a reason starting ``tool:``, and
 the equivalence check (``make equivalence``) stands in for these registers.
 
-Not run here: the layout past the scan swap, and with it the routed rtl check,
-gate-level simulation and every physical check on the new netlist. The
-reference layout, route-04, holds the old register names and no longer pairs
-with this RTL.
+On the routed layout
+====================
+
+The full sign-off of route-05 (run signoff-05, a fresh clone of commit
+``80a405f``) gave the same figures as trial 2 on the routed netlist: every
+register paired, 9,575 next states differing and 402 registers undecided, so
+the check ended OPEN on the row in ``signoff/pending``. The equivalence check
+of the same routed netlist with the RTL (``make equivalence``) ended
+EQUIVALENT, with ``scan_en`` held at 0.
