@@ -206,3 +206,35 @@ length 2.2% up.
      - 0, 0
    * - coverage, mutants
      - lines 100%, branches 99.7%; 90% over all modules, 85% in control logic
+
+release-01: release 1.0 on route-05
+===================================
+
+In the same clone, after ``make handoff handoff-check handoff-doc`` and the
+commit of the record and the generated figures (``2a64958``), ``signoff run
+signoff/tarawera_ecr.toml -j 8 --release --out build/signoff-release`` judged
+route-05 again with the release bars, in 47 minutes. The clone now lay beside
+the project, so the lock check compared the locked copy and passed, and the
+record check found every figure within its bound of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 653 s
+   PASS  gatesim      16 of 16 items passed, 2201 s
+   PASS  lvs          12 of 12 items passed, 2674 s
+   PASS  mutants      2 of 2 items passed, 2686 s
+   FAIL  rtl          5 of 6 items passed, 2696 s
+         fail registers: 9575 of 12466 registers' next states differ from the RTL
+   PASS  drc          3 of 3 items passed, 2786 s
+   PASS  ir           2 of 2 items passed, 2787 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL tarawera_ecr (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+
+A release admits no open item, so the rtl item that ``signoff/pending`` lists
+as a limit of the check counts as a failure here. It is the only one, with
+the same figure as in signoff-05 (9,575 of 12,466 registers, all behind the
+lanes' clock gates), and the project's equivalence check proves the same
+routed netlist equal to the RTL (``runs/rtl-check.rst``). Every other check
+passed, the extra DRC rules and the density check being left out of a release
+of this size by sign-off itself.
