@@ -48,7 +48,7 @@ The netlist of the packed form is the reference netlist with 1,656 register
 names changed and nothing else: replacing ``sum_re[a][i][b]`` with
 ``sum_re[(2a+i)*26+b]`` in the reference gives the new file byte for byte.
 The equivalence check of the new netlist with the new RTL
-(``tools/eqcheck.sh`` with the synthesis stages) ended EQUIVALENT, and the
+(the script behind ``make equivalence``, with the synthesis stages) ended EQUIVALENT, and the
 lock, design and bench checks passed with the bench's figures unchanged
 (``latency_cycles 6``, ``cycles_per_sample 8``, ``ref_to_cancel_cycles 22``).
 
