@@ -52,37 +52,42 @@ module ecr_canceller #(
   end
 
   // Clones for each pair of lanes
-  logic        pair_active    [PAIRS];
-  logic [2:0]  pair_phase     [PAIRS];
-  logic [1:0]  pair_drain     [PAIRS];
-  logic [55:0] pair_broadcast [PAIRS];
-  logic [3:0]  pair_error     [PAIRS];
-  logic        pair_update    [PAIRS];
-  // STEP is cloned with the rest, because the bank is far from the lanes'
-  // shifters (-1.11 ns in one trial placement).
-  logic [3:0]  pair_step      [PAIRS];
-
+  // Each pair's registers, and each lane's tap read register below, stand in
+  // a generate block of their own. Sign-off's RTL reader numbers the elements
+  // of an unpacked array from the top, so in an array its element p would get
+  // synthesis's name of element PAIRS-1-p. Packed words would name them
+  // alike as well, but synthesis then maps the tap read differently.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic        active;
+    logic [2:0]  phase;
+    logic [1:0]  drain;
+    logic [55:0] broadcast;
+    logic [3:0]  error;
+    logic        update;
+    // STEP is cloned with the rest, because the bank is far from the lanes'
+    // shifters (-1.11 ns in one trial placement).
+    logic [3:0]  step_copy;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_active[p] <= 1'b0;
-        pair_phase[p] <= '0;
-        pair_drain[p] <= '0;
-        pair_broadcast[p] <= '0;
-        pair_error[p] <= '0;
-        pair_update[p] <= 1'b0;
-        pair_step[p] <= '0;
+        active <= 1'b0;
+        phase <= '0;
+        drain <= '0;
+        broadcast <= '0;
+        error <= '0;
+        update <= 1'b0;
+        step_copy <= '0;
       end else begin
-        pair_active[p] <= !slot[3];
-        pair_phase[p] <= slot[2:0];
-        pair_broadcast[p] <= bcast;
-        pair_error[p] <= error_register;
-        pair_update[p] <= enable_register;
-        pair_step[p] <= step;
-        if (pair_active[p] && (pair_phase[p] == 3'd7)) begin
-          pair_drain[p] <= 2'd3;
-        end else if (pair_drain[p] != 2'd0) begin
-          pair_drain[p] <= pair_drain[p] - 2'd1;
+        active <= !slot[3];
+        phase <= slot[2:0];
+        broadcast <= bcast;
+        error <= error_register;
+        update <= enable_register;
+        step_copy <= step;
+        if (active && (phase == 3'd7)) begin
+          drain <= 2'd3;
+        end else if (drain != 2'd0) begin
+          drain <= drain - 2'd1;
         end
       end
     end
@@ -97,7 +102,7 @@ module ecr_canceller #(
     if (!rst_n) begin
       regressor_1 <= '0;
       regressor_2 <= '0;
-    end else if (pair_active[0] && (pair_phase[0] == 3'd6)) begin
+    end else if (g_pair[0].active && (g_pair[0].phase == 3'd6)) begin
       regressor_1 <= lane_operand[0];
       regressor_2 <= regressor_1;
     end
@@ -123,19 +128,19 @@ module ecr_canceller #(
     // lag 2l+1 complete and tap_sat clears before the lane clock stops. It is
     // also open during reset, so that a simulation that starts with the reset
     // already low still clocks the reset into every lane register.
-    assign lane_enable[l] = pair_active[PAIR] || (pair_drain[PAIR] != 2'd0) || lane_write[l] || !rst_n;
+    assign lane_enable[l] = g_pair[PAIR].active || (g_pair[PAIR].drain != 2'd0) || lane_write[l] || !rst_n;
 
     ecr_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .clock_enable  (lane_enable[l]),
-      .active        (pair_active[PAIR]),
-      .phase         (pair_phase[PAIR]),
-      .broadcast     (pair_broadcast[PAIR]),
-      .error_sign    (pair_error[PAIR]),
-      .update_enable (pair_update[PAIR]),
-      .step          (pair_step[PAIR]),
+      .active        (g_pair[PAIR].active),
+      .phase         (g_pair[PAIR].phase),
+      .broadcast     (g_pair[PAIR].broadcast),
+      .error_sign    (g_pair[PAIR].error),
+      .update_enable (g_pair[PAIR].update),
+      .step          (g_pair[PAIR].step_copy),
       .regressor_in  (regressor_chain[l]),
       .regressor_out (regressor_chain[l + 1]),
       .carry_in      (sum_chain[l + 1]),
@@ -159,16 +164,18 @@ module ecr_canceller #(
   // TAP_INDEX, and both halves still come from one cycle.
   logic [47:0] lane_rdata_q [LANES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_rdata_q[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_rdata_q[l] <= lane_rdata[l];
+  for (genvar l = 0; l < LANES; l++) begin : g_tap_read
+    logic [47:0] rdata;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rdata <= '0;
+      end else begin
+        rdata <= lane_rdata[l];
       end
     end
+
+    assign lane_rdata_q[l] = rdata;
   end
 
   always_comb begin

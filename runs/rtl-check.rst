@@ -144,3 +144,96 @@ register paired, 9,575 next states differing and 402 registers undecided, so
 the check ended OPEN on the row in ``signoff/pending``. The equivalence check
 of the same routed netlist with the RTL (``make equivalence``) ended
 EQUIVALENT, with ``scan_en`` held at 0.
+
+Mirrored elements of one-dimensional arrays
+===========================================
+
+The ``tool:`` row above was wrong. The registers that differed all read the
+canceller's per-pair clones (``pair_active``, ``pair_phase``, ``pair_drain``,
+``pair_broadcast``, ``pair_error``, ``pair_update`` and ``pair_step``), and the
+lanes' clock enables are built from ``pair_active`` as well. The clones were
+one-dimensional unpacked arrays (``logic pair_active [PAIRS]``) written in a
+generate loop under an asynchronous reset, and so were the tap read registers
+``lane_rdata_q``.
+
+The check's RTL reader (the commands of ``read.ys`` in the check's
+``rtl/read_slang-written`` folder) turns such an array into one vector with
+element 0 in the top bit. A four-element copy of the pattern (``logic r [4]``,
+``r[p] <= d[p]`` in ``g[p]``, asynchronous reset) came out of those commands
+as:
+
+.. code-block:: text
+
+   always @(posedge clk, negedge rst_n)
+     if (!rst_n) r[2] <= 1'h0;
+     else r[2] <= d[1];
+   always @(posedge clk, negedge rst_n)
+     if (!rst_n) r[3] <= 1'h0;
+     else r[3] <= d[0];
+
+Synthesis names element ``p`` ``r[p]``. For one-bit elements the names are
+the same, so the check paired pair 0 with pair 3 and pair 1 with pair 2, and
+everything that reads them differed. The multi-bit arrays got names that
+matched nothing and were paired by behaviour instead.
+
+Fix
+---
+
+In ``rtl/ecr_canceller.sv`` each pair's clones are registers of the generate
+block ``g_pair`` (``g_pair[p].active`` and so on, ``g_pair[p].step_copy`` for
+STEP), and each lane's tap read register is ``g_tap_read[l].rdata``. No other
+register of ``rtl/`` is declared as an unpacked array.
+
+Packed words were tried first (``logic [PAIRS-1:0][2:0] pair_phase``). They
+name the bits alike in both tools as well, but synthesis then mapped the tap
+read differently: 105,317 cells against 105,212, and 586 more netlist lines.
+The generate blocks give the reference netlist with register names changed
+and nothing else. Replacing, in the netlist of the arrays,
+
+.. code-block:: text
+
+   u_canceller.pair_step[p]      -> u_canceller.g_pair[p].step_copy
+   u_canceller.pair_NAME[p]      -> u_canceller.g_pair[p].NAME
+   u_canceller.lane_rdata_q[l]   -> u_canceller.g_tap_read[l].rdata
+
+(``sed``, 2,806 changed lines) gives the new netlist byte for byte (``cmp``).
+The same substitution on the packed trial's netlist does not, which shows
+that the comparison can fail. The lock, design and bench checks passed with
+the bench's figures unchanged (``make bench``, in ``build/signoff-bench``).
+The three inside-bench mutants of the drain counter (``tests/mutants/mutate.py``)
+follow the new names.
+
+Result
+------
+
+The rtl check alone (``signoff run signoff/tarawera_ecr.toml -j 8 --only rtl
+--out build/so-rtl-11``, 702 s) on layout route-06, the layout flow's result
+for the new netlist, passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 702 s
+         note: not a full proof: 1176 of 38395 compare points rest on 20000
+         random cycles (u_canceller.g_lane[0].u_lane.product_im_im[10], ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-05 (route-05)
+     - route-06
+   * - registers whose next state differs
+     - 9,575 of 12,466
+     - 0
+   * - registers undecided, resting on the random runs
+     - 402
+     - 1,176
+   * - verdict of the rtl check
+     - FAIL, listed as ``tool:`` in ``signoff/pending``
+     - PASS
+
+The undecided registers are all multiplier products: the lanes' four
+products (768 bits), the receive path's gain products (76), the de-rotator's
+(208) and the frequency loop's (112), and 12 bits beside them. More of them
+are undecided now because the lanes' products were counted as differing
+before. The row is removed from ``signoff/pending``.

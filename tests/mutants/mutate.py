@@ -48,33 +48,32 @@ MUTANTS = {
         ],
     },
     30: {
-        "change": "'pair_active[p] && (pair_phase[p] == 3'd7)' inverted, in the logic of pair_drain",
+        "change": "'active && (phase == 3'd7)' inverted, in the logic of g_pair[p].drain",
         "edits": [
             ("rtl/ecr_canceller.sv",
-             r"if \(pair_active\[p\] && \(pair_phase\[p\] == 3'd7\)\) begin(\s*pair_drain\[p\] <= 2'd3;)",
-             r"if ((p == PAIR_MUTATED) ^ (pair_active[p] && (pair_phase[p] == 3'd7))) begin\1"),
+             r"if \(active && \(phase == 3'd7\)\) begin(\s*drain <= 2'd3;)",
+             r"if ((p == PAIR_MUTATED) ^ (active && (phase == 3'd7))) begin\1"),
         ],
     },
     94: {
-        "change": "bit 0 of the value after 'pair_drain[p] <= pair_drain[p] - 2'd1;' inverted "
-                  "in 'pair_drain[p] <= 2'd3;'",
+        "change": "bit 0 of the value after 'drain <= drain - 2'd1;' inverted in 'drain <= 2'd3;'",
         "edits": [
             ("rtl/ecr_canceller.sv",
-             r"(pair_drain\[p\] <= 2'd3;\s*)end else if \(pair_drain\[p\] != 2'd0\) begin\s*"
-             r"pair_drain\[p\] <= pair_drain\[p\] - 2'd1;\s*end",
+             r"(\bdrain <= 2'd3;\s*)end else if \(drain != 2'd0\) begin\s*"
+             r"drain <= drain - 2'd1;\s*end",
              r"\1end else begin\n"
-             r"          pair_drain[p] <= ((pair_drain[p] != 2'd0) ? pair_drain[p] - 2'd1 : pair_drain[p])"
+             r"          drain <= ((drain != 2'd0) ? drain - 2'd1 : drain)"
              r" ^ {1'b0, p == PAIR_MUTATED};\n"
              r"        end"),
         ],
     },
     102: {
-        "change": "bit 1 of the value after 'pair_drain[p] <= 2'd3;' stuck at 0",
+        "change": "bit 1 of the value after 'drain <= 2'd3;' stuck at 0",
         "edits": [
-            ("rtl/ecr_canceller.sv", r"pair_drain\[p\] <= 2'd3;",
-             r"pair_drain[p] <= (p == PAIR_MUTATED) ? 2'd1 : 2'd3;"),
-            ("rtl/ecr_canceller.sv", r"pair_drain\[p\] <= pair_drain\[p\] - 2'd1;",
-             r"pair_drain[p] <= (pair_drain[p] - 2'd1) & ((p == PAIR_MUTATED) ? 2'd1 : 2'd3);"),
+            ("rtl/ecr_canceller.sv", r"\bdrain <= 2'd3;",
+             r"drain <= (p == PAIR_MUTATED) ? 2'd1 : 2'd3;"),
+            ("rtl/ecr_canceller.sv", r"\bdrain <= drain - 2'd1;",
+             r"drain <= (drain - 2'd1) & ((p == PAIR_MUTATED) ? 2'd1 : 2'd3);"),
         ],
     },
     109: {
@@ -87,7 +86,7 @@ MUTANTS = {
     },
 }
 
-# The sign-off list does not name the pair of the three pair_drain mutants.
+# The sign-off list does not name the pair of the three drain mutants.
 PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
 
 
@@ -95,7 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("number", type=int, choices=sorted(MUTANTS))
     parser.add_argument("--out", required=True, help="folder of the mutated copy")
-    parser.add_argument("--pair", type=int, default=0, help="pair of lanes for the pair_drain mutants")
+    parser.add_argument("--pair", type=int, default=0, help="pair of lanes for the drain mutants")
     parser.add_argument("--suffix", default="",
                         help="appended to every module of the copy, so that it can stand beside the original")
     parser.add_argument("files", nargs="+", help="the RTL files, as the Makefile lists them")
