@@ -275,9 +275,16 @@ def check_supply_sources(report, path, config):
     """Every supply feed point of the sign-off configuration lies on a strap of its net."""
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(path).read(8192)).group(1))
     shapes = special_shapes(open(path).read())
-    with open(config, "rb") as source:
-        sources = tomllib.load(source).get("power", {}).get("sources", {})
-    report.check(bool(sources), "supply feed points listed in %s" % os.path.basename(config))
+    sources = {}
+    pending = [config]
+    while pending:
+        with open(pending.pop(), "rb") as source:
+            table = tomllib.load(source)
+        for net, points in table.get("power", {}).get("sources", {}).items():
+            sources.setdefault(net, []).extend(points)
+        included = table.get("include", [])
+        pending += [os.path.join(ROOT, name) for name in ([included] if isinstance(included, str) else included)]
+    report.check(bool(sources), "supply feed points listed in %s or its includes" % os.path.basename(config))
     for net, points in sorted(sources.items()):
         off = []
         for layer, x, y in points:
