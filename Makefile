@@ -64,6 +64,7 @@ include tests/proofs.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # Sign-off judges the netlist and layout of the folders above. SIGNOFF_FLAGS
 # takes --record or --release.
@@ -118,7 +119,7 @@ layout-signoff: layout-final
 # only the RTL and the testbench, so they run beside the flow. A step whose
 # miss signoff/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench sim-inside sim-inside-mutants synth layout-place layout-check \
+CI_STEPS ?= lint model-test bench eco1-bench sim-inside sim-inside-mutants synth layout-place layout-check \
   early layout-final equivalence layout-signoff
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status

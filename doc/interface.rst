@@ -346,6 +346,12 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      -
      - returns bits 63:32 of the snapshot, then ``CAP_ADDR`` increments by 1
        (modulo 1024)
+   * - 0x058
+     - ``TX_CLIP``
+     - RO
+     - 0
+     - clipped transmit samples, 15:0 branch 0 and 31:16 branch 1, cleared
+       by any write (from release 1.1)
 
 A ``TAP_INDEX`` of ``8*LANES`` or more reads zero and ignores writes. Tap
 values are stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
@@ -356,6 +362,38 @@ A capture word holds ``e.re`` in bits 15:0, ``e.im`` in 31:16, ``echo.re`` in
 Register changes take effect in the core within a few cycles of the access,
 which is not aligned to the sample stream. A change that must apply from a
 known sample is made while the stream is stopped.
+
+Transmit clip counters
+----------------------
+
+From release 1.1 the register bank counts, for each transmit branch, the
+output samples in which the narrowing to 14 bits saturated I, Q or both. The
+specification gives the rule in its section "Receive and transmit path".
+Release 1.0.1 has no such register, and 0x058 reads zero there like any other
+unused address.
+
+.. list-table:: ``TX_CLIP`` fields
+   :header-rows: 1
+
+   * - bits
+     - reset
+     - content
+   * - 15:0
+     - 0
+     - clipped samples of transmit branch 0
+   * - 31:16
+     - 0
+     - clipped samples of transmit branch 1
+
+Each counter stops at 0xFFFF and holds there until it is cleared. A write to
+0x058 clears both counters, whatever the data, and the clear is the only
+effect of the write. The counters are core registers, so the core reset clears
+them and the APB reset alone leaves them counting.
+
+The counters follow the sample stream cycle by cycle. A sample's clip is
+counted at the edge that ends the cycle in which its ``tx_valid`` is on the
+port. A read returns the clips counted before the core cycle in which the
+register bank performs it, and a write clears the counters in that same cycle.
 
 Where requests meet
 ===================
@@ -378,6 +416,10 @@ Where requests meet
      - the ``fw_in`` word is applied last
    * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
      - the bit stays set
+   * - clipped transmit sample in the cycle of a ``TX_CLIP`` write (release
+       1.1)
+     - the clear goes first and the sample is counted after it, so the
+       counter of that branch reads 1 and no clip is lost
    * - change of ``LOOP_SRC``
      - effective at the next update point
 
@@ -398,8 +440,10 @@ first beat after release is sample 0.
 
 Core reset alone
    Every core register, tap, sum, counter and configuration register returns
-   to its reset value. Memory contents are kept but read as unwritten (zero),
-   because the written-word counters are cleared. An APB transfer in flight
+   to its reset value. This includes the clip counters of ``TX_CLIP``
+   (release 1.1), which read 0 at the first access after the reset. Memory
+   contents are kept but read as unwritten (zero), because the written-word
+   counters are cleared. An APB transfer in flight
    ends with ``apb_pslverr``; a write in flight may or may not have taken
    effect, and a read in flight returns an error. While the core is in reset,
    every APB access is answered at once with ``apb_pready`` and
@@ -407,7 +451,8 @@ Core reset alone
 
 APB reset alone
    The APB side of the bridge returns to idle. The core keeps running, and its
-   registers keep their values. An access in flight is abandoned; a write may
+   registers keep their values. The clip counters of ``TX_CLIP`` go on
+   counting through the reset. An access in flight is abandoned; a write may
    or may not have taken effect. While the APB reset is asserted, and until its
    release has passed the synchroniser, every access is answered at once with
    ``apb_pready`` and ``apb_pslverr`` high.

@@ -37,6 +37,12 @@ Its methods are the events that the testbench drives:
    * - ``fw_out``
      - list of every word sent on ``fw_out`` so far
 
+The ECO's model (release 1.1) also keeps the two clip counters of
+``TX_CLIP``, which ``reset()`` and any write to 0x058 clear. Its ``receive``
+takes a third argument, ``clip_clear``, for a ``TX_CLIP`` write that the core
+performs in the cycle in which this sample's transmit beat leaves. The clear is
+then made first and the sample's clip is counted after it.
+
 The cycle of a beat only decides whether it is accepted. Everything else is
 scheduled by sample number, as the specification's "Samples and periods"
 section requires, so the model holds no pipeline. It keeps the memories as
@@ -123,6 +129,9 @@ a single line of zeros. No file is longer than 65,536 lines.
      - mark
      - ``arg1``: 1 starts an impulse-timing section, 2 starts the sustained
        full-rate section, 3 ends either
+   * - 0x07
+     - reset, in the ECO bench only (release 1.1)
+     - ``arg1``: 1 core reset, 2 APB reset, 3 both
    * - 0xFF
      - end of case
      -
@@ -134,6 +143,12 @@ accepted. A ``fw_in`` beat always follows an accepted beat, and the beat after
 it has a spacing of 8 or more. A spacing below 8 after an accepted beat is a
 deliberate overrun, and the model drops that beat as the RTL must. The
 generator checks these rules as it writes each case.
+
+A reset operation also waits until 48 core cycles after the last beat. The
+bench then holds the reset for 200 ns and starts the next operation in the
+first ``apb_clk`` cycle after the synchronisers. After a core reset the
+samples are numbered from 0 again, and the expected ``tx_data`` and ``fw_out``
+entries go on from where they stood before it.
 
 Cases
 -----
@@ -189,6 +204,17 @@ prints for ``LANES = 8``.
        Then ``TAP_WI`` and ``TAP_WQ`` in eight patterns that set and clear
        every bit, and the clamp of one tap half at a time in every lane.
      - 62 of 64 taps at a rail
+   * - ``clip_count``, ECO bench only
+     - 2,511
+     - Taps frozen at zero and every symbol held, so the NCO stays at phase
+       zero. A donor at ``GAIN`` 4.0, then at unity gain, where the counts must
+       hold. Clears with data 0 and 0xFFFFFFFF. Single samples that clip I
+       only, Q only or both of one branch or of both, each counted once per
+       branch, and samples whose rounded part is 8191, -8192 (not counted),
+       8192 and -8193 (counted). An APB reset alone must keep the counts, and
+       a core reset and both resets must clear them. The first access after
+       each reset is a read of ``TX_CLIP``.
+     - 131 and 132 of 800 donor samples clipped at gain 4
 
 The end of ``taps`` checks two things that the rest of the case hides. Each
 half of the tap write data is read back after a write of the other half, and
@@ -506,6 +532,93 @@ the word being written. Each ``CAP_LO`` read starts at one of the sixteen
 phases, so some of them meet a capture write. ``CAP_BUSY`` must be set during
 the capture and ``CAP_DONE`` after it, and every word must then read back as
 it did during the capture.
+
+Transmit clip counters
+----------------------
+
+The clip counters of release 1.1 are checked by the ECO bench. This is the
+testbench with the ECO's bench patch applied, in the patched copy that ``make
+eco1-source`` writes to ``build/eco1/source``, and ``make eco1-bench`` runs the
+sign-off bench check of the ECO configuration on that copy. The ECO bench
+keeps the eight runs above and adds three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - compared
+     - seconds
+   * - ``clip_count``
+     - case ``clip_count``
+     - every beat, ``fw_out`` word and read
+     - 0.2
+   * - ``clip_meet``
+     - the bench's own clip stream and transfers
+     - ``TX_CLIP`` after reads and clears at every phase, a clear with the
+       stream stopped, and each reset in mid-traffic
+     - 0.04
+   * - ``clip_stop``
+     - the bench's own clip stream
+     - ``TX_CLIP`` at the stop of each counter and after a clear
+     - 5.0
+
+In the clip stream the taps are frozen at zero and ``GAIN`` is 0xFFFF. Branch
+0 receives 1500 - j1200 on every sample, which clips at any NCO phase. Branch
+1 receives the same value on some samples and zero on the others, which gives
+a zero output. The bench counts the clips itself from the samples it sent and
+the edges at which their ``tx_valid`` was sampled.
+
+The ``clip_meet`` run streams at 8-cycle spacing, with branch 1 clipping on two
+samples in three. It first reads ``TX_CLIP`` with the setup phase at each of
+the sixteen ``apb_clk`` phases against the sample period, as ``host_slots``
+does. For each half of the ``clk`` period in which a setup phase can fall,
+exactly one access delay from 0 to 63 edges must agree with every read made
+there, and the run found 7 and 6 edges. It then clears ``TX_CLIP`` at each of the sixteen
+phases, with different write data each time, and reads it back from the
+opposite phase. Every read must hold the clips from the clear up to the read,
+and exactly one clear in each half of the ``clk`` period must fall in the
+cycle of a clipped sample. Last, it clears with the stream stopped, asserts
+the APB reset alone in mid-traffic, and then the core reset and both resets
+in mid-traffic. The first access after each reset is a read of ``TX_CLIP``,
+which must show the counts going on after the APB reset and 0 after the
+others.
+
+The ``clip_stop`` run sends 65,542 clipped samples at 8-cycle spacing. Branch 0
+clips on every sample and branch 1 from sample 4, so branch 0 stops at 0xFFFF
+four samples before branch 1. The stream pauses after 65,533, 65,535, 65,538
+and 65,542 samples, and ``TX_CLIP`` must read 0xFFF9FFFD, 0xFFFBFFFF,
+0xFFFEFFFF and 0xFFFFFFFF. A write of 0xFFFFFFFF then clears both counters, and
+a read one sample later must give 0x00010001.
+
+All eleven runs passed in the sign-off bench check of the ECO configuration
+(lock, design and bench checks only) that ``make eco1-bench`` ran on the
+present patches, with logs in ``build/signoff-eco1-bench``. The bench check
+took 145 s, and the times in the table are from it. Its ``clip_meet`` log
+shows both meets:
+
+.. code-block:: text
+
+   TX_CLIP access 7 edges after a setup phase in half 0 of the clk period
+   TX_CLIP access 6 edges after a setup phase in half 1 of the clk period
+   clear at phase 3 met the clipped sample 144 at edge 1271, TX_CLIP then read 00050008
+   clear at phase 6 met the clipped sample 190 at edge 1639, TX_CLIP then read 00060008
+   1 of the clears met a clipped sample of both branches
+
+The same run was made outside sign-off on a scratch copy of the ECO's RTL in
+which the clear loads ``count <= '0``, so a clip in the cycle of the clear is lost. It failed
+at both meets and nowhere else, and each of the two reads was one short on
+every branch whose clipped sample met the clear:
+
+.. code-block:: text
+
+   BENCH FAIL clip_meet: clear at phase 3, edge 1271: TX_CLIP read 00050007 at edge 1331, expected 00050008
+   BENCH FAIL clip_meet: clear at phase 6, edge 1639: TX_CLIP read 00050007 at edge 1699, expected 00060008
+   BENCH FAIL clip_meet: 2 failures
+
+Coverage and mutants of the ECO configuration have not been run yet. Its
+other sign-off checks, gate simulation and equivalence among them, were not
+part of this check.
 
 Four-state runs
 ---------------
