@@ -238,3 +238,67 @@ lanes' clock gates), and the project's equivalence check proves the same
 routed netlist equal to the RTL (``runs/rtl-check.rst``). Every other check
 passed, the extra DRC rules and the density check being left out of a release
 of this size by sign-off itself.
+
+signoff-06: release 1.0.1 on route-06
+=====================================
+
+A fresh clone of commit ``b120ecc`` beside the project, with an empty build
+folder, ran ``make signoff SIGNOFF_FLAGS=--record`` in 62 minutes. The
+layout is route-06, the flow's result for the netlist whose per-pair clones
+and tap read registers are registers of generate blocks; it is the same
+``final.def``, byte for byte, as the one the rtl check of
+``runs/rtl-check.rst`` passed on. The project's own checks passed in the same
+run (floorplan and scan check, four-state reset check, checks inside the
+design, scan shift simulation of all 16 chains, latency table).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 512 s
+   PASS  slack        36 of 36 items passed, 572 s
+   PASS  rtl          7 of 7 items passed, 1547 s
+   PASS  ir           2 of 2 items passed, 2127 s
+   PASS  routing      6 of 6 items passed, 2260 s
+   PASS  gatesim      16 of 16 items passed, 2275 s
+   PASS  lvs          12 of 12 items passed, 2295 s
+   PASS  mutants      2 of 2 items passed, 2562 s
+   PASS  drc          3 of 3 items passed, 2757 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-05 (route-05)
+     - signoff-06 (route-06)
+   * - setup at slow, hold at fast
+     - +0.339 ns, +0.061 ns
+     - +0.309 ns, +0.100 ns
+   * - workload power, IR drop
+     - 120.5 mW, 0.13%
+     - 122.8 mW, 0.10% (1.24 mV)
+   * - clock insertion and skew at slow
+     - 1.87 ns, 0.18 ns
+     - 1.88 ns, 0.17 ns
+   * - utilisation at the end
+     - 66.0%
+     - 66.2%
+   * - placed cells, cell area
+     - 118,271, 1.759 mm2
+     - 118,547, 1.765 mm2
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+   * - rtl check
+     - 9,575 registers differ
+     - pass
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 90% and 85%
+     - lines 100%, branches 99.7%; 90% and 90%
+
+The netlist is the same as route-05's but for register names, yet the layout
+differs a little, so the names alone moved the placement and routing. The
+mutant check keeps five survivors (1, 5, 25, 92 and 110 in this run's
+numbering); 25 and 92 are new names for mutants of the drain term of a lane's
+clock enable.
