@@ -302,18 +302,12 @@ foreach inst [[block] getInsts] {
   }
 }
 
-proc legalise_new_cells {} {
-  global start_cells
-  foreach inst [dict keys $start_cells] {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst [dict keys $start_cells] {
-    $inst setPlacementStatus PLACED
-  }
+# They stay locked to the end of the stage, since repair legalises around a
+# resized cell and moves neighbours that are only marked do-not-touch.
+foreach inst [dict keys $start_cells] {
+  $inst setPlacementStatus LOCKED
 }
-
-legalise_new_cells
+detailed_placement
 
 # Clock, reset, scan enable and scan chain of the new registers
 # Each new flop joins the nearest net that feeds the same pin of an existing
@@ -384,7 +378,7 @@ foreach inst [dict keys $start_cells] {
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-legalise_new_cells
+detailed_placement
 check_placement -verbose
 puts $report [format "after repair: setup %.3f ns at slow, hold %.3f ns at fast, on estimates for the new nets" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -413,10 +407,13 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     break
   }
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  legalise_new_cells
+  detailed_placement
   detailed_route -output_drc [report_file eco1_drc.rpt] -droute_end_iter $route_iterations
 }
 
+foreach inst [dict keys $start_cells] {
+  $inst setPlacementStatus PLACED
+}
 puts $report "cells added [llength $new_cells], swept [llength $swept], nets rerouted $touched"
 foreach name $swept {
   puts $report "swept $name"

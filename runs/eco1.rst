@@ -9,9 +9,9 @@ model and bench changes are the patches in ``eco/eco1``, which ``make
 eco1-source`` applies to a copy in ``build/eco1/source``.
 
 Every figure below comes from run eco1-01: ``make eco1-layout`` and the checks
-named with it, on the working tree that follows commit ``b120ecc``. Its start,
+named with it, on the scripts as committed with this record. Its start,
 ``build/tarawera_ecr/layout``, has a ``final.def`` identical to the one of the
-release 1.0.1 run (same checksum).
+release 1.0.1 runs (same checksum).
 
 Patch
 =====
@@ -66,20 +66,20 @@ routes the changed nets again. Stage ``3_fill`` is the release's metal fill.
      - after ``2_repair``
    * - setup at slow, ``func`` (ns)
      - +0.309
-     - -0.267
-     - +0.115
+     - -1.067
+     - +0.183
    * - hold at fast (ns)
      - +0.100
-     - +0.088
+     - +0.100
      - +0.100
    * - setup at slow, ``shift`` (ns)
      - +1.434
      -
-     - +0.365
+     - +0.357
    * - placed cells
      - 118,547
      -
-     - 119,387
+     - 119,379
 
 Timing is the flow's own report on its extraction (``final_summary_*.txt``),
 which agreed with sign-off within 1 ps on the release.
@@ -92,18 +92,20 @@ which agreed with sign-off within 1 ps on the release.
      - removed
      - nets rerouted
    * - ``1_eco``
-     - 1,034 of the patch, 339 repair buffers, 28 hold buffers
+     - 1,034 of the patch, 346 repair buffers, 28 hold buffers
      - 593 (the old read multiplexer and its buffers)
-     - 2,235
+     - 2,242
    * - ``2_repair``
-     - 3 repair buffers, 29 hold buffers
+     - 4 repair buffers, 13 hold buffers
      - 0
-     - 69
+     - 42
 
-Repair resized 34 of the new cells in ``1_eco`` and one in ``2_repair``; no
+Repair resized 35 of the new cells in ``1_eco`` and 3 in ``2_repair``; no
 cell of the release was resized. The router ended with no violation in both
-stages (492 after the first pass of ``1_eco``), and the antenna check with
-none after one round of jumpers for 16 nets.
+stages (520 after the first pass of ``1_eco``), and the antenna check with
+none after one round of jumpers for 12 nets. Sign-off's frozen check counts
+1,425 cells added, 593 removed, none moved or resized and 3,174 nets
+rerouted against the release's ``final.def``.
 
 .. image:: eco1_area.png
    :width: 600
@@ -121,11 +123,13 @@ What failed on the way
   1.8 ns slews. Repair on the placement's estimates in ``1_eco`` then left
   -0.857 ns after extraction (a 0.22 pF net), which the stage ``2_repair`` on
   the extracted parasitics closed.
-- The first ``2_repair`` moved three cells of the release by one site: repair
-  legalises around a resized cell, and the neighbours were marked
-  do-not-touch but not locked. The release's cells now stay locked through
-  the whole stage. It also set the release's macros from FIXED to PLACED when
-  it unlocked them, which the floorplan check caught.
+- Sign-off's frozen check found three cells of the release moved by one site,
+  first after ``2_repair`` and then, once that stage held them, after
+  ``1_eco``: repair legalises around a resized cell, and the neighbours were
+  marked do-not-touch but not locked. The release's cells now stay locked
+  through both stages, and the check finds none moved. The first
+  ``2_repair`` also set the release's macros from FIXED to PLACED when it
+  unlocked them, which the floorplan check caught.
 - The first patch took a gate of the release wherever its cone had the same
   structure as in the patched netlist. The equivalence check of that ECO
   layout with the patched RTL failed on ``apb_prdata[0]``: the layout's repair
@@ -144,6 +148,7 @@ Checks
    * - sign-off lock, design and bench of the ECO configuration
        (``make eco1-bench``)
      - pass, 15 of 15 bench items, figures unchanged
+       (latency 6, 8.000 cycles a sample, reference to cancellation 22)
    * - equivalence of the ECO layout's netlist with the patched RTL
        (``make eco1-equivalence``)
      - EQUIVALENT, with ``scan_en`` held at 0
@@ -151,8 +156,14 @@ Checks
      - 16 passed, 0 failed; chains of 819 to 831 flops
    * - floorplan and pin check (``make eco1-layout-check``)
      - one failure: ``core chains balanced, 819 to 831 flops``
-   * - sign-off frozen, placement and routing checks
-     - running when this was written
+   * - sign-off frozen, placement and goals checks (``--only
+       frozen,placement,goals``, folder ``build/signoff-eco1-frozen3``)
+     - frozen and placement pass; of the goals, no cell moved, 1,425 cells
+       added (at most 1,551) and 593 removed (at most 600), while the bench
+       goals had no figure in this partial run
+   * - sign-off routing check (``build/signoff-eco1-frozen2``, on the layout
+       before the last locking fix)
+     - pass, no open, short or rule violation
 
 The chain balance fails because each new flop enters the chain of the scan
 flop nearest to it, so the 34 flops went to a few chains near the register

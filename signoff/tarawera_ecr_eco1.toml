@@ -19,8 +19,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the released layout keeps the pins, the outline and every placed cell; the cells under except are the gates and buffers of the old cones of the read data registers, which drive nothing once those registers take their new cones, and are removed"
 
 # Targets of the ECO itself
-# No cell of the release moves. The patch's synthesis gives 920 cells (34
-# registers and 886 gates of their data cones); the added count leaves half
+# No cell of the release moves. The patch's synthesis gives 1,034 cells (34
+# registers and 1,000 gates of their data cones); the added count leaves half
 # as many again for repair and hold buffers and antenna diodes. It sweeps 578
 # gates of the release netlist; the removed count leaves room for the buffers
 # that the release's repair put on those cones.
@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1380
+max = 1551
 
 [[goal]]
 figure = "cells_removed"
