@@ -302,3 +302,27 @@ differs a little, so the names alone moved the placement and routing. The
 mutant check keeps five survivors (1, 5, 25, 92 and 110 in this run's
 numbering); 25 and 92 are new names for mutants of the drain term of a lane's
 clock enable.
+
+release-02: release 1.0.1 on route-06
+=====================================
+
+In the same clone, after ``make handoff handoff-check handoff-doc`` and the
+commit of the record and the generated figures (``f7975cb``), ``signoff run
+signoff/tarawera_ecr.toml -j 8 --release --out build/signoff-release`` judged
+route-06 with the release bars, in 51 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 569 s
+   PASS  rtl          7 of 7 items passed, 1490 s
+   PASS  gatesim      16 of 16 items passed, 2257 s
+   PASS  drc          3 of 3 items passed, 2304 s
+   PASS  ir           2 of 2 items passed, 2431 s
+   PASS  routing      6 of 6 items passed, 2580 s
+   PASS  mutants      2 of 2 items passed, 2685 s
+   SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, the record check among them, so release 1.0.1 is signed
+off. The extra DRC rules and the density check are left out of a release of
+this size by sign-off itself.
