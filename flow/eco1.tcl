@@ -311,8 +311,7 @@ detailed_placement
 
 # Clock, reset, scan enable and scan chain of the new registers
 # Each new flop joins the nearest net that feeds the same pin of an existing
-# scan flop in its clock domain and still has room under the fanout limit,
-# and enters the scan chain ahead of the nearest such flop.
+# scan flop in its clock domain and still has room under the fanout limit.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -339,6 +338,81 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Scan chains of the release
+# Each chain is traced from its scan_in port through the scan inputs, and
+# through the buffers that hold repair put on them.
+proc scan_loads {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend flops $inst
+    } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend flops {*}[scan_loads [$other getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set flop_chain [dict create]
+set chain_added [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain == $scan_apb_chain} {
+    continue
+  }
+  dict set chain_added $chain 0
+  set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set flop [lindex $next 0]
+    dict set flop_chain $flop $chain
+    set net [[$flop findITerm Q] getNet]
+    incr length
+  }
+  if {$length == 0} {
+    error "scan chain $chain traced to no flop"
+  }
+  puts $report "scan: chain $chain of the release traced through $length flops"
+}
+
+# The new flops are spread so that the core chains stay within one flop of
+# each other: each takes the nearest flop of a chain that has room.
+set core_chains [dict size $chain_added]
+set chain_quota [expr {[llength $new_registers] / $core_chains}]
+set chain_extra [expr {[llength $new_registers] % $core_chains}]
+
+proc chain_successor {inst} {
+  global flop_chain chain_added chain_quota chain_extra
+  set best {}
+  dict for {flop chain} $flop_chain {
+    set added [dict get $chain_added $chain]
+    if {$added < $chain_quota || ($added == $chain_quota && $chain_extra > 0)} {
+      set gap [distance $inst $flop]
+      if {$best eq {} || $gap < [lindex $best 0]} {
+        set best [list $gap $flop $chain]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no chain has room for [$inst getName]"
+  }
+  lassign $best gap flop chain
+  if {[dict get $chain_added $chain] == $chain_quota} {
+    incr chain_extra -1
+  }
+  dict incr chain_added $chain
+  return $flop
+}
+
 foreach inst $new_registers {
   set nearby {}
   foreach flop $scan_flops {
@@ -357,7 +431,7 @@ foreach inst $new_registers {
       error "no net with room for [$inst getName]/$pin"
     }
   }
-  set successor [lindex $nearby 0 1]
+  set successor [chain_successor $inst]
   set chain_input [$successor findITerm SCD]
   set previous [$chain_input getNet]
   $chain_input disconnect
@@ -369,9 +443,9 @@ foreach inst $new_registers {
 # Repair
 # Only the new cells and the buffers of repair may change, so every cell of
 # the release is held as it is, and stays marked so in the database for the
-# repair on extracted parasitics that follows. The new cells lie up to 200 um from their
-# pins where the register bank has no free rows, and their nets start on the
-# placement's estimates.
+# repair on extracted parasitics that follows. The new cells lie up to 200 um
+# from their pins where the register bank has no free rows, and their nets
+# start on the placement's estimates.
 foreach inst [dict keys $start_cells] {
   $inst setDoNotTouch 1
 }

@@ -66,8 +66,8 @@ routes the changed nets again. Stage ``3_fill`` is the release's metal fill.
      - after ``2_repair``
    * - setup at slow, ``func`` (ns)
      - +0.309
-     - -1.067
-     - +0.183
+     - -0.915
+     - +0.030
    * - hold at fast (ns)
      - +0.100
      - +0.100
@@ -75,11 +75,11 @@ routes the changed nets again. Stage ``3_fill`` is the release's metal fill.
    * - setup at slow, ``shift`` (ns)
      - +1.434
      -
-     - +0.357
+     - +0.030
    * - placed cells
      - 118,547
      -
-     - 119,379
+     - 119,417
 
 Timing is the flow's own report on its extraction (``final_summary_*.txt``),
 which agreed with sign-off within 1 ps on the release.
@@ -92,20 +92,25 @@ which agreed with sign-off within 1 ps on the release.
      - removed
      - nets rerouted
    * - ``1_eco``
-     - 1,034 of the patch, 346 repair buffers, 28 hold buffers
+     - 1,034 of the patch, 371 repair buffers, 28 hold buffers
      - 593 (the old read multiplexer and its buffers)
-     - 2,242
+     - 2,279
    * - ``2_repair``
-     - 4 repair buffers, 13 hold buffers
+     - 5 repair buffers, 25 hold buffers
      - 0
-     - 42
+     - 75
 
-Repair resized 35 of the new cells in ``1_eco`` and 3 in ``2_repair``; no
+Repair resized 52 of the new cells in ``1_eco`` and 4 in ``2_repair``; no
 cell of the release was resized. The router ended with no violation in both
-stages (520 after the first pass of ``1_eco``), and the antenna check with
-none after one round of jumpers for 12 nets. Sign-off's frozen check counts
-1,425 cells added, 593 removed, none moved or resized and 3,174 nets
-rerouted against the release's ``final.def``.
+stages (504 after the first pass of ``1_eco``), and the antenna check with
+none after one round of jumpers (22 nets in ``1_eco``, 2 in ``2_repair``).
+Sign-off's frozen check counts 1,463 cells added, 593 removed, none moved or
+resized and 3,259 nets rerouted against the release's ``final.def``.
+
+The worst setup path in both modes is the 8 ns bound from the bridge's held
+address to the read data registers, through the copied read multiplexer
+(+0.030 ns). The scan paths from the new flops to chains further away added
+none worse than that.
 
 .. image:: eco1_area.png
    :width: 600
@@ -130,12 +135,27 @@ What failed on the way
   through both stages, and the check finds none moved. The first
   ``2_repair`` also set the release's macros from FIXED to PLACED when it
   unlocked them, which the floorplan check caught.
+- With each new flop ahead of the nearest scan flop, the 34 flops went to a
+  few chains near the register bank (819 to 832 flops), and the floorplan
+  check failed on chain balance. The flops are now spread by chain.
 - The first patch took a gate of the release wherever its cone had the same
   structure as in the patched netlist. The equivalence check of that ECO
   layout with the patched RTL failed on ``apb_prdata[0]``: the layout's repair
   rebuilds logic and can leave a gate's old name on other logic, so only
   registers, memories and ports are reliable anchors. The patch now copies the
   cones whole (1,000 gates against 886).
+
+Scan chains
+===========
+
+Each new flop enters a chain ahead of the nearest flop of a chain that still
+has room, so that the core chains stay within one flop of each other: 34
+flops over 15 chains give 11 chains two flops and 4 chains three. The stage
+traces each chain of the release from its ``scan_in`` port through scan
+inputs, buffers and delay cells. On 11 of the 15 core chains the trace stops
+early (from 100 to 718 of 819 flops) at a cell that it does not follow, so
+only the traced part of those chains offers places. Every place taken is on
+its chain, and the scan shift simulation of the ECO layout checks that.
 
 Checks
 ======
@@ -153,22 +173,18 @@ Checks
        (``make eco1-equivalence``)
      - EQUIVALENT, with ``scan_en`` held at 0
    * - scan shift simulation of every chain (``make eco1-scan-check``)
-     - 16 passed, 0 failed; chains of 819 to 831 flops
+     - 16 passed, 0 failed; core chains of 821 to 822 flops
    * - floorplan and pin check (``make eco1-layout-check``)
-     - one failure: ``core chains balanced, 819 to 831 flops``
-   * - sign-off frozen, placement and goals checks (``--only
-       frozen,placement,goals``, folder ``build/signoff-eco1-frozen3``)
-     - frozen and placement pass; of the goals, no cell moved, 1,425 cells
-       added (at most 1,551) and 593 removed (at most 600), while the bench
-       goals had no figure in this partial run
-   * - sign-off routing check (``build/signoff-eco1-frozen2``, on the layout
-       before the last locking fix)
+     - pass; core chains of 821 to 822 flops
+   * - sign-off frozen and placement checks (``--only frozen,placement``,
+       folder ``build/signoff-eco1-frozen4``)
+     - pass; no cell of the release moved or resized, 1,463 cells added
+       (goal at most 1,551) and 593 removed (goal at most 600)
+   * - sign-off routing check (``build/signoff-eco1-frozen2``, on an earlier
+       layout of this ECO)
      - pass, no open, short or rule violation
 
-The chain balance fails because each new flop enters the chain of the scan
-flop nearest to it, so the 34 flops went to a few chains near the register
-bank. The check is left as it is and the miss is listed.
-
-Not run yet: the whole sign-off of the ECO configuration, the four-state reset
-check and the latency table on the ECO layout, the hand-off views of the ECO
-layout, and release 1.1.
+Not run yet: the whole sign-off of the ECO configuration (its goals check
+included), the four-state reset check and the latency table on the ECO
+layout, the hand-off views of the ECO layout, and release 1.1. ``make
+signoff`` does not yet build and sign off the ECO.

@@ -26,4 +26,4 @@ closure-04,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,SRAM 
 closure-05,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,fresh folder: final.def identical to closure-04; 10.1 minutes from netlist to GDS and timing reports; an idle ECO now reuses the routed extraction
 route-05,2026-12-24,80a405f,eco,8,118271,2317381,0.000,0.00,0.061,536,0,fresh clone with an empty build folder; lane sums as packed words; flow +0.339/+0.061 ns equal to sign-off; SIGNOFF OPEN on rtl only (signoff-05)
 route-06,2026-12-24,b120ecc,eco,8,118547,2323452,0.000,0.00,0.100,385,0,per-pair clones and tap read registers in generate blocks; flow +0.309/+0.100 ns; SIGNOFF PASS (signoff-06); release 1.0.1
-eco1-01,2026-12-24,6957e6c+,eco1,8,119379,2333424,0.000,0.00,0.100,,0,ECO 1 on route-06: 1034 patch cells; 593 removed; none moved; flow +0.183/+0.100 ns after repair on extraction; equivalent to the patched RTL
+eco1-01,2026-12-24,4843bf4+,eco1,8,119417,2333566,0.000,0.00,0.100,,0,ECO 1 on route-06: 1034 patch cells; 593 removed; none moved; chains 821-822; flow +0.030/+0.100 ns after repair on extraction; equivalent to the patched RTL
