@@ -149,9 +149,20 @@ ci:
 # The whole sign-off and the project's own checks, outside CI
 SIGNOFF_SCRIPTS ?= layout-check sim-xcheck sim-inside scan-check latency
 
-signoff: synth layout-final $(SIGNOFF_SCRIPTS)
+# The release's block and ECO 1 on its layout are signed off in turn. A
+# failure in one does not stop the other, and either fails the target.
+.PHONY: signoff-block
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-block: synth layout-final $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
-	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs
+	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs \
+	  build/eco1 build/signoff-eco1-bench

@@ -340,23 +340,48 @@ foreach inst [[block] getInsts] {
 
 # Scan chains of the release
 # Each chain is traced from its scan_in port through the scan inputs, and
-# through the buffers that hold repair put on them.
-proc scan_loads {net} {
+# through the buffers and inverter pairs that hold repair and synthesis put on
+# them. A scan input behind an odd number of inverters is no link of a chain.
+proc scan_loads {net {inverted 0}} {
   set flops {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
     if {$pin eq "SCD"} {
-      lappend flops $inst
-    } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      if {!$inverted} {
+        lappend flops $inst
+      }
+    } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      set next_inverted [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          lappend flops {*}[scan_loads [$other getNet]]
+          lappend flops {*}[scan_loads [$other getNet] $next_inverted]
         }
       }
     }
   }
   return $flops
+}
+
+# Whether a net reaches the named output port through buffers
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [reaches_port [$other getNet] $port]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 set flop_chain [dict create]
@@ -378,10 +403,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$flop findITerm Q] getNet]
     incr length
   }
-  if {$length == 0} {
-    error "scan chain $chain traced to no flop"
+  # A trace that ends short of the chain's scan_out port has missed a link.
+  if {![reaches_port $net "scan_out\[$chain\]"]} {
+    error "scan chain $chain: the trace ends after $length flops on [$net getName], short of scan_out\[$chain\]"
   }
-  puts $report "scan: chain $chain of the release traced through $length flops"
+  puts $report "scan: chain $chain of the release traced through $length flops to scan_out\[$chain\]"
 }
 
 # The new flops are spread so that the core chains stay within one flop of

@@ -1,6 +1,9 @@
 # ECO 1: repair on the extracted parasitics of the routed ECO layout
+# The stage runs twice. The second round repairs on the extraction of the
+# nets that the first one rerouted.
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] eco1_settings.tcl]
 
 open_stage {slow fast} 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -60,7 +63,7 @@ foreach inst $start_cells {
   $inst setPlacementStatus LOCKED
 }
 
-set report [open [report_file eco1_repair.txt] w]
+set report [open [report_file eco1_$::env(ECO_ROUND).txt] w]
 puts $report [format "before: setup %.3f ns at slow, hold %.3f ns at fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
@@ -68,7 +71,7 @@ set nets_before [net_state]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco1_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 puts $report [format "after repair, on the same parasitics: setup %.3f ns at slow, hold %.3f ns at fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -85,18 +88,18 @@ dict for {name pins} [net_state] {
     incr touched
   }
 }
-global_route -end_incremental -congestion_report_file [report_file eco1_repair_congestion.rpt]
+global_route -end_incremental -congestion_report_file [report_file eco1_$::env(ECO_ROUND)_congestion.rpt]
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc [report_file eco1_repair_drc.rpt] -droute_end_iter $route_iterations
+detailed_route -output_drc [report_file eco1_$::env(ECO_ROUND)_drc.rpt] -droute_end_iter $route_iterations
 
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  if {[check_antennas -report_file [report_file eco1_repair_antennas.rpt]] == 0} {
+  if {[check_antennas -report_file [report_file eco1_$::env(ECO_ROUND)_antennas.rpt]] == 0} {
     break
   }
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
-  detailed_route -output_drc [report_file eco1_repair_drc.rpt] -droute_end_iter $route_iterations
+  detailed_route -output_drc [report_file eco1_$::env(ECO_ROUND)_drc.rpt] -droute_end_iter $route_iterations
 }
 foreach inst $start_cells {
   $inst setPlacementStatus PLACED
