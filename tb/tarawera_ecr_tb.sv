@@ -803,6 +803,7 @@ module tarawera_ecr_tb;
   longint stream_next_cycle;
   longint word_cycle;
   logic [31:0] word_value;
+  logic [31:0] last_word_sent;
   logic [55:0] reference_output [SAMPLE_DEPTH];
 
   function automatic logic [47:0] stream_sample(input int index);
@@ -849,6 +850,7 @@ module tarawera_ecr_tb;
         if (cycle == word_cycle) begin
           fw_in_valid = 1'b1;
           fw_in = word_value;
+          last_word_sent = word_value;
         end
       end
     end
@@ -1299,6 +1301,19 @@ module tarawera_ecr_tb;
       end
     end
     apb_expect(ADDR_CAP_ADDR, 32'h3FF, (capture_word[captured - 1] + 1) % 1024, "after CAP_HI");
+
+    // FREQ and INTEG follow fw_in words with LOOP_SRC = 1, so each reads a
+    // value that only its own address gives. An unused address above them
+    // reads zero.
+    apb_write(ADDR_CTRL, 32'h6);
+    wait_departures(stream_index + 20);
+    stream_words = 1'b1;
+    wait_departures(stream_index + 40);
+    stream_words = 1'b0;
+    wait_departures(stream_index + 20);
+    apb_expect(ADDR_FREQ, 32'hFFFF_FFFF, last_word_sent, "FREQ from fw_in");
+    apb_expect(ADDR_INTEG, 32'hFFFF_FFFF, {{9{last_word_sent[22]}}, last_word_sent[22:0]}, "INTEG from fw_in");
+    apb_expect(ADDR_INTEG | 12'h040, 32'hFFFF_FFFF, 32'h0, "unused address above INTEG");
   endtask
 
   // four-state start: every input but the clocks, resets and test pins unknown
@@ -1371,6 +1386,7 @@ module tarawera_ecr_tb;
     stream_next_cycle = 0;
     word_cycle = -1;
     word_value = 32'h0;
+    last_word_sent = 32'h0;
     reset_assert_ns = 0.0;
     reset_assert_edge = 0;
     reset_pulses = 0;
