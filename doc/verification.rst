@@ -533,6 +533,18 @@ phases, so some of them meet a capture write. ``CAP_BUSY`` must be set during
 the capture and ``CAP_DONE`` after it, and every word must then read back as
 it did during the capture.
 
+Last, the run sets ``LOOP_SRC`` to 1, feeds ``fw_in`` words for 40 samples and
+stops them. ``FREQ`` must then read the last word, ``INTEG`` its low 23 bits
+sign-extended, and 0x06C, which differs from ``INTEG``'s address in bit 6
+alone, zero. Before this check the bench read ``FREQ`` and ``INTEG`` only at
+their reset value of zero, and a decode of ``INTEG`` at the wrong address
+went unseen: the ECO configuration's draw of sign-off's mutant check kept
+such a mutant (number 31 there, bit 6 of the address stuck at 1 in the
+``INTEG`` decode). A copy of the RTL with that decode fails the run on both
+the ``INTEG`` and the 0x06C read. Sign-off's own mutant 31 still survived the
+new run (folder ``build/so-eco1-mutants-integ``, commit ``14ae5ef``), and why
+is not known: the change as its note describes it is caught.
+
 Transmit clip counters
 ----------------------
 

@@ -27,3 +27,6 @@ closure-05,2026-12-24,8f40602+,eco,8,118518,2314554,0.000,0.00,0.053,414,0,fresh
 route-05,2026-12-24,80a405f,eco,8,118271,2317381,0.000,0.00,0.061,536,0,fresh clone with an empty build folder; lane sums as packed words; flow +0.339/+0.061 ns equal to sign-off; SIGNOFF OPEN on rtl only (signoff-05)
 route-06,2026-12-24,b120ecc,eco,8,118547,2323452,0.000,0.00,0.100,385,0,per-pair clones and tap read registers in generate blocks; flow +0.309/+0.100 ns; SIGNOFF PASS (signoff-06); release 1.0.1
 eco1-01,2026-12-24,4843bf4+,eco1,8,119417,2333566,0.000,0.00,0.100,,0,ECO 1 on route-06: 1034 patch cells; 593 removed; none moved; chains 821-822; flow +0.030/+0.100 ns after repair on extraction; equivalent to the patched RTL
+eco1-02,2026-12-24,feeeed1+,eco1,8,119415,2333684,-0.092,-0.09,0.100,,0,whole chains traced through inverter pairs; one repair round at 0.0 ns margin; a new gate placed 230 um from its driver and load
+eco1-03,2026-12-24,feeeed1+,eco1,8,119652,2335748,0.167,0.00,0.100,,0,20 centring passes before legalisation and repair margin 0.2 ns; 1698 cells added against the goal of 1551; dropped
+eco1-04,2026-12-24,fe5d0a2,eco1,8,119423,2333745,0.058,0.00,0.100,,0,second repair round on extraction at 0.05 ns margin; 1469 added; 593 removed; chains 821-822; equivalent to the patched RTL; release 1.1 layout
