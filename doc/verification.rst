@@ -712,6 +712,11 @@ gate was never seen both open and stopped, when the broadcast register never
 changed or when no edge fell in a reset, since it would then have checked
 nothing.
 
+Runs signoff-06 and the ECO configuration's sign-off list two more
+survivors, 25 and 92, in the drain term of the lane clock enable. They are
+written into the copies in the same way and caught by the same checks (run
+inside-02), and are in the table below with their signoff-06 numbers.
+
 Sign-off's mutant check (run signoff-04) left six survivors, each of which
 changes no output port under the interface specification. Since the lanes'
 sums became packed words, the check numbers the same six 1, 5, 31, 94, 103 and
@@ -741,6 +746,12 @@ was caught (run inside-01):
      - The lane clock runs during a core reset, so the register takes the
        cleared select stage at the first edge.
      - lane tag reset, 648
+   * - 25 (signoff-06)
+     - bit 1 of the drain count stuck at 1 in the lane clock enable (pair 3 in
+       sign-off's list, lanes 0 and 1 in the copy)
+     - The enable stays on, so the lane gate is open in every cycle, which
+       changes no register.
+     - lane clock gates, 6,626
    * - 30
      - ``pair_drain`` loaded with 3 in every cycle but the last slot of a
        period (lanes 0 and 1)
@@ -751,6 +762,13 @@ was caught (run inside-01):
        (lanes 0 and 1)
      - The count never reaches zero, so the gate is open in every cycle.
      - lane clock gates, 6,590
+   * - 92 (signoff-06)
+     - the drain term of the lane clock enable inverted (lanes 0 and 1)
+     - The gate is open while the pair is idle and closed in the three drain
+       cycles after the last slot. The sums and tag left in the lane registers
+       are completed at the next edge of the lane clock, which comes at once
+       since the idle pair's gate is open, before anything reads them.
+     - lane clock gates, 7,168
    * - 102
      - bit 1 of the next ``pair_drain`` stuck at 0 (lanes 0 and 1)
      - The gate closes two cycles early. Only the last sum and tag of a period

@@ -132,3 +132,20 @@ project's own runs look inside the design. The mutant copies of mutants 30, 94
 and 102 change pair 0, since the sign-off list does not name the pair. The
 inside bench is written for 8 lanes and names the tag registers of the lane,
 so a rename of those registers must be carried into it.
+
+inside-02: survivors 25 and 92 of signoff-06
+============================================
+
+Run inside-02 (``make sim-inside-mutant-25 sim-inside-mutant-92``, on the RTL
+of commit ``29c3d73``, logs in ``build/sim/inside/``) writes the two survivors
+of signoff-06 that change the drain term of the lane clock enable into copies
+of the RTL, on lanes 0 and 1 as for the other drain mutants, and runs
+``resets`` with the checks inside the design:
+
+.. code-block:: text
+
+   mutant 25: BENCH FAIL resets: lane 0 clock running at cycle 27, outside every period
+   mutant 92: BENCH FAIL resets: lane 0 clock running at cycle 27, outside every period
+
+Both are caught, with 6,626 and 7,168 failures. Sign-off's mutant check still
+lists them, since its runs see only the ports.

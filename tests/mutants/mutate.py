@@ -9,7 +9,8 @@ import sys
 # Each change is (file, pattern, replacement), and the pattern must match
 # exactly once in the current RTL. A rename in the RTL therefore stops the
 # copy instead of leaving an unmutated design. The numbers and wording follow
-# the mutant list of sign-off run signoff-04 (mutants/mutants.csv).
+# the mutant list of sign-off run signoff-04 (mutants/mutants.csv), and those
+# of 25 and 92 that of run signoff-06.
 MUTANTS = {
     1: {
         "change": "u_apb_bridge.u_ack_sync.meta is never reset",
@@ -47,12 +48,28 @@ MUTANTS = {
             ("rtl/ecr_lane.sv", r"\n\s*product_tag <= '0;", ""),
         ],
     },
+    25: {
+        "change": "bit 1 of the drain count stuck at 1 in 'g_pair[PAIR].drain != 2'd0', in the logic of lane_enable",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"\(g_pair\[PAIR\]\.drain != 2'd0\)",
+             r"({g_pair[PAIR].drain[1] | (PAIR == PAIR_MUTATED), g_pair[PAIR].drain[0]} != 2'd0)"),
+        ],
+    },
     30: {
         "change": "'active && (phase == 3'd7)' inverted, in the logic of g_pair[p].drain",
         "edits": [
             ("rtl/ecr_canceller.sv",
              r"if \(active && \(phase == 3'd7\)\) begin(\s*drain <= 2'd3;)",
              r"if ((p == PAIR_MUTATED) ^ (active && (phase == 3'd7))) begin\1"),
+        ],
+    },
+    92: {
+        "change": "'g_pair[PAIR].drain != 2'd0' inverted, in the logic of lane_enable",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"\(g_pair\[PAIR\]\.drain != 2'd0\)",
+             r"((PAIR == PAIR_MUTATED) ^ (g_pair[PAIR].drain != 2'd0))"),
         ],
     },
     94: {
@@ -86,7 +103,8 @@ MUTANTS = {
     },
 }
 
-# The sign-off list does not name the pair of the three drain mutants.
+# The sign-off list does not name the pair of the drain mutants 30, 92, 94 and
+# 102, and names pair 3 for 25; every copy changes the pair given by --pair.
 PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
 
 
@@ -102,7 +120,7 @@ def main():
 
     mutant = MUTANTS[args.number]
     edits = list(mutant["edits"])
-    if args.number in (30, 94, 102):
+    if args.number in (25, 30, 92, 94, 102):
         declaration = rf"\1\n  localparam int PAIR_MUTATED = {args.pair};"
         edits.insert(0, ("rtl/ecr_canceller.sv", PAIR_PATTERN, declaration))
 
