@@ -7,11 +7,36 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0.1 with ECO 1, made on release 1.0.1's routed
+layout. What changes for the chip:
+
+- A new read-only register, ``TX_CLIP`` at 0x058: two 16-bit counters of
+  transmit samples whose narrowing to 14 bits clipped, cleared by any write
+  (interface specification, section "Transmit clip counters"). In release
+  1.0.1 the address read zero, as every unused address does.
+- No port, pin, outline, supply pin or clock changes. Every cell of release
+  1.0.1 stays where it was; the ECO adds cells in free rows and removes the
+  old read multiplexer of the register bank.
+- The scan chains on ``clk`` grow by the 34 new flops, from 819 flops each to
+  821 or 822 (see Test). Test patterns must be generated again.
+- Every view is written again from the ECO layout, and the figures in this
+  note come from it: the timing, parasitics and netlist change with the
+  added and removed cells. The abstract keeps its size, its obstructions and
+  every pin's shape and place. One pin's antenna figures change: the ECO's
+  hold repair put a buffer on the ``fw_in_valid`` net, which now drives that
+  buffer's gate (0.1807 um2 of gate area on Metal2, against 0.3146 in release
+  1.0.1) over a longer route (Metal3 added). No other port net changed.
+
 Views
 =====
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff/``. ``make handoff-check`` times the views and holds them
+``build/handoff/``. For release 1.1, ``make eco1-handoff eco1-handoff-check
+eco1-handoff-doc`` does the same from the ECO layout into
+``build/eco1/handoff/``, against the ECO configuration's sign-off run. ``make handoff-check`` times the views and holds them
 against a sign-off run, and ``make handoff-doc`` writes the figure tables of
 this note from those sessions once the check passes. The layout folder, the
 sign-off run and the names that the tables give are make variables, so the
@@ -217,5 +242,6 @@ Test
 
 Sixteen scan chains run from ``scan_in[c]`` on the west edge to
 ``scan_out[c]`` on the east edge, chains 0 to 14 on ``clk`` and chain 15 on
-``apb_clk``. In shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks
+``apb_clk``. In release 1.1, chains 0 to 9 and 14 hold 821 flops, chains 10 to
+13 hold 822, and chain 15 holds 76 (release 1.0.1: 819 on each ``clk`` chain). In shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks
 run at up to 25 MHz.

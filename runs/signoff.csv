@@ -17,3 +17,21 @@ tarawera_ecr,setup_slack_ns,0.309125
 tarawera_ecr,synth_cells,105206
 tarawera_ecr,timed_endpoints,62792
 tarawera_ecr,wire_length_um,5.83337e+06
+tarawera_ecr_eco1,bench_cycles_per_sample,8
+tarawera_ecr_eco1,bench_latency_cycles,6
+tarawera_ecr_eco1,bench_ref_to_cancel_cycles,22
+tarawera_ecr_eco1,bench_sustained_end_ns,204516
+tarawera_ecr_eco1,bench_sustained_start_ns,12532
+tarawera_ecr_eco1,cell_area_um2,1.77512e+06
+tarawera_ecr_eco1,core_area_um2,3.51213e+06
+tarawera_ecr_eco1,die_area_um2,3.59621e+06
+tarawera_ecr_eco1,excepted_endpoints,1084
+tarawera_ecr_eco1,exceptions,15
+tarawera_ecr_eco1,hold_slack_ns,0.099669
+tarawera_ecr_eco1,max_delays_ns,8
+tarawera_ecr_eco1,period_ns,8
+tarawera_ecr_eco1,power_mw,123.196
+tarawera_ecr_eco1,setup_slack_ns,0.058857
+tarawera_ecr_eco1,synth_cells,105501
+tarawera_ecr_eco1,timed_endpoints,62962
+tarawera_ecr_eco1,wire_length_um,6.0356e+06
