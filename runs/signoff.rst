@@ -326,3 +326,90 @@ route-06 with the release bars, in 51 minutes.
 Every check passed, the record check among them, so release 1.0.1 is signed
 off. The extra DRC rules and the density check are left out of a release of
 this size by sign-off itself.
+
+signoff-07 and signoff-08: release 1.1
+======================================
+
+A fresh clone of commit ``fe5d0a2`` beside the project, with an empty build
+folder, ran ``make signoff SIGNOFF_FLAGS=--record``. It built release 1.0.1's
+layout from the RTL, ran the project's checks on it and signed it off
+(signoff-07), then built the ECO 1 layout on that database (layout run
+eco1-04), ran the project's checks on it (list of removed cells, floorplan
+and pin check, four-state reset check of the patched RTL, scan shift
+simulation of all 16 chains, equivalence with the patched RTL, latency table)
+and signed it off with ``signoff/tarawera_ecr_eco1.toml`` (signoff-08).
+
+signoff-07 gave the figures of signoff-06 to the last digit: its layout is the
+same, rebuilt from the same RTL and scripts.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 519 s
+   PASS  slack        36 of 36 items passed, 1126 s
+   PASS  rtl          7 of 7 items passed, 1484 s
+   PASS  routing      6 of 6 items passed, 2057 s
+   PASS  gatesim      16 of 16 items passed, 2287 s
+   PASS  mutants      2 of 2 items passed, 2552 s
+   PASS  lvs          12 of 12 items passed, 2639 s
+   PASS  ir           2 of 2 items passed, 2744 s
+   PASS  drc          3 of 3 items passed, 3037 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+signoff-08, the ECO configuration on the ECO layout of the same build:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 381 s
+   PASS  frozen       6 of 6 items passed, 885 s
+   PASS  slack        36 of 36 items passed, 1257 s
+   PASS  rtl          7 of 7 items passed, 1949 s
+   PASS  lvs          12 of 12 items passed, 2552 s
+   PASS  drc          3 of 3 items passed, 2839 s
+   PASS  ir           2 of 2 items passed, 2898 s
+   PASS  routing      6 of 6 items passed, 3064 s
+   PASS  mutants      2 of 2 items passed, 3430 s
+   PASS  gatesim      22 of 22 items passed, 3452 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The whole ``make signoff`` took 142 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-07 (release 1.0.1 layout)
+     - signoff-08 (ECO 1 layout)
+   * - setup at slow (``func``, ``shift``), hold at fast
+     - +0.309 ns, +1.433 ns, +0.100 ns
+     - +0.059 ns, +0.214 ns, +0.100 ns
+   * - workload power, IR drop
+     - 122.8 mW, 0.10% (1.24 mV)
+     - 123.2 mW, 0.10% (1.24 mV)
+   * - clock insertion and skew at slow
+     - 1.88 ns, 0.17 ns
+     - 1.88 ns, 0.17 ns
+   * - utilisation at the end
+     - 66.2%
+     - 66.4%
+   * - placed cells, cell area
+     - 118,547, 1.765 mm2
+     - 119,423, 1.775 mm2
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+   * - frozen: moved, resized, added, removed, nets rerouted
+     - not applicable
+     - 0, 0, 1,469, 593, 3,246
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 90% and 90%
+     - lines 100%, branches 99.7%; 86.7% and 90%
+
+The ECO configuration's mutant check draws from the patched RTL and keeps six
+survivors: 1, 5, 25, 93 and 111, which are the five of signoff-07 (93 and 111
+there are 92 and 110), and 31, a decode of ``INTEG`` at the wrong address
+(``doc/verification.rst``).
