@@ -11,8 +11,9 @@ eco1-source`` applies to a copy in ``build/eco1/source``.
 Every figure below comes from run eco1-04: ``make eco1-layout`` and the checks
 named with it, on the scripts of commit ``fe5d0a2``. Its start,
 ``build/tarawera_ecr/layout``, has a ``final.def`` identical to the one of the
-release 1.0.1 runs (same checksum). The layout was built twice, in two build
-folders, and both ``final.def`` files are identical. Earlier runs are
+release 1.0.1 runs (same checksum). The layout was built three times, in two
+build folders here and in the release 1.1 clone, and the three ``final.def``
+files are identical. Earlier runs are
 described under "What failed on the way".
 
 Patch
@@ -255,4 +256,6 @@ the flow did (+0.058 and +0.100). The hand-off views of the ECO layout
 (``make eco1-handoff eco1-handoff-check``) were timed within 5 ps of
 signoff-08 in all six sessions; the frequency word's setup window at slow is
 3.89 ns, against 4.12 ns in release 1.0.1. The release run of the ECO
-configuration had not ended when this was written.
+configuration in the same clone, after the release commit ``ad37979``
+(release-03, ``signoff run signoff/tarawera_ecr_eco1.toml --release``), also
+ended in **SIGNOFF PASS**, with 31 checks passed, record included.

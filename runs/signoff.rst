@@ -413,3 +413,33 @@ The ECO configuration's mutant check draws from the patched RTL and keeps six
 survivors: 1, 5, 25, 93 and 111, which are the five of signoff-07 (93 and 111
 there are 92 and 110), and 31, a decode of ``INTEG`` at the wrong address
 (``doc/verification.rst``).
+
+release-03: release 1.1 on eco1-04
+==================================
+
+In the same clone, after ``make eco1-handoff eco1-handoff-check
+eco1-handoff-doc HANDOFF_RUN=signoff-08 HANDOFF_COMMIT=fe5d0a2`` and the
+commit of the record, the generated figures and the integration notes
+(``ad37979``), ``signoff run signoff/tarawera_ecr_eco1.toml -j 8 --release
+--out build/signoff-release-eco1`` judged the ECO layout with the release
+bars, in 51 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 753 s
+   PASS  frozen       6 of 6 items passed, 1021 s
+   PASS  rtl          7 of 7 items passed, 1652 s
+   PASS  lvs          12 of 12 items passed, 2577 s
+   PASS  routing      6 of 6 items passed, 2587 s
+   PASS  gatesim      22 of 22 items passed, 2723 s
+   PASS  drc          3 of 3 items passed, 2752 s
+   PASS  mutants      2 of 2 items passed, 3040 s
+   PASS  ir           2 of 2 items passed, 3041 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every check passed, so release 1.1 is signed off. The block's release run
+was not repeated for release 1.1: signoff-07 judged the same release 1.0.1
+layout as release-02, with the same figures.
