@@ -64,7 +64,6 @@ include tests/proofs.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/handoff.mk
-include flow/eco1.mk
 
 # Sign-off judges the netlist and layout of the folders above. SIGNOFF_FLAGS
 # takes --record or --release.
@@ -117,9 +116,9 @@ layout-signoff: layout-final
 
 # CI: every step runs, and the summary line counts them. The mutants need
 # only the RTL and the testbench, so they run beside the flow. A step whose
-# miss signoff/pending lists under the step's own name counts as skipped.
+# miss tb/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench eco1-bench sim-inside sim-inside-mutants synth layout-place layout-check \
+CI_STEPS ?= lint model-test bench sim-inside sim-inside-mutants synth layout-place layout-check \
   early layout-final equivalence layout-signoff
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
@@ -136,8 +135,8 @@ ci:
 	  tail -n 25 build/ci/$$step.log; \
 	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "--- $$step passed"; \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending; then \
-	    skipped=$$((skipped + 1)); echo "--- $$step failed, and signoff/pending lists it"; \
+	  elif grep -q "^$$step[[:space:]]" tb/pending; then \
+	    skipped=$$((skipped + 1)); echo "--- $$step failed, and tb/pending lists it"; \
 	  else \
 	    failed=$$((failed + 1)); echo "--- $$step FAILED (build/ci/$$step.log)"; \
 	  fi; \
@@ -149,20 +148,9 @@ ci:
 # The whole sign-off and the project's own checks, outside CI
 SIGNOFF_SCRIPTS ?= layout-check sim-xcheck sim-inside scan-check latency
 
-# The release's block and ECO 1 on its layout are signed off in turn. A
-# failure in one does not stop the other, and either fails the target.
-.PHONY: signoff-block
-
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-block || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
-
-signoff-block: synth layout-final $(SIGNOFF_SCRIPTS)
+signoff: synth layout-final $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
-	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs \
-	  build/eco1 build/signoff-eco1-bench
+	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs

@@ -40,7 +40,10 @@
       "+test=loop",
       "+test=taps",
       "+test=resets",
-      "+test=host_slots"
+      "+test=host_slots",
+      "+test=clip_count",
+      "+test=clip_meet",
+      "+test=clip_stop"
     ]
   },
   "spec": "doc/specification.rst",

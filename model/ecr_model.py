@@ -32,6 +32,7 @@ CAP_CTRL = 0x048
 CAP_ADDR = 0x04C
 CAP_LO = 0x050
 CAP_HI = 0x054
+TX_CLIP = 0x058
 
 # CTRL and STATUS bits
 ADAPT = 1 << 0
@@ -43,6 +44,8 @@ CAP_BUSY = 1 << 2
 CAP_DONE = 1 << 3
 LOOP_HOLD = 1 << 4
 SRC = 1 << 5
+
+CLIP_LIMIT = 0xFFFF
 
 SAMPLE_RATE = 15.36e6
 MINIMUM_SPACING = 8
@@ -177,6 +180,7 @@ class EcrModel:
         self.tap_sat = False
         self.tap_snapshot = (0, 0)
         self.cap_snapshot = 0
+        self.tx_clip = [0, 0]
 
         # sample stream
         self.sample = 0
@@ -222,13 +226,21 @@ class EcrModel:
         # last sample, for the case generator
         self.last_residual = None
         self.last_echo = None
+        self.last_clip = (False, False)
 
     # ------------------------------------------------------------------
     # sample stream
 
-    def receive(self, cycle, rx_data):
-        """Accept or drop one receive beat; return tx_data or None."""
+    def receive(self, cycle, rx_data, clip_clear=False):
+        """Accept or drop one receive beat; return tx_data or None.
+
+        clip_clear is a TX_CLIP write that the core performs in the cycle in
+        which this sample's transmit beat leaves. The clear comes first and the
+        sample's clip is counted after it.
+        """
         if self.last_cycle is not None and cycle - self.last_cycle < MINIMUM_SPACING:
+            if clip_clear:
+                raise ValueError("a dropped beat has no transmit beat for a clear to meet")
             self.overrun = True
             return None
         self.last_cycle = cycle
@@ -257,7 +269,16 @@ class EcrModel:
                 sat(rnd(imag * cos - real * sin, 13), 16),
             ))
         self.phase = (self.phase + self.word) & MASK32
-        transmit = [(sat(rnd(real * self.gain, 14), 14), sat(rnd(imag * self.gain, 14), 14)) for real, imag in derotated]
+        rounded = [(rnd(real * self.gain, 14), rnd(imag * self.gain, 14)) for real, imag in derotated]
+        transmit = [(sat(real, 14), sat(imag, 14)) for real, imag in rounded]
+
+        # clip counters, one count per branch for I, Q or both
+        clipped = tuple(rounded[j] != transmit[j] for j in range(2))
+        if clip_clear:
+            self.tx_clip = [0, 0]
+        for j in range(2):
+            if clipped[j]:
+                self.tx_clip[j] = min(self.tx_clip[j] + 1, CLIP_LIMIT)
 
         self._correlate(n, derotated)
         self._cancel(n, residual)
@@ -278,6 +299,7 @@ class EcrModel:
 
         self.last_residual = residual
         self.last_echo = echo
+        self.last_clip = clipped
         self.sample = n + 1
         return pack_samples(transmit, 14)
 
@@ -467,6 +489,8 @@ class EcrModel:
                 self.capture_word = 0
         elif address == CAP_ADDR:
             self.cap_addr = data & 0x3FF
+        elif address == TX_CLIP:
+            self.tx_clip = [0, 0]
 
     def read(self, address):
         """APB read; None where the RTL returns a never-written memory word."""
@@ -522,4 +546,6 @@ class EcrModel:
             if self.cap_snapshot is None:
                 return None
             return self.cap_snapshot >> 32
+        if address == TX_CLIP:
+            return self.tx_clip[0] | self.tx_clip[1] << 16
         return 0

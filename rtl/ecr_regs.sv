@@ -35,6 +35,7 @@ module ecr_regs #(
   // Status
   input  logic        overrun,
   input  logic        tap_sat,
+  input  logic [1:0]  tx_clip,
   input  logic        loop_hold,
   input  logic        src_eff,
   input  logic [31:0] frequency_word,
@@ -79,6 +80,7 @@ module ecr_regs #(
   localparam logic [11:0] CAP_ADDR_ADDRESS  = 12'h04C;
   localparam logic [11:0] CAP_LO_ADDRESS    = 12'h050;
   localparam logic [11:0] CAP_HI_ADDRESS    = 12'h054;
+  localparam logic [11:0] TX_CLIP_ADDRESS   = 12'h058;
 
   localparam logic [31:0] BLOCK_ID = 32'h4543_5201;
   localparam logic [9:0]  SYMLEN_MINIMUM = 10'd64;
@@ -117,6 +119,30 @@ module ecr_regs #(
 
   assign status_clear = write_strobe && register_address == STATUS_ADDRESS;
 
+  // Transmit clip counters
+  // A clipped sample in the cycle of a clearing write is counted after the
+  // clear, so the counter reads 1 and no clip is lost.
+  logic        clip_clear;
+  logic [31:0] clip_counts;
+
+  assign clip_clear = write_strobe && register_address == TX_CLIP_ADDRESS;
+
+  for (genvar branch = 0; branch < 2; branch++) begin : g_clip_count
+    logic [15:0] count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (clip_clear) begin
+        count <= {15'd0, tx_clip[branch]};
+      end else if (tx_clip[branch] && (count != 16'hffff)) begin
+        count <= count + 16'd1;
+      end
+    end
+
+    assign clip_counts[16*branch +: 16] = count;
+  end
+
   // Read multiplexer
   logic [31:0] read_value;
 
@@ -142,6 +168,7 @@ module ecr_regs #(
       TAP_RQ_ADDRESS:    read_value = {{8{tap_snapshot_q[23]}}, tap_snapshot_q};
       CAP_ADDR_ADDRESS:  read_value[9:0] = capture_read_address;
       CAP_HI_ADDRESS:    read_value = capture_snapshot_high;
+      TX_CLIP_ADDRESS:   read_value = clip_counts;
       default:           read_value = '0;
     endcase
   end

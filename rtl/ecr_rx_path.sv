@@ -19,7 +19,8 @@ module ecr_rx_path (
   output logic [63:0]  echo,
   output logic [63:0]  derot,
   output logic         tx_valid,
-  output logic [55:0]  tx_data
+  output logic [55:0]  tx_data,
+  output logic [1:0]   tx_clip
 );
 
   localparam logic [3:0] SlotIdle = 4'd8;
@@ -135,6 +136,7 @@ module ecr_rx_path (
     logic signed [31:0] gain_product;
     logic signed [32:0] output_rounded;
     logic signed [13:0] output_value;
+    logic               output_clipped;
 
     assign received = sample[12*part +: 12];
     assign lane_sum = echo_sum[26*part +: 26];
@@ -190,6 +192,24 @@ module ecr_rx_path (
     end
 
     assign tx_data[14*part +: 14] = output_value;
+    assign output_clipped = (output_rounded > 33'sd8191) || (output_rounded < -33'sd8192);
+  end
+
+  // Clip flags
+  // A flag is set with the output sample of its branch when the narrowing to
+  // 14 bits saturated its I or Q part.
+  for (genvar branch = 0; branch < 2; branch++) begin : g_clip
+    logic clipped;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clipped <= 1'b0;
+      end else begin
+        clipped <= output_slot && (g_part[2*branch].output_clipped || g_part[2*branch+1].output_clipped);
+      end
+    end
+
+    assign tx_clip[branch] = clipped;
   end
 
   // De-rotator, multiplying by cos - j sin

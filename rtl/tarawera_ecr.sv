@@ -73,6 +73,7 @@ module tarawera_ecr #(
   logic [13:0]  nco_cos;
   logic [13:0]  nco_sin;
   logic [15:0]  gain;
+  logic [1:0]   tx_clip;
 
   ecr_rx_path u_rx_path (
     .clk(clk),
@@ -90,7 +91,8 @@ module tarawera_ecr #(
     .echo(echo),
     .derot(derot),
     .tx_valid(tx_valid),
-    .tx_data(tx_data)
+    .tx_data(tx_data),
+    .tx_clip(tx_clip)
   );
 
   // NCO
@@ -236,6 +238,7 @@ module tarawera_ecr #(
     .thresh(thresh),
     .overrun(overrun),
     .tap_sat(tap_sat),
+    .tx_clip(tx_clip),
     .loop_hold(loop_hold),
     .src_eff(src_eff),
     .frequency_word(word),

@@ -85,3 +85,8 @@ max = 24
 [[goal]]
 figure = "die_area_um2"
 max = 3600000
+
+# workload power from release 2.0, about 15% below release 1.0.1's 122.8 mW
+[[goal]]
+figure = "power_mw"
+max = 105

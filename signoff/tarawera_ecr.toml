@@ -10,3 +10,9 @@ layout = "build/tarawera_ecr/layout"
 synth = "$synth/tarawera_ecr.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# Decks
+# The kit's extra rules run on one core and take over an hour on a die of this
+# size; a release run of a block over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

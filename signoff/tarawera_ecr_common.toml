@@ -124,9 +124,3 @@ sources.VSS = [
   ["TopMetal1", 1238.58, 1350.0], ["TopMetal1", 1389.78, 1350.0], ["TopMetal1", 1540.98, 1350.0], ["TopMetal1", 1692.18, 1350.0],
   ["TopMetal1", 1843.38, 1350.0], ["TopMetal1", 1994.58, 1350.0], ["TopMetal1", 2145.78, 1350.0], ["TopMetal1", 2296.98, 1350.0]
 ]
-
-# Decks
-# The kit's extra rules run on one core and take over an hour on a die of this
-# size; a release run of a block over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false

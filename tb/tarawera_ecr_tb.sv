@@ -42,7 +42,18 @@ module tarawera_ecr_tb;
   localparam logic [11:0] ADDR_CAP_ADDR = 12'h04C;
   localparam logic [11:0] ADDR_CAP_LO = 12'h050;
   localparam logic [11:0] ADDR_CAP_HI = 12'h054;
+  localparam logic [11:0] ADDR_TX_CLIP = 12'h058;
   localparam logic [31:0] ID_VALUE = 32'h4543_5201;
+
+  // transmit clip counters
+  localparam int CLIP_LIMIT = 65535;
+  localparam int CLIP_SEARCH = 64;
+  localparam int STOP_POINTS = 4;
+  localparam int STOP_LENGTH [STOP_POINTS] = '{65533, 65535, 65538, 65542};
+
+  // 1500 - j1200 on a branch clips at any phase of the NCO with GAIN at its
+  // largest, and zero gives zero with the taps frozen at zero.
+  localparam logic [23:0] CLIP_PART = {12'hB50, 12'h5DC};
 
   // writable registers, their reset values and a second value
   localparam int WRITABLE = 11;
@@ -125,6 +136,7 @@ module tarawera_ecr_tb;
   logic apb_armed;
   logic case_mode;
   logic junk_between_beats;
+  string case_folder;
 
   // clocks
   initial begin
@@ -217,6 +229,10 @@ module tarawera_ecr_tb;
   int expected_tx_count;
   int expected_fw_count;
 
+  // entries of a case used up before its last core reset
+  int case_tx_base;
+  int case_fw_base;
+
   function automatic void compare_tx(input int sample);
     if (sample >= expected_tx_count) begin
       fail($sformatf("tx beat of sample %0d at cycle %0d has no expected entry left (%0d entries)",
@@ -271,7 +287,7 @@ module tarawera_ecr_tb;
     departure_cycle[sample] = cycle;
     output_data[sample] = tx_data;
     if (case_mode) begin
-      compare_tx(sample);
+      compare_tx(case_tx_base + sample);
     end
     departed_count = departed_count + 1;
   endfunction
@@ -320,7 +336,7 @@ module tarawera_ecr_tb;
 
         if (fw_out_valid === 1'b1) begin
           if (case_mode) begin
-            compare_fw(fw_pulses);
+            compare_fw(case_fw_base + fw_pulses);
           end
           last_fw_word = fw_out;
           fw_pulses = fw_pulses + 1;
@@ -615,6 +631,19 @@ module tarawera_ecr_tb;
           end
         end
 
+        8'h07: begin
+          wait_cycle(last_rx_cycle + 48);
+          if (arg1[0]) begin
+            case_tx_base = case_tx_base + departed_count;
+            case_fw_base = case_fw_base + fw_pulses;
+          end
+          @(negedge apb_clk);
+          pulse_reset(int'(arg1[1:0]));
+          wait_bridge_ready(int'(arg1[1:0]));
+          clock_step();
+          earliest_cycle = cycle + SPACING;
+        end
+
         8'hFF: begin
           done = 1;
         end
@@ -630,13 +659,13 @@ module tarawera_ecr_tb;
     repeat (64) clock_step();
     close_section();
 
-    if (departed_count < expected_tx_count) begin
+    if (case_tx_base + departed_count < expected_tx_count) begin
       fail($sformatf("%0d of %0d expected tx entries never arrived",
-                     expected_tx_count - departed_count, expected_tx_count));
+                     expected_tx_count - case_tx_base - departed_count, expected_tx_count));
     end
-    if (fw_pulses < expected_fw_count) begin
+    if (case_fw_base + fw_pulses < expected_fw_count) begin
       fail($sformatf("%0d of %0d expected fw entries never arrived",
-                     expected_fw_count - fw_pulses, expected_fw_count));
+                     expected_fw_count - case_fw_base - fw_pulses, expected_fw_count));
     end
     $display("%0d stimulus entries, %0d samples accepted, %0d dropped, %0d tx beats, %0d fw pulses",
              index, sample_count, dropped_beats, departed_count, fw_pulses);
@@ -645,11 +674,11 @@ module tarawera_ecr_tb;
   task automatic load_case(input string name);
     logic [7:0] op;
     longint budget;
-    $readmemh({"tests/cases/", name, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", name, ".tx.hex"}, expected_tx);
-    $readmemh({"tests/cases/", name, ".fw.hex"}, expected_fw);
+    $readmemh({case_folder, "/", name, ".stim.hex"}, stimulus);
+    $readmemh({case_folder, "/", name, ".tx.hex"}, expected_tx);
+    $readmemh({case_folder, "/", name, ".fw.hex"}, expected_fw);
     if (stimulus[0][127:120] == 8'h00 || $isunknown(stimulus[0])) begin
-      fail($sformatf("tests/cases/%s.stim.hex is missing or empty", name));
+      fail($sformatf("%s/%s.stim.hex is missing or empty", case_folder, name));
     end
     expected_tx_count = int'(expected_tx[0]);
     expected_fw_count = int'(expected_fw[0]);
@@ -670,6 +699,7 @@ module tarawera_ecr_tb;
       if (op == 8'h03) budget = budget + SPACING + longint'(stimulus[index][95:64]);
       if (op == 8'h05) budget = budget + longint'(stimulus[index][95:64]);
       if (op == 8'h01 || op == 8'h02) budget = budget + 400;
+      if (op == 8'h07) budget = budget + 400;
     end
     fork
       watchdog(RESET_NS + real'(budget) * period_ns);
@@ -797,6 +827,7 @@ module tarawera_ecr_tb;
   logic stream_words;
   logic stream_mixed;
   logic stream_constant;
+  logic [1:0] stream_clip;
   logic [47:0] stream_value;
   int stream_length;
   int stream_index;
@@ -806,8 +837,16 @@ module tarawera_ecr_tb;
   logic [31:0] last_word_sent;
   logic [55:0] reference_output [SAMPLE_DEPTH];
 
+  // Which samples of a clip stream clip on branch 1: two in three (mode 1), or
+  // all from sample 4 (mode 2). Branch 0 clips on every sample.
+  function automatic logic branch1_clips(input int index);
+    if (stream_clip == 2'd1) return index % 3 != 0;
+    return index >= 4;
+  endfunction
+
   function automatic logic [47:0] stream_sample(input int index);
     logic [63:0] value;
+    if (stream_clip != 2'd0) return {branch1_clips(index) ? CLIP_PART : 24'h0, CLIP_PART};
     if (stream_constant) return stream_value;
     value = mix(64'h5EED_0000 + index);
     return {{2{value[57]}}, value[57:48], {2{value[41]}}, value[41:32],
@@ -1316,6 +1355,243 @@ module tarawera_ecr_tb;
     apb_expect(ADDR_INTEG | 12'h040, 32'hFFFF_FFFF, 32'h0, "unused address above INTEG");
   endtask
 
+  // transmit clip counters against a clip stream
+  longint clip_from;
+  int clip_latency [2];
+
+  task automatic clip_setup();
+    apb_write(ADDR_CTRL, 32'h3);
+    apb_write(ADDR_GAIN, 32'hFFFF);
+  endtask
+
+  // Clips of the recorded samples whose tx_valid was sampled at edges first
+  // to last - 1, as the counter of the branch holds them.
+  function automatic int expected_clips(input int branch, input longint first, input longint last);
+    int count;
+    count = 0;
+    for (int n = 0; n < departed_count; n++) begin
+      if (departure_cycle[n] >= first && departure_cycle[n] < last && (branch == 0 || branch1_clips(n))) begin
+        count = count + 1;
+      end
+    end
+    return count > CLIP_LIMIT ? CLIP_LIMIT : count;
+  endfunction
+
+  function automatic logic [31:0] expected_clip_word(input longint first, input longint last);
+    return {16'(expected_clips(1, first, last)), 16'(expected_clips(0, first, last))};
+  endfunction
+
+  // An access to TX_CLIP that starts at the phase given against base, with the
+  // bridge idle. Returns the edge just after the setup phase begins, and the
+  // class of the setup phase within the clk period (0 in the first half before
+  // the edge, 1 in the second).
+  task automatic clip_access(input longint base, input int phase, input logic write, input logic [31:0] data,
+                             output logic [31:0] value, output longint setup_edge, output int phase_class);
+    logic error;
+    int wait_states;
+    repeat (4) @(negedge apb_clk);
+    wait_apb_phase(base, phase);
+    setup_edge = cycle;
+    phase_class = edge_ns(cycle) - $realtime < period_ns / 2.0 ? 0 : 1;
+    apb_transfer(write, ADDR_TX_CLIP, data, value, error, wait_states);
+    if (error) begin
+      fail($sformatf("%s of TX_CLIP at %0.1f ns ended with pslverr", write ? "write" : "read", transfer_setup_ns));
+    end
+  endtask
+
+  task automatic expect_clip_word(input logic [31:0] value, input longint last, input string where);
+    logic [31:0] expected;
+    expected = expected_clip_word(clip_from, last);
+    if (value !== expected) begin
+      fail($sformatf("%s: TX_CLIP read %08h at edge %0d, expected %08h", where, value, last, expected));
+    end
+  endtask
+
+  // A read of TX_CLIP in the first apb_clk cycle after a reset
+  task automatic first_clip_read(output logic [31:0] value);
+    logic error;
+    int wait_states;
+    apb_transfer(1'b0, ADDR_TX_CLIP, 32'h0, value, error, wait_states);
+    if (error) fail("first read of TX_CLIP after a reset ended with pslverr");
+  endtask
+
+  // The clip stream runs at 8-cycle spacing with the samples of branch 0 all
+  // clipped. A read made at edge R returns the clips sampled before R, and a
+  // read and a write that start at the same phase are made at the same edge. So
+  // reads at the sixteen phases, which reach each slot of the period once in
+  // each half of the clk period, leave one access latency per half that agrees
+  // with all of them. The clears then start at every phase, and two of them
+  // must meet a clipped sample.
+  task automatic test_clip_meet();
+    logic [31:0] value;
+    logic [31:0] values [16];
+    longint setups [16];
+    int classes [16];
+    int found [2];
+    int meets [2];
+    int branch1_meets;
+    longint setup;
+    longint clear_edge;
+    longint read_edge;
+    int phase_class;
+    int read_class;
+    longint base;
+    int matched;
+    string where;
+
+    stream_length = 1000000;
+    stream_clip = 2'd1;
+    fork
+      watchdog(200000.0);
+      stream_engine();
+    join_none
+    power_on();
+    wait_bridge_ready(3);
+    first_access("power-on");
+    clip_setup();
+    apb_expect(ADDR_TX_CLIP, 32'hFFFF_FFFF, 32'h0, "clip stream stopped");
+    clip_from = cycle;
+    stream_enable = 1'b1;
+    wait_departures(8);
+
+    // access latency by reads at every phase
+    base = apb_cycle;
+    for (int n = 0; n < 16; n++) begin
+      clip_access(base, n, 1'b0, 32'h0, values[n], setups[n], classes[n]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      found[half] = 0;
+      clip_latency[half] = -1;
+      for (int latency = 0; latency < CLIP_SEARCH; latency++) begin
+        matched = 1;
+        for (int n = 0; n < 16; n++) begin
+          if (classes[n] == half && values[n][15:0] != 16'(expected_clips(0, clip_from, setups[n] + latency))) begin
+            matched = 0;
+          end
+        end
+        if (matched) begin
+          found[half] = found[half] + 1;
+          clip_latency[half] = latency;
+        end
+      end
+      if (found[half] != 1) begin
+        fail($sformatf("%0d access latencies agree with the TX_CLIP reads in half %0d of the clk period, expected one",
+                       found[half], half));
+        clip_latency[half] = 0;
+      end
+      $display("TX_CLIP access %0d edges after a setup phase in half %0d of the clk period", clip_latency[half], half);
+    end
+    for (int n = 0; n < 16; n++) begin
+      expect_clip_word(values[n], setups[n] + clip_latency[classes[n]], $sformatf("read at phase %0d", n));
+    end
+
+    // a clear at every phase, each read back from the phase opposite
+    meets[0] = 0;
+    meets[1] = 0;
+    branch1_meets = 0;
+    for (int n = 0; n < 16; n++) begin
+      clip_access(base, n, 1'b1, mix(64'hC1C1 + n), value, setup, phase_class);
+      clear_edge = setup + clip_latency[phase_class];
+      clip_from = clear_edge;
+      clip_access(base, (n + 8) % 16, 1'b0, 32'h0, value, setup, read_class);
+      read_edge = setup + clip_latency[read_class];
+      expect_clip_word(value, read_edge, $sformatf("clear at phase %0d, edge %0d", n, clear_edge));
+      for (int s = 0; s < departed_count; s++) begin
+        if (departure_cycle[s] == clear_edge) begin
+          meets[phase_class] = meets[phase_class] + 1;
+          if (branch1_clips(s)) branch1_meets = branch1_meets + 1;
+          $display("clear at phase %0d met the clipped sample %0d at edge %0d, TX_CLIP then read %08h",
+                   n, s, clear_edge, value);
+        end
+      end
+    end
+    if (meets[0] != 1 || meets[1] != 1) begin
+      fail($sformatf("clears met a clipped sample %0d and %0d times in the two halves of the clk period, expected once each",
+                     meets[0], meets[1]));
+    end
+    $display("%0d of the clears met a clipped sample of both branches", branch1_meets);
+
+    // a clear with the stream stopped
+    stream_enable = 1'b0;
+    wait_departures(sample_count);
+    repeat (16) @(posedge clk);
+    apb_read(ADDR_TX_CLIP, value);
+    expect_clip_word(value, cycle, "stream stopped");
+    if (value[15:0] == 16'h0 || value[31:16] == 16'h0) begin
+      fail($sformatf("TX_CLIP read %08h before the clear with the stream stopped", value));
+    end
+    apb_write(ADDR_TX_CLIP, 32'h0);
+    apb_expect(ADDR_TX_CLIP, 32'hFFFF_FFFF, 32'h0, "cleared with the stream stopped");
+    clip_from = cycle;
+    stream_enable = 1'b1;
+
+    // APB reset alone in mid-traffic: the counts go on
+    wait_departures(departed_count + 10);
+    pulse_reset(2);
+    wait_bridge_ready(2);
+    setup = cycle;
+    phase_class = edge_ns(cycle) - $realtime < period_ns / 2.0 ? 0 : 1;
+    first_clip_read(value);
+    expect_clip_word(value, setup + clip_latency[phase_class], "first access after the APB reset");
+    if (value[15:0] == 16'h0) fail("no clip counted before the first access after the APB reset");
+
+    // core reset, then both resets, in mid-traffic: the counts return to zero
+    for (int which = 1; which <= 3; which = which + 2) begin
+      where = which == 1 ? "core reset" : "both resets";
+      wait_departures(departed_count + 10);
+      clip_access(base, 0, 1'b0, 32'h0, value, setup, read_class);
+      expect_clip_word(value, setup + clip_latency[read_class], {"before the ", where});
+      stream_enable = 1'b0;
+      pulse_reset(which);
+      wait_bridge_ready(which);
+      first_clip_read(value);
+      if (value !== 32'h0) begin
+        fail($sformatf("first access after the %s: TX_CLIP read %08h", where, value));
+      end
+      clip_setup();
+      clip_from = cycle;
+      stream_enable = 1'b1;
+      wait_departures(12);
+      clip_access(base, 5, 1'b0, 32'h0, value, setup, read_class);
+      expect_clip_word(value, setup + clip_latency[read_class], {"after the ", where});
+    end
+  endtask
+
+  // Branch 0 clips on every sample and branch 1 from sample 4, so branch 0
+  // stops at 0xFFFF four samples before branch 1.
+  task automatic test_clip_stop();
+    logic [31:0] expected;
+    int length;
+
+    stream_clip = 2'd2;
+    stream_length = 0;
+    fork
+      watchdog(5.0e6);
+      stream_engine();
+    join_none
+    power_on();
+    wait_bridge_ready(3);
+    first_access("power-on");
+    clip_setup();
+    stream_enable = 1'b1;
+    for (int point = 0; point < STOP_POINTS; point++) begin
+      length = STOP_LENGTH[point];
+      stream_length = length;
+      wait_departures(length);
+      repeat (16) @(posedge clk);
+      expected = {16'(length - 4 > CLIP_LIMIT ? CLIP_LIMIT : length - 4), 16'(length > CLIP_LIMIT ? CLIP_LIMIT : length)};
+      apb_expect(ADDR_TX_CLIP, 32'hFFFF_FFFF, expected, $sformatf("after %0d clipped samples", length));
+    end
+
+    // a clear restarts both
+    apb_write(ADDR_TX_CLIP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_TX_CLIP, 32'hFFFF_FFFF, 32'h0, "cleared at the stop");
+    stream_length = length + 1;
+    wait_departures(length + 1);
+    repeat (16) @(posedge clk);
+    apb_expect(ADDR_TX_CLIP, 32'hFFFF_FFFF, 32'h0001_0001, "one sample after the clear");
+  endtask
+
   // four-state start: every input but the clocks, resets and test pins unknown
   task automatic test_xcheck();
     x_inputs = 1'b1;
@@ -1365,6 +1641,11 @@ module tarawera_ecr_tb;
     apb_armed = 1'b0;
     case_mode = 1'b0;
     junk_between_beats = 1'b1;
+    case_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
+    case_tx_base = 0;
+    case_fw_base = 0;
+    clip_from = 0;
     core_ready_cycle = 0;
     core_accepted_any = 1'b0;
     last_accept_cycle = 0;
@@ -1380,6 +1661,7 @@ module tarawera_ecr_tb;
     stream_words = 1'b0;
     stream_mixed = 1'b0;
     stream_constant = 1'b0;
+    stream_clip = 2'd0;
     stream_value = 48'h0;
     stream_length = 0;
     stream_index = 0;
@@ -1411,7 +1693,7 @@ module tarawera_ecr_tb;
     $display("test %s", test_name);
 
     case (test_name)
-      "workload", "impulse_lags", "converge", "delay255", "loop", "taps": begin
+      "workload", "impulse_lags", "converge", "delay255", "loop", "taps", "clip_count": begin
         test_case(test_name);
       end
       "resets": begin
@@ -1419,6 +1701,12 @@ module tarawera_ecr_tb;
       end
       "host_slots": begin
         test_host_slots();
+      end
+      "clip_meet": begin
+        test_clip_meet();
+      end
+      "clip_stop": begin
+        test_clip_stop();
       end
       "xcheck": begin
         test_xcheck();

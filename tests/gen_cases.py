@@ -16,7 +16,8 @@ from ecr_model import (  # noqa: E402
     ADAPT, CAP_ADDR, CAP_BUSY, CAP_CTRL, CAP_DONE, CAP_HI, CAP_LO, CONFIG, CTRL, DELAY,
     FREEZE, FREQ, GAIN, ID, ID_VALUE, INTEG, LOOP, LOOP_HOLD, LOOP_SRC, MASK32, OVERRUN,
     SRC, STATUS, STEP, SYMLEN, TAP_CMD, TAP_INDEX, TAP_LIMIT, TAP_RI, TAP_RQ, TAP_SAT,
-    TAP_WI, TAP_WQ, THRESH, EcrModel, hertz_to_word, pack_samples, word_to_hertz, wrap,
+    TAP_WI, TAP_WQ, THRESH, TX_CLIP, EcrModel, hertz_to_word, nco_lookup, pack_samples, rnd,
+    sat, word_to_hertz, wrap,
 )
 
 OP_WRITE = 0x01
@@ -25,11 +26,16 @@ OP_SAMPLE = 0x03
 OP_FW_IN = 0x04
 OP_IDLE = 0x05
 OP_MARK = 0x06
+OP_RESET = 0x07
 OP_END = 0xFF
 
 MARK_IMPULSE = 1
 MARK_SUSTAINED = 2
 MARK_END = 3
+
+RESET_CORE = 1
+RESET_APB = 2
+RESET_BOTH = 3
 
 # 15.36 MSps on a 125 MHz clock
 CONVERTER_SPACING = 125.0 / 15.36
@@ -46,6 +52,7 @@ class Case:
         self.fw_in_allowed = False
         self.after_fw_in = False
         self.samples = 0
+        self.fw_out = []
 
     def _op(self, op, arg0=0, arg1=0, data=0):
         self.stimulus.append(op << 120 | (arg0 & 0xFFFFFF) << 96 | (arg1 & MASK32) << 64 | (data & ((1 << 64) - 1)))
@@ -100,6 +107,14 @@ class Case:
         self._op(OP_MARK, arg1=number)
         self.streaming = False
 
+    def reset(self, which):
+        self._op(OP_RESET, arg1=which)
+        if which & RESET_CORE:
+            self.fw_out += self.model.fw_out
+            self.model.reset()
+        self.streaming = False
+        self.fw_in_allowed = False
+
     def tap_write(self, index, real, imag):
         self.write(TAP_INDEX, index)
         self.write(TAP_WI, real & 0xFFFFFF)
@@ -125,12 +140,13 @@ class Case:
             stream.write(f"{len(self.transmit):014x}\n")
             for word in self.transmit:
                 stream.write(f"{word:014x}\n")
+        fw_out = self.fw_out + self.model.fw_out
         with open(directory / f"{self.name}.fw.hex", "w") as stream:
-            stream.write(f"{len(self.model.fw_out):08x}\n")
-            for word in self.model.fw_out:
+            stream.write(f"{len(fw_out):08x}\n")
+            for word in fw_out:
                 stream.write(f"{word:08x}\n")
         sizes = sum((directory / f"{self.name}.{kind}.hex").stat().st_size for kind in ("stim", "tx", "fw"))
-        print(f"{self.name}: {self.samples} samples, {len(self.transmit)} tx, {len(self.model.fw_out)} fw_out, {sizes / 1e6:.2f} MB")
+        print(f"{self.name}: {self.samples} samples, {len(self.transmit)} tx, {len(fw_out)} fw_out, {sizes / 1e6:.2f} MB")
 
 
 class Converter:
@@ -607,6 +623,104 @@ def case_taps(lanes):
     return case
 
 
+def case_clip_count(lanes):
+    case = Case("clip_count", lanes)
+    rng = np.random.default_rng(17)
+    case.read(TX_CLIP, expected=0)
+
+    # Taps frozen at zero and every symbol held, so the NCO stays at phase zero
+    # and the hand-made samples below reach the gain stage as they were sent.
+    case.write(CTRL, ADAPT | FREEZE)
+    case.write(THRESH, 0xFFFFFF)
+
+    # a donor at gain 4 clips some samples of each branch
+    donor = Donor(rng, 300, 2000.0)
+    link = Link(case, donor, None, 1.0, rng)
+    spacing = Converter()
+    case.write(GAIN, 4 * 4096)
+    link.run(800, spacing)
+    counts = case.read(TX_CLIP)
+    figures = [f"{counts & 0xFFFF} and {counts >> 16} of 800 donor samples clipped at gain 4"]
+    if not all(0 < value < 800 for value in (counts & 0xFFFF, counts >> 16)):
+        raise AssertionError(f"clip_count: counts {counts:08x} do not show some clipped samples and some not")
+
+    # at unity gain the donor never clips, and the counts hold
+    case.write(GAIN, 4096)
+    link.run(300, spacing)
+    case.read(TX_CLIP, expected=counts)
+
+    # any write clears both counters
+    case.write(TX_CLIP, 0)
+    case.read(TX_CLIP, expected=0)
+
+    # I, Q or both of a branch clipped count once; the other branch is not touched
+    case.write(GAIN, 4 * 4096)
+    patterns = (
+        (((1000, 0), (0, 0)), (True, False)),
+        (((0, -1000), (0, 0)), (True, False)),
+        (((0, 0), (-1000, 0)), (False, True)),
+        (((0, 0), (0, 1000)), (False, True)),
+        (((1000, -1000), (-1000, 1000)), (True, True)),
+        (((100, -100), (-100, 100)), (False, False)),
+        (((2047, 2047), (-2048, -2048)), (True, True)),
+    )
+    expected = [0, 0]
+    for samples, clipped in patterns:
+        case.sample(pack_samples(samples, 12))
+        assert case.model.last_clip == clipped
+        expected = [value + flag for value, flag in zip(expected, clipped)]
+        case.read(TX_CLIP, expected=expected[0] | expected[1] << 16)
+
+    # Edges of the narrowing: rounded values of 8191 and -8192 fit, 8192 and
+    # -8193 clip. A gain is found for each, with the part of branch 0 I and
+    # branch 1 Q alone at 500 or -500.
+    assert case.model.word == 0 and nco_lookup(case.model.phase) == nco_lookup(0)
+    cos = nco_lookup(0)[0]
+    for part in (500, -500):
+        derotated = sat(rnd((part << 4) * cos, 13), 16)
+        for target in ((8191, 8192) if part > 0 else (-8192, -8193)):
+            gain = next(gain for gain in range(1 << 16) if rnd(derotated * gain, 14) == target)
+            case.write(GAIN, gain)
+            case.sample(pack_samples(((part, 0), (0, part)), 12))
+            clipped = target in (8192, -8193)
+            assert case.model.last_clip == (clipped, clipped)
+            expected = [value + clipped for value in expected]
+            case.read(TX_CLIP, expected=expected[0] | expected[1] << 16)
+
+    # cleared again by a write of all ones, then the donor once more
+    case.write(TX_CLIP, MASK32)
+    case.read(TX_CLIP, expected=0)
+    case.write(GAIN, 4 * 4096)
+    link.run(400, spacing)
+    counts = case.read(TX_CLIP)
+
+    # an APB reset alone keeps the counts, and they go on counting
+    case.reset(RESET_APB)
+    case.read(TX_CLIP, expected=counts)
+    link.run(200, spacing)
+    counts = case.read(TX_CLIP)
+
+    # A core reset clears them, and the first access after it reads zero. The
+    # gain returns to 1, so they stay at zero until it is raised again.
+    for which in (RESET_CORE, RESET_BOTH):
+        case.reset(which)
+        case.read(TX_CLIP, expected=0)
+        link.run(100, spacing)
+        case.read(TX_CLIP, expected=0)
+        case.write(CTRL, ADAPT | FREEZE)
+        case.write(THRESH, 0xFFFFFF)
+        case.write(GAIN, 4 * 4096)
+        link.run(300, spacing)
+        counts = case.read(TX_CLIP)
+        if not counts & 0xFFFF or not counts >> 16:
+            raise AssertionError("clip_count: no clip counted after a reset")
+        figures.append(f"after reset {which}: {counts & 0xFFFF} and {counts >> 16} of 300 clipped")
+
+    for figure in figures:
+        print(f"clip_count: {figure}")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "impulse_lags": case_impulse_lags,
@@ -614,6 +728,7 @@ CASES = {
     "delay255": case_delay255,
     "loop": case_loop,
     "taps": case_taps,
+    "clip_count": case_clip_count,
 }
 
 

@@ -10,9 +10,9 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
 
 from ecr_model import (  # noqa: E402
-    ADAPT, CTRL, DELAY, FREEZE, OVERRUN, QUARTER_TABLE, STATUS, STEP, TAP_CMD, TAP_INDEX,
-    TAP_WI, TAP_WQ, EcrModel, cordic, loop_filter, nco_lookup, pack_samples, rnd, sat,
-    unpack_samples, wrap,
+    ADAPT, CLIP_LIMIT, CTRL, DELAY, FREEZE, GAIN, OVERRUN, QUARTER_TABLE, STATUS, STEP,
+    TAP_CMD, TAP_INDEX, TAP_WI, TAP_WQ, THRESH, TX_CLIP, EcrModel, cordic, loop_filter,
+    nco_lookup, pack_samples, rnd, sat, unpack_samples, wrap,
 )
 
 
@@ -138,3 +138,81 @@ def test_overrun_drops_short_beats():
     model.write(STATUS, OVERRUN)
     assert not model.read(STATUS) & OVERRUN
     assert model.sample == 2
+
+
+def clipping_model(gain):
+    model = EcrModel(10)
+    model.write(CTRL, ADAPT | FREEZE)
+    model.write(THRESH, 0xFFFFFF)
+    model.write(GAIN, gain)
+    return model
+
+
+def test_clip_counts_follow_the_narrowing():
+    model = clipping_model(4 * 4096)
+    cos, sin = nco_lookup(0)
+    generator = random.Random(5)
+    expected = [0, 0]
+    for n in range(400):
+        samples = [(generator.randint(-900, 900), generator.randint(-900, 900)) for _ in range(2)]
+        model.receive(8 * n, pack_samples(samples, 12))
+        for branch, (real, imag) in enumerate(samples):
+            derotated = (sat(rnd((real * cos + imag * sin) << 4, 13), 16), sat(rnd((imag * cos - real * sin) << 4, 13), 16))
+            rounded = [rnd(part * 4 * 4096, 14) for part in derotated]
+            expected[branch] += any(part > 8191 or part < -8192 for part in rounded)
+        assert model.read(TX_CLIP) == expected[0] | expected[1] << 16
+    assert 0 < expected[0] < 400 and 0 < expected[1] < 400
+
+
+def test_clip_edges():
+    # 500 reaches the gain stage as 7999 and -500 as -7999, at phase zero
+    for gain, rounded, expected in ((16777, (8191, -8191), 0), (16779, (8192, -8192), 0x1), (16781, (8193, -8193), 0x10001)):
+        model = clipping_model(gain)
+        model.receive(0, pack_samples([(500, 0), (-500, 0)], 12))
+        assert (rnd(7999 * gain, 14), rnd(-7999 * gain, 14)) == rounded
+        assert model.read(TX_CLIP) == expected
+
+
+def test_clip_counter_stops_and_clears():
+    model = clipping_model(4 * 4096)
+    model.tx_clip = [CLIP_LIMIT - 2, 0]
+    for n in range(5):
+        model.receive(8 * n, pack_samples([(1000, 0), (1000, 0) if n % 2 else (0, 0)], 12))
+    assert model.read(TX_CLIP) == CLIP_LIMIT | 2 << 16
+
+    # any write clears both; a reset as well
+    model.write(TX_CLIP, 0)
+    assert model.read(TX_CLIP) == 0
+    model.receive(100, pack_samples([(1000, 0), (0, 0)], 12))
+    assert model.read(TX_CLIP) == 1
+    model.reset()
+    assert model.read(TX_CLIP) == 0
+
+
+def test_clip_clear_meeting_a_clipped_sample():
+    model = clipping_model(4 * 4096)
+    clipping = pack_samples([(1000, 0), (0, 0)], 12)
+    for n in range(3):
+        model.receive(8 * n, clipping)
+    assert model.read(TX_CLIP) == 3
+
+    # the clear in the cycle of the sample's beat comes first
+    model.receive(24, clipping, clip_clear=True)
+    assert model.read(TX_CLIP) == 1
+
+    # one cycle later it comes after
+    model.receive(32, clipping)
+    model.write(TX_CLIP, 0)
+    assert model.read(TX_CLIP) == 0
+    model.receive(40, 0, clip_clear=True)
+    assert model.read(TX_CLIP) == 0
+
+
+def test_bench_clip_stream():
+    # the testbench's clip runs count on 1500 - j1200 clipping at any phase
+    generator = random.Random(9)
+    model = clipping_model(0xFFFF)
+    for n in range(200):
+        model.phase = generator.getrandbits(32)
+        model.receive(8 * n, pack_samples([(1500, -1200), (0, 0)], 12))
+        assert model.last_clip == (True, False)
