@@ -3,7 +3,8 @@
 SIM_DIR := build/sim
 SIM_TOP := tarawera_ecr_tb
 SIM_BENCH := $(wildcard tb/*.sv)
-SIM_RUNS := workload impulse_lags converge delay255 loop taps resets host_slots
+SIM_RUNS := workload impulse_lags converge delay255 loop taps resets host_slots clip_count clip_meet \
+	clip_stop
 SIM_SEEDS := 1 2 3
 
 # clock-gate cell model, read from the PDK at run time
