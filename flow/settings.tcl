@@ -87,10 +87,8 @@ set place_repair_timing 0
 set lane_pattern {*g_lane\[%d\].u_lane.*}
 set lane_spine_width 240.0
 set lane_guide_margin 30.0
-# Partial sums of lag 2l. Synthesis names the lane's sums either by lag,
-# branch and bit, or by bit of the packed words indexed {lag, branch}, in
-# which lag 0 holds bits 0 to 51.
-set lane_handoff_pattern {\.u_lane\.sum_(re|im)(\[0\]\[[01]\]\[[0-9]+\]|\[([0-9]|[1-4][0-9]|5[01])\])([^\[]|$)}
+# Partial sums of lag 2l, slices 0 and 1 of the lane's sums
+set lane_handoff_pattern {\.u_lane\.g_sum\[[01]\]\.value_(re|im)(\[[0-9]+\])?([^\[]|$)}
 set register_data_pin D
 set source_cone_depth 4
 set source_distance 40.0

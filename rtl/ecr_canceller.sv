@@ -73,14 +73,12 @@ module ecr_canceller #(
         active <= 1'b0;
         phase <= '0;
         drain <= '0;
-        broadcast <= '0;
         error <= '0;
         update <= 1'b0;
         step_copy <= '0;
       end else begin
         active <= !slot[3];
         phase <= slot[2:0];
-        broadcast <= bcast;
         error <= error_register;
         update <= enable_register;
         step_copy <= step;
@@ -91,6 +89,29 @@ module ecr_canceller #(
         end
       end
     end
+
+    // The central broadcast register changes only at the end of slot 2, and
+    // slot 3 always follows, so a clone loaded at slot 3 equals one that
+    // copies it in every cycle.
+    logic load_broadcast;
+    logic broadcast_clk;
+
+    assign load_broadcast = (slot == 4'd3) || !rst_n;
+
+    ecr_clock_gate u_broadcast_gate (
+      .clk         (clk),
+      .enable      (load_broadcast),
+      .test_enable (scan_en),
+      .gated_clk   (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        broadcast <= '0;
+      end else begin
+        broadcast <= bcast;
+      end
+    end
   end
 
   // Regressor head stages
@@ -98,11 +119,23 @@ module ecr_canceller #(
   logic [55:0] regressor_1;
   logic [55:0] regressor_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_head;
+  logic head_clk;
+
+  assign load_head = (g_pair[0].active && (g_pair[0].phase == 3'd6)) || !rst_n;
+
+  ecr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       regressor_1 <= '0;
       regressor_2 <= '0;
-    end else if (g_pair[0].active && (g_pair[0].phase == 3'd6)) begin
+    end else begin
       regressor_1 <= lane_operand[0];
       regressor_2 <= regressor_1;
     end
@@ -164,10 +197,22 @@ module ecr_canceller #(
   // TAP_INDEX, and both halves still come from one cycle.
   logic [47:0] lane_rdata_q [LANES];
 
+  // A tap read register is clocked only when its input differs from it.
   for (genvar l = 0; l < LANES; l++) begin : g_tap_read
     logic [47:0] rdata;
+    logic        changed;
+    logic        read_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign changed = (lane_rdata[l] != rdata) || !rst_n;
+
+    ecr_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (changed),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         rdata <= '0;
       end else begin

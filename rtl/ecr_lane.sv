@@ -70,34 +70,75 @@ module ecr_lane (
     .gated_clk   (lane_clk)
   );
 
-  // Operand, error and regressor registers
+  // Registers that load once a period
+  // Each group has a gate of its own on clk, opened by its load condition, so
+  // it holds without a multiplexer. The enables imply the lane gate's enable.
+  logic load_carry;
+  logic load_regressor;
+  logic load_operand;
+
+  assign load_carry = (active && (phase == 3'd3)) || !rst_n;
+  assign load_regressor = (active && (phase == 3'd6)) || !rst_n;
+  assign load_operand = (active && (phase == 3'd7)) || !rst_n;
+
+  logic carry_clk;
+  logic regressor_clk;
+  logic operand_clk;
+
+  ecr_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (load_carry),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  ecr_clock_gate u_regressor_gate (
+    .clk         (clk),
+    .enable      (load_regressor),
+    .test_enable (scan_en),
+    .gated_clk   (regressor_clk)
+  );
+
+  ecr_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (load_operand),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   logic [55:0]  regressor_lag_even;
   logic [55:0]  regressor_lag_odd;
   logic [3:0]   lane_error_sign;
   logic         lane_update_enable;
   logic [103:0] carry;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge carry_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand <= '0;
+      carry <= '0;
+    end else begin
+      carry <= carry_in;
+    end
+  end
+
+  always_ff @(posedge regressor_clk or negedge rst_n) begin
+    if (!rst_n) begin
       regressor_lag_even <= '0;
       regressor_lag_odd <= '0;
       lane_error_sign <= '0;
       lane_update_enable <= 1'b0;
-      carry <= '0;
-    end else if (active) begin
-      if (phase == 3'd3) begin
-        carry <= carry_in;
-      end
-      if (phase == 3'd6) begin
-        lane_error_sign <= error_sign;
-        lane_update_enable <= update_enable;
-        regressor_lag_even <= regressor_in;
-        regressor_lag_odd <= regressor_lag_even;
-      end
-      if (phase == 3'd7) begin
-        operand <= broadcast;
-      end
+    end else begin
+      lane_error_sign <= error_sign;
+      lane_update_enable <= update_enable;
+      regressor_lag_even <= regressor_in;
+      regressor_lag_odd <= regressor_lag_even;
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand <= '0;
+    end else begin
+      operand <= broadcast;
     end
   end
 
@@ -181,8 +222,8 @@ module ecr_lane (
 
   // Accumulate
   // An even tap starts a sum from the next lag, an odd tap completes it. The
-  // partial sums are packed words indexed {lag, branch}, because synthesis and
-  // sign-off's RTL reader name the bits of an unpacked array differently.
+  // partial sums are read as packed words indexed {lag, branch}, and each
+  // slice is a register of its own generate block behind its own gate.
   logic [3:0][25:0]   sum_re;
   logic [3:0][25:0]   sum_im;
   logic signed [25:0] work_re;
@@ -216,16 +257,40 @@ module ecr_lane (
     if (!rst_n) begin
       work_re <= '0;
       work_im <= '0;
-      sum_re <= '0;
-      sum_im <= '0;
     end else begin
       work_re <= total_re;
       work_im <= total_im;
-      if (combined_tag[3] && combined_tag[0]) begin
-        sum_re[{lag, branch}] <= total_re;
-        sum_im[{lag, branch}] <= total_im;
+    end
+  end
+
+  // Each slice {lag, branch} of the sums has its own gate, open at its write.
+  for (genvar s = 0; s < 4; s++) begin : g_sum
+    logic        write_slice;
+    logic        slice_clk;
+    logic [25:0] value_re;
+    logic [25:0] value_im;
+
+    assign write_slice = (combined_tag[3] && combined_tag[0] && (combined_tag[2:1] == 2'(s))) || !rst_n;
+
+    ecr_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (write_slice),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_re <= '0;
+        value_im <= '0;
+      end else begin
+        value_re <= total_re;
+        value_im <= total_im;
       end
     end
+
+    assign sum_re[s] = value_re;
+    assign sum_im[s] = value_im;
   end
 
   assign head_sum = {sum_im[1], sum_re[1], sum_im[0], sum_re[0]};
@@ -327,13 +392,19 @@ module ecr_lane (
       .gated_clk   (tap_clk)
     );
 
+    // The input is zero unless this tap loads, so the updater's result,
+    // which changes in every cycle, stops at the tap's own slot.
+    logic        update_load;
+    logic [47:0] next_value;
+
+    assign update_load = update_fire && (phase == 3'(k)) && !host_write;
+    assign next_value = ({48{host_write}} & tap_wdata) | ({48{update_load}} & updated);
+
     always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (host_write) begin
-        value <= tap_wdata;
       end else begin
-        value <= updated;
+        value <= next_value;
       end
     end
 
