@@ -1,4 +1,4 @@
-// Slot schedule and reset values inside the design, around the top-level testbench
+// Slot schedule, reset values and tap write priority inside the design, around the top-level testbench
 `timescale 1ns / 1ps
 
 // The sign-off bench must stay at the ports, so this one places it as an
@@ -24,11 +24,15 @@ module inside_tb;
   localparam int CHECK_BROADCAST = 1;
   localparam int CHECK_LANE_RESET = 2;
   localparam int CHECK_SYNC_RESET = 3;
-  localparam int CHECKS = 4;
+  localparam int CHECK_PRIORITY = 4;
+  localparam int CHECKS = 5;
   localparam string CHECK_NAMES [CHECKS] = '{"lane gates", "broadcast register", "lane reset",
-                                             "synchroniser reset"};
+                                             "synchroniser reset", "tap write priority"};
 
   tarawera_ecr_tb bench ();
+
+  // load gates of release 2.0
+  gate_checks gates ();
 
   // Gate enables
   // Outside its periods a lane clock may run only for a host tap write,
@@ -240,8 +244,240 @@ module inside_tb;
     end
   end
 
+  // Tap write priority
+  // While the taps adapt the bench never writes a tap in the slot of its
+  // update, so a host write that loses to the update passes it. A second lane,
+  // on a clock of its own, runs here with the updater firing in every slot.
+  // Every other period each tap is written in its own slot, where the host
+  // value must be kept and a clamp of the replaced update must not set tap_sat.
+  localparam int PRIORITY_PASSES = 64;
+  localparam real PRIORITY_HALF_NS = 1.0;
+  localparam logic signed [26:0] TAP_LIMIT = 27'sd8388607;
+
+  logic priority_clk = 1'b0;
+  logic priority_done = 1'b0;
+  logic priority_rst_n = 1'b0;
+  logic priority_active = 1'b0;
+  logic [2:0] priority_phase = '0;
+  logic priority_update_enable = 1'b0;
+  logic [3:0] priority_error_sign = '0;
+  logic [3:0] priority_step = '0;
+  logic [55:0] priority_regressor = '0;
+  logic [55:0] priority_broadcast = '0;
+  logic [103:0] priority_carry = '0;
+  logic priority_write = 1'b0;
+  logic [2:0] priority_index = '0;
+  logic [47:0] priority_wdata = '0;
+  logic [47:0] priority_rdata;
+  logic priority_sat;
+
+  ecr_lane priority_lane (
+    .clk(priority_clk),
+    .rst_n(priority_rst_n),
+    .scan_en(1'b0),
+    .clock_enable(1'b1),
+    .active(priority_active),
+    .phase(priority_phase),
+    .broadcast(priority_broadcast),
+    .error_sign(priority_error_sign),
+    .update_enable(priority_update_enable),
+    .step(priority_step),
+    .regressor_in(priority_regressor),
+    .regressor_out(),
+    .carry_in(priority_carry),
+    .head_sum(),
+    .operand(),
+    .tap_write(priority_write),
+    .tap_index(priority_index),
+    .tap_wdata(priority_wdata),
+    .tap_rdata(priority_rdata),
+    .tap_sat(priority_sat)
+  );
+
+  initial begin
+    while (!priority_done) begin
+      #(PRIORITY_HALF_NS) priority_clk = ~priority_clk;
+    end
+  end
+
+  logic [47:0] priority_tap [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_priority_tap
+    assign priority_tap[k] = priority_lane.g_tap[k].value;
+  end
+
+  // Reference taps
+  // The update term is taken from the lane. The sum, the clamp and the choice
+  // between host value and update are the reference's own.
+  logic [47:0] reference_tap [TAPS];
+  logic reference_sat;
+  logic reference_armed;
+  logic reference_valid;
+
+  longint priority_meetings [TAPS];
+  longint priority_clamped_meetings [TAPS];
+  longint priority_side_writes = 0;
+  longint priority_clamps = 0;
+  longint priority_compared = 0;
+  int priority_passes_done = 0;
+
+  initial begin
+    for (int k = 0; k < TAPS; k++) begin
+      priority_meetings[k] = 0;
+      priority_clamped_meetings[k] = 0;
+    end
+  end
+
+  function automatic logic [23:0] clamp_half(input logic [23:0] value, input logic [25:0] term,
+                                             output logic clamped);
+    logic signed [26:0] sum;
+    sum = 27'($signed(value)) + 27'($signed(term));
+    clamped = sum > TAP_LIMIT || sum < -TAP_LIMIT;
+    if (sum > TAP_LIMIT) begin
+      return TAP_LIMIT[23:0];
+    end
+    if (sum < -TAP_LIMIT) begin
+      return 24'(-TAP_LIMIT);
+    end
+    return sum[23:0];
+  endfunction
+
+  always @(posedge priority_clk or negedge priority_rst_n) begin
+    logic fire;
+    logic meets;
+    logic clamped_i;
+    logic clamped_q;
+    logic [47:0] updated;
+
+    if (!priority_rst_n) begin
+      for (int k = 0; k < TAPS; k++) begin
+        reference_tap[k] <= '0;
+      end
+      reference_sat <= 1'b0;
+      reference_armed <= 1'b0;
+      reference_valid <= 1'b0;
+    end else begin
+      fire = priority_active && reference_valid;
+      meets = fire && priority_write && priority_index == priority_phase;
+      updated[23:0] = clamp_half(reference_tap[priority_phase][23:0], priority_lane.term_re, clamped_i);
+      updated[47:24] = clamp_half(reference_tap[priority_phase][47:24], priority_lane.term_im, clamped_q);
+
+      if (fire && !meets) begin
+        reference_tap[priority_phase] <= updated;
+      end
+      if (priority_write) begin
+        reference_tap[priority_index] <= priority_wdata;
+      end
+      reference_sat <= fire && (clamped_i || clamped_q) && !meets;
+
+      if (meets) begin
+        priority_meetings[priority_phase] = priority_meetings[priority_phase] + 1;
+        if (clamped_i || clamped_q) begin
+          priority_clamped_meetings[priority_phase] = priority_clamped_meetings[priority_phase] + 1;
+        end
+      end else if (fire && priority_write) begin
+        priority_side_writes = priority_side_writes + 1;
+      end
+      if (fire && !meets && (clamped_i || clamped_q)) begin
+        priority_clamps = priority_clamps + 1;
+      end
+
+      // update schedule of the lane
+      if (priority_active) begin
+        if (priority_phase == 3'd6) begin
+          reference_armed <= priority_update_enable;
+        end
+        reference_valid <= reference_armed;
+      end
+    end
+  end
+
+  task automatic priority_compare();
+    for (int k = 0; k < TAPS; k++) begin
+      if (priority_tap[k] !== reference_tap[k]) begin
+        inside_fail(CHECK_PRIORITY, $sformatf("priority lane tap %0d is %012h at %0.1f ns, expected %012h",
+                                              k, priority_tap[k], $realtime, reference_tap[k]));
+      end
+    end
+    if (priority_rdata !== reference_tap[priority_index]) begin
+      inside_fail(CHECK_PRIORITY, $sformatf("priority lane tap_rdata of tap %0d is %012h at %0.1f ns",
+                                            priority_index, priority_rdata, $realtime));
+    end
+    if (priority_sat !== reference_sat) begin
+      inside_fail(CHECK_PRIORITY, $sformatf("priority lane tap_sat is %b at %0.1f ns, expected %b",
+                                            priority_sat, $realtime, reference_sat));
+    end
+    priority_compared = priority_compared + 1;
+  endtask
+
+  // Half of the host values lie within 2**16 of a limit, so that the next
+  // update of the tap often clamps.
+  function automatic logic [23:0] priority_half(input logic [31:0] bits);
+    case (bits[31:30])
+      2'd0: return {8'h7F, bits[15:0]};
+      2'd1: return {8'h80, bits[15:0]};
+      default: return bits[23:0];
+    endcase
+  endfunction
+
+  // One cycle of slot s, with a host write to tap index or none
+  task automatic priority_cycle(input int s, input logic write, input logic [2:0] index, input longint seed);
+    logic [63:0] word;
+    logic [63:0] regressor;
+
+    @(negedge priority_clk);
+    priority_compare();
+    word = bench.mix(64'(seed));
+    regressor = bench.mix(word);
+    priority_phase = 3'(s);
+    priority_step = word[6] ? {2'b00, word[1:0]} : word[3:0];
+    priority_error_sign = word[11:8];
+    priority_regressor = regressor[55:0];
+    priority_broadcast = word[55:0] ^ 56'h5A5A_5A5A_5A5A_5A;
+    priority_carry = {word[51:0], word[63:12]};
+    priority_write = write;
+    priority_index = index;
+    priority_wdata = {priority_half(word[63:32]), priority_half(word[31:0])};
+  endtask
+
+  initial begin
+    longint seed;
+
+    seed = 64'h7A9_0000;
+    repeat (2) @(negedge priority_clk);
+    priority_rst_n = 1'b1;
+    priority_active = 1'b1;
+    priority_update_enable = 1'b1;
+
+    // the updater fires from slot 0 of the second period on
+    for (int s = 0; s < TAPS; s++) begin
+      priority_cycle(s, 1'b0, 3'(s), seed);
+      seed = seed + 1;
+    end
+
+    // Each pass writes every tap in its own slot, then lets every tap
+    // update once, with writes to other taps in some slots.
+    for (int pass = 0; pass < PRIORITY_PASSES; pass++) begin
+      for (int s = 0; s < TAPS; s++) begin
+        priority_cycle(s, 1'b1, 3'(s), seed);
+        seed = seed + 1;
+      end
+      for (int s = 0; s < TAPS; s++) begin
+        priority_cycle(s, seed % 2 == 1, 3'(s + 1 + (pass + s) % (TAPS - 1)), seed);
+        seed = seed + 1;
+      end
+      priority_passes_done = priority_passes_done + 1;
+    end
+
+    @(negedge priority_clk);
+    priority_compare();
+    priority_done = 1'b1;
+  end
+
   // A run that never saw a lane both running and stopped, the broadcast
-  // register change or an edge in reset has checked nothing.
+  // register change or an edge in reset has checked nothing, nor has a
+  // priority check that did not finish or did not meet every tap's update
+  // with a write, both where that update clamps and where it does not.
   final begin
     for (int l = 0; l < LANES; l++) begin
       $display("lane %0d gate: %0d cycles open in periods, %0d stopped, %0d open for host writes",
@@ -260,6 +496,21 @@ module inside_tb;
              sync_reset_checked[0]);
     if (lane_reset_checked == 0 || sync_reset_checked.sum() == 0) begin
       $display("BENCH FAIL inside: no clock edge was seen in reset");
+    end
+    $display("tap write priority: %0d writes in the slot of their update, %0d of them replacing a clamp, %0d beside an update, %0d clamps, %0d cycles compared in %0d of %0d passes",
+             priority_meetings.sum(), priority_clamped_meetings.sum(), priority_side_writes, priority_clamps,
+             priority_compared, priority_passes_done, PRIORITY_PASSES);
+    if (priority_passes_done < PRIORITY_PASSES) begin
+      $display("BENCH FAIL inside: the tap write priority check did not finish");
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      if (priority_clamped_meetings[k] == 0 || priority_clamped_meetings[k] == priority_meetings[k]) begin
+        $display("BENCH FAIL inside: tap %0d was not written in its slot both over a clamping update and over one that does not clamp",
+                 k);
+      end
+    end
+    if (priority_clamps == 0) begin
+      $display("BENCH FAIL inside: no update of the priority lane clamped");
     end
     for (int check = 0; check < CHECKS; check++) begin
       $display("inside check %s: %0d failures, the last at %0.1f ns", CHECK_NAMES[check],

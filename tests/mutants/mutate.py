@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of the RTL with one of the sign-off check's surviving mutants."""
+"""Write a copy of the RTL with one mutant, a sign-off survivor or a mutant of the load gates."""
 
 import argparse
 import pathlib
@@ -103,6 +103,91 @@ MUTANTS = {
     },
 }
 
+# Mutants of the load gates that release 2.0 adds. Sign-off does not draw them,
+# so they have names instead of numbers. A register that loads a cycle early
+# differs from release 1.1 for that cycle only, and a missing !rst_n term
+# changes no value at all, because the registers reset asynchronously.
+GATE_MUTANTS = {
+    "gate_carry_slot2": {
+        "change": "carry gate opens at local slot 2 instead of 3",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"assign load_carry = \(active && \(phase == 3'd3\)\)",
+             r"assign load_carry = (active && (phase == 3'd2))"),
+        ],
+    },
+    "gate_operand_no_reset": {
+        "change": "operand gate without the !rst_n term",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"(assign load_operand = \(active && \(phase == 3'd7\)\)) \|\| !rst_n;",
+             r"\1;"),
+        ],
+    },
+    "gate_head_slot5": {
+        "change": "regressor head gate opens at pair 0's local slot 5 instead of 6",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"assign load_head = \(g_pair\[0\]\.active && \(g_pair\[0\]\.phase == 3'd6\)\)",
+             r"assign load_head = (g_pair[0].active && (g_pair[0].phase == 3'd5))"),
+        ],
+    },
+    "gate_sum_branch": {
+        "change": "sum slice 2 (lag 1, branch 0) opens at the write of branch 1",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"\(combined_tag\[2:1\] == 2'\(s\)\)",
+             r"(combined_tag[2:1] == 2'((s == 2) ? 3 : s))"),
+        ],
+    },
+    "gate_clone_slot2": {
+        "change": "broadcast clone gates open at central slot 2 instead of 3",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"assign load_broadcast = \(slot == 4'd3\)",
+             r"assign load_broadcast = (slot == 4'd2)"),
+        ],
+    },
+    "gate_read_inverted": {
+        "change": "tap read gates open when the input equals the register",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"assign changed = \(lane_rdata\[l\] != rdata\)",
+             r"assign changed = (lane_rdata[l] == rdata)"),
+        ],
+    },
+    "gate_read_low_half": {
+        "change": "tap read gates compare only the I half (bits 23:0)",
+        "edits": [
+            ("rtl/ecr_canceller.sv",
+             r"assign changed = \(lane_rdata\[l\] != rdata\)",
+             r"assign changed = (lane_rdata[l][23:0] != rdata[23:0])"),
+        ],
+    },
+    "gate_tap_slot_only": {
+        "change": "tap gates open in their slot whenever the lane is active, enabled update or not",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"assign tap_enable = host_write \|\| \(update_fire && ",
+             r"assign tap_enable = host_write || (active && "),
+        ],
+    },
+    "gate_tap_priority": {
+        "change": "the taps' AND-OR passes the update during a host write to the same tap",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"(assign update_load = update_fire && \(phase == 3'\(k\)\)) && !host_write;",
+             r"\1;"),
+        ],
+    },
+    "gate_lane_drain2": {
+        "change": "lane gates stay open for two cycles after local slot 7 instead of three",
+        "edits": [
+            ("rtl/ecr_canceller.sv", r"\bdrain <= 2'd3;", r"drain <= 2'd2;"),
+        ],
+    },
+}
+
 # The sign-off list does not name the pair of the drain mutants 30, 92, 94 and
 # 102, and names pair 3 for 25; every copy changes the pair given by --pair.
 PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
@@ -110,7 +195,8 @@ PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("number", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=[str(number) for number in sorted(MUTANTS)] + list(GATE_MUTANTS),
+                        help="the number of a sign-off mutant, or the name of a gate mutant")
     parser.add_argument("--out", required=True, help="folder of the mutated copy")
     parser.add_argument("--pair", type=int, default=0, help="pair of lanes for the drain mutants")
     parser.add_argument("--suffix", default="",
@@ -118,19 +204,22 @@ def main():
     parser.add_argument("files", nargs="+", help="the RTL files, as the Makefile lists them")
     args = parser.parse_args()
 
-    mutant = MUTANTS[args.number]
+    if args.mutant in GATE_MUTANTS:
+        mutant = GATE_MUTANTS[args.mutant]
+    else:
+        mutant = MUTANTS[int(args.mutant)]
     edits = list(mutant["edits"])
-    if args.number in (25, 30, 92, 94, 102):
+    if args.mutant in ("25", "30", "92", "94", "102"):
         declaration = rf"\1\n  localparam int PAIR_MUTATED = {args.pair};"
         edits.insert(0, ("rtl/ecr_canceller.sv", PAIR_PATTERN, declaration))
 
     texts = {name: pathlib.Path(name).read_text() for name in args.files}
     for name, pattern, replacement in edits:
         if name not in texts:
-            sys.exit(f"mutant {args.number}: {name} is not among the RTL files")
+            sys.exit(f"mutant {args.mutant}: {name} is not among the RTL files")
         matches = len(re.findall(pattern, texts[name]))
         if matches != 1:
-            sys.exit(f"mutant {args.number}: {name} matches '{pattern}' {matches} times, not once")
+            sys.exit(f"mutant {args.mutant}: {name} matches '{pattern}' {matches} times, not once")
         texts[name] = re.sub(pattern, replacement, texts[name])
 
     if args.suffix:
@@ -149,7 +238,7 @@ def main():
         path.write_text(text)
         listed.append(str(path))
     (out / "files.txt").write_text("\n".join(listed) + "\n")
-    print(f"mutant {args.number}: {mutant['change']}; copy in {out}")
+    print(f"mutant {args.mutant}: {mutant['change']}; copy in {out}")
 
 
 if __name__ == "__main__":
