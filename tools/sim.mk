@@ -56,14 +56,21 @@ sim-xcheck: $(SIM_DIR)/files.f
 		> $(SIM_DIR)/xcheck.log 2>&1 || true
 	@$(call sim_verdict,$(SIM_DIR)/xcheck.log)
 
-# Checks inside the design: the slot schedule of the lane clock gates and the
-# broadcast register, and the reset values of registers that no port shows.
+# Checks inside the design: the slot schedule of the lane clock gates, the load
+# gates and the broadcast register, the gated registers against release 1.1,
+# and the reset values of registers that no port shows.
 # The bench reaches inside the design, so it runs here and not in sign-off.
 INSIDE_DIR := $(SIM_DIR)/inside
-INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv
+INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv tb/inside/gate_checks.sv
 INSIDE_RUNS := workload impulse_lags taps resets host_slots
-INSIDE_MUTANTS := 1 5 25 30 92 94 102 109
+INSIDE_MUTANTS := 1 5 25 30 92 94 102 109 gate_carry_slot2 gate_operand_no_reset gate_head_slot5 \
+	gate_sum_branch gate_clone_slot2 gate_read_inverted gate_read_low_half gate_tap_slot_only \
+	gate_lane_drain2 gate_tap_priority
 INSIDE_MUTANT_RUN := resets
+
+# The resets run never changes only the Q half of a selected tap. In the taps
+# run the I half saturates while Q still adapts.
+INSIDE_MUTANT_RUN_gate_read_low_half := taps
 
 .PHONY: sim-inside sim-inside-mutants $(addprefix sim-inside-,$(INSIDE_RUNS))
 .PHONY: $(INSIDE_DIR)/files.f $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
@@ -79,11 +86,13 @@ $(INSIDE_DIR)/files.f:
 $(addprefix sim-inside-,$(INSIDE_RUNS)): sim-inside-%: $(INSIDE_DIR)/files.f
 	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
 		> $(INSIDE_DIR)/$*.log 2>&1 || true
-	@grep -h '^lane 0 gate\|^broadcast register\|^reset values' $(INSIDE_DIR)/$*.log
+	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority' \
+		$(INSIDE_DIR)/$*.log
 	@$(call sim_verdict,$(INSIDE_DIR)/$*.log)
 
-# Each sign-off survivor that these checks answer must fail them. Its RTL
-# copy is written from the current RTL into the build folder.
+# Each sign-off survivor that these checks answer must fail them, and so must
+# each mutant of the load gates. Its RTL copy is written from the current RTL
+# into the build folder.
 sim-inside-mutants: $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
 
 $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)): sim-inside-mutant-%:
@@ -93,6 +102,7 @@ $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)): sim-inside-mutant-%:
 	printf -- '-v %s\n' $(SIM_CELLS) >> $(INSIDE_DIR)/mutant_$*/files.f
 	printf '%s\n' $(INSIDE_BENCH) >> $(INSIDE_DIR)/mutant_$*/files.f
 	poppy sim -f $(INSIDE_DIR)/mutant_$*/files.f --top inside_tb --seed 1 $(POPPY_FLAGS) \
-		+test=$(INSIDE_MUTANT_RUN) +period_ns=8 > $(INSIDE_DIR)/mutant_$*.log 2>&1 || true
+		+test=$(or $(INSIDE_MUTANT_RUN_$*),$(INSIDE_MUTANT_RUN)) +period_ns=8 \
+		> $(INSIDE_DIR)/mutant_$*.log 2>&1 || true
 	@grep -m 1 'BENCH FAIL' $(INSIDE_DIR)/mutant_$*.log \
 		|| { tail -n 20 $(INSIDE_DIR)/mutant_$*.log; echo "mutant $*: not caught"; exit 1; }
