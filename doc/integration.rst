@@ -34,9 +34,7 @@ Views
 =====
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff/``. For release 1.1, ``make eco1-handoff eco1-handoff-check
-eco1-handoff-doc`` does the same from the ECO layout into
-``build/eco1/handoff/``, against the ECO configuration's sign-off run. ``make handoff-check`` times the views and holds them
+``build/handoff/``. ``make handoff-check`` times the views and holds them
 against a sign-off run, and ``make handoff-doc`` writes the figure tables of
 this note from those sessions once the check passes. The layout folder, the
 sign-off run and the names that the tables give are make variables, so the
@@ -64,6 +62,13 @@ release takes its own::
      - ``tarawera_ecr.func.sdc``, ``tarawera_ecr.shift.sdc``
 
 The netlist contains neither supply connections nor fill and decap cells.
+
+The main branch builds release 2.0. Release 1.1 is built from its commit
+``ad37979``: after ``git checkout ad37979``, ``make signoff`` builds and signs
+off release 1.0.1's layout and the ECO layout on it, and ``make eco1-handoff
+eco1-handoff-check eco1-handoff-doc`` then writes the views of the ECO layout
+into ``build/eco1/handoff/``, against the sign-off run of the ECO
+configuration.
 
 Constraints
 ===========

@@ -351,7 +351,7 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      - RO
      - 0
      - clipped transmit samples, 15:0 branch 0 and 31:16 branch 1, cleared
-       by any write (from release 1.1)
+       by any write
 
 A ``TAP_INDEX`` of ``8*LANES`` or more reads zero and ignores writes. Tap
 values are stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
@@ -366,11 +366,9 @@ known sample is made while the stream is stopped.
 Transmit clip counters
 ----------------------
 
-From release 1.1 the register bank counts, for each transmit branch, the
-output samples in which the narrowing to 14 bits saturated I, Q or both. The
-specification gives the rule in its section "Receive and transmit path".
-Release 1.0.1 has no such register, and 0x058 reads zero there like any other
-unused address.
+The register bank counts, for each transmit branch, the output samples in
+which the narrowing to 14 bits saturated I, Q or both. The specification gives
+the rule in its section "Receive and transmit path".
 
 .. list-table:: ``TX_CLIP`` fields
    :header-rows: 1
@@ -416,8 +414,7 @@ Where requests meet
      - the ``fw_in`` word is applied last
    * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
      - the bit stays set
-   * - clipped transmit sample in the cycle of a ``TX_CLIP`` write (release
-       1.1)
+   * - clipped transmit sample in the cycle of a ``TX_CLIP`` write
      - the clear goes first and the sample is counted after it, so the
        counter of that branch reads 1 and no clip is lost
    * - change of ``LOOP_SRC``
@@ -440,14 +437,13 @@ first beat after release is sample 0.
 
 Core reset alone
    Every core register, tap, sum, counter and configuration register returns
-   to its reset value. This includes the clip counters of ``TX_CLIP``
-   (release 1.1), which read 0 at the first access after the reset. Memory
-   contents are kept but read as unwritten (zero), because the written-word
-   counters are cleared. An APB transfer in flight
-   ends with ``apb_pslverr``; a write in flight may or may not have taken
-   effect, and a read in flight returns an error. While the core is in reset,
-   every APB access is answered at once with ``apb_pready`` and
-   ``apb_pslverr`` high.
+   to its reset value. This includes the clip counters of ``TX_CLIP``,
+   which read 0 at the first access after the reset. Memory contents are kept
+   but read as unwritten (zero), because the written-word counters are
+   cleared. An APB transfer in flight ends with ``apb_pslverr``; a write in
+   flight may or may not have taken effect, and a read in flight returns an
+   error. While the core is in reset, every APB access is answered at once
+   with ``apb_pready`` and ``apb_pslverr`` high.
 
 APB reset alone
    The APB side of the bridge returns to idle. The core keeps running, and its

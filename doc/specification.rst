@@ -221,8 +221,8 @@ cycle ``T`` leaves in cycle ``T+6`` with ``tx_valid`` high for that one cycle.
 ``GAIN`` is unsigned with 4096 as 1.0. Receive branch ``i`` is transmitted on
 transmit branch ``i``.
 
-From release 1.1 the block also counts the transmit samples that the output
-stage clipped, one 16-bit counter per branch, read in ``TX_CLIP``. A part is
+The block also counts the transmit samples that the output stage clipped,
+one 16-bit counter per branch, read in ``TX_CLIP``. A part is
 clipped when ``sat`` changes it, that is when ``rnd(y * GAIN, 14)`` is above
 8191 or below -8192, and a sample counts once on its branch whether I, Q or
 both were clipped. For example, a receive value of 500 reaches the gain stage
@@ -633,8 +633,8 @@ counter: 0 to 7 in a period, 8 while idle.
        ``nco_cos[13:0]``, ``nco_sin[13:0]``, ``gain[15:0]``; out ``slot[3:0]``,
        ``sample_index[9:0]`` (``min(n, 1023)`` during period ``n``),
        ``overrun`` (pulse), ``residual[63:0]``, ``echo[63:0]``,
-       ``derot[63:0]``, ``tx_valid``, ``tx_data[55:0]``, and from release 1.1
-       ``tx_clip[1:0]`` (clip flag of each branch, with ``tx_valid``)
+       ``derot[63:0]``, ``tx_valid``, ``tx_data[55:0]``, ``tx_clip[1:0]``
+       (clip flag of each branch, with ``tx_valid``)
    * - ``ecr_nco``
      - ``u_nco``
      - in ``slot``, ``word[31:0]``; out ``cos[13:0]``, ``sin[13:0]``, registered

@@ -29,7 +29,7 @@ Its methods are the events that the testbench drives:
    * - ``read(address)``
      - APB read as the RTL returns it, with the ``TAP_RI`` and ``CAP_LO``
        snapshots and the ``CAP_ADDR`` increment after ``CAP_HI``
-   * - ``receive(cycle, rx_data)``
+   * - ``receive(cycle, rx_data, clip_clear=False)``
      - receive beat in the given core cycle; returns ``tx_data``, or ``None``
        for a beat that comes less than 8 cycles after the last accepted one
    * - ``receive_fw_in(word)``
@@ -37,11 +37,11 @@ Its methods are the events that the testbench drives:
    * - ``fw_out``
      - list of every word sent on ``fw_out`` so far
 
-The ECO's model (release 1.1) also keeps the two clip counters of
-``TX_CLIP``, which ``reset()`` and any write to 0x058 clear. Its ``receive``
-takes a third argument, ``clip_clear``, for a ``TX_CLIP`` write that the core
-performs in the cycle in which this sample's transmit beat leaves. The clear is
-then made first and the sample's clip is counted after it.
+The model keeps the two clip counters of ``TX_CLIP``, which ``reset()`` and
+any write to 0x058 clear. The optional ``clip_clear`` argument of ``receive``
+stands for a ``TX_CLIP`` write that the core performs in the cycle in which
+this sample's transmit beat leaves. The clear is then made first and the
+sample's clip is counted after it.
 
 The cycle of a beat only decides whether it is accepted. Everything else is
 scheduled by sample number, as the specification's "Samples and periods"
@@ -130,7 +130,7 @@ a single line of zeros. No file is longer than 65,536 lines.
      - ``arg1``: 1 starts an impulse-timing section, 2 starts the sustained
        full-rate section, 3 ends either
    * - 0x07
-     - reset, in the ECO bench only (release 1.1)
+     - reset
      - ``arg1``: 1 core reset, 2 APB reset, 3 both
    * - 0xFF
      - end of case
@@ -204,7 +204,7 @@ prints for ``LANES = 8``.
        Then ``TAP_WI`` and ``TAP_WQ`` in eight patterns that set and clear
        every bit, and the clamp of one tap half at a time in every lane.
      - 62 of 64 taps at a rail
-   * - ``clip_count``, ECO bench only
+   * - ``clip_count``
      - 2,511
      - Taps frozen at zero and every symbol held, so the NCO stays at phase
        zero. A donor at ``GAIN`` 4.0, then at unity gain, where the counts must
@@ -260,8 +260,10 @@ on every run. ``python3 -m pytest tests/test_model.py`` checks the model
 against the specification's formulas in about a second: the rounding helper,
 the NCO table in all four quadrants, the CORDIC angle and magnitude, the wrap
 of the integrator, lag 0 four samples back at several lags and bulk delays,
-unwritten reference words, the timing and value of one LMS update, and the
-overrun rule. The CORDIC angle is within 4 LSB of ``atan2`` for large
+unwritten reference words, the timing and value of one LMS update, the
+overrun rule, and the clip counters (the count rule at the rounding edges, the
+stop at 0xFFFF, the clear, a clear that meets a clipped sample, and the bench's
+clip stream). The CORDIC angle is within 4 LSB of ``atan2`` for large
 correlations, since the rounding of its angle table leaves errors of up to
 about 3.6 LSB.
 
@@ -326,11 +328,27 @@ Runs
      - the bench's own stream and transfers
      - host tap writes, tap snapshots and capture reads against the stream
      - 0.3
+   * - ``clip_count``
+     - case ``clip_count``
+     - every beat, ``fw_out`` word and read
+     - 0.2
+   * - ``clip_meet``
+     - the bench's own clip stream and transfers
+     - ``TX_CLIP`` after reads and clears at every phase, a clear with the
+       stream stopped, and each reset in mid-traffic
+     - 0.04
+   * - ``clip_stop``
+     - the bench's own clip stream
+     - ``TX_CLIP`` at the stop of each counter and after a clear
+     - 5.0
 
-The times are those of the sign-off bench check (Verilator) on this machine
-with 10 lanes, 14 seconds in all, most of it for ``converge``. At 8 lanes the
-same check took 58 s of wall time including the build (sign-off run of commit
-9af688b).
+``make bench`` runs all eleven in sign-off's bench check, with coverage, and
+writes the logs to ``build/signoff-bench``. The times of the first eight are
+those of that check (Verilator) on this machine with 10 lanes, 14 seconds
+for the eight together, most of it for ``converge``. At 8 lanes the same check took 58 s of
+wall time including the build (sign-off run of commit 9af688b). The times of
+the clip runs come from the bench check of the ECO configuration of release
+1.1, described under "Transmit clip counters" below.
 
 The bench keeps its own account of the receive port. A beat is accepted when it
 comes 8 or more cycles after the last accepted beat, or when it is the first
@@ -538,9 +556,9 @@ stops them. ``FREQ`` must then read the last word, ``INTEG`` its low 23 bits
 sign-extended, and 0x06C, which differs from ``INTEG``'s address in bit 6
 alone, zero. Before this check the bench read ``FREQ`` and ``INTEG`` only at
 their reset value of zero, and a decode of ``INTEG`` at the wrong address
-went unseen: the ECO configuration's draw of sign-off's mutant check kept
-such a mutant (number 31 there, bit 6 of the address stuck at 1 in the
-``INTEG`` decode). A copy of the RTL with that decode fails the run on both
+went unseen: the draw of sign-off's mutant check in the ECO configuration of
+release 1.1 kept such a mutant (number 31 there, bit 6 of the address stuck at
+1 in the ``INTEG`` decode). A copy of the RTL with that decode fails the run on both
 the ``INTEG`` and the 0x06C read. Sign-off's own mutant 31 still survived the
 new run (folder ``build/so-eco1-mutants-integ``, commit ``14ae5ef``), and why
 is not known: the change as its note describes it is caught.
@@ -548,32 +566,9 @@ is not known: the change as its note describes it is caught.
 Transmit clip counters
 ----------------------
 
-The clip counters of release 1.1 are checked by the ECO bench. This is the
-testbench with the ECO's bench patch applied, in the patched copy that ``make
-eco1-source`` writes to ``build/eco1/source``, and ``make eco1-bench`` runs the
-sign-off bench check of the ECO configuration on that copy. The ECO bench
-keeps the eight runs above and adds three.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - stimulus
-     - compared
-     - seconds
-   * - ``clip_count``
-     - case ``clip_count``
-     - every beat, ``fw_out`` word and read
-     - 0.2
-   * - ``clip_meet``
-     - the bench's own clip stream and transfers
-     - ``TX_CLIP`` after reads and clears at every phase, a clear with the
-       stream stopped, and each reset in mid-traffic
-     - 0.04
-   * - ``clip_stop``
-     - the bench's own clip stream
-     - ``TX_CLIP`` at the stop of each counter and after a clear
-     - 5.0
+The ``clip_count`` case checks the counting rule against the model. The
+``clip_meet`` and ``clip_stop`` runs check the timing of reads and clears and
+the stop at 0xFFFF on the bench's own clip stream.
 
 In the clip stream the taps are frozen at zero and ``GAIN`` is 0xFFFF. Branch
 0 receives 1500 - j1200 on every sample, which clips at any NCO phase. Branch
@@ -604,10 +599,9 @@ and 65,542 samples, and ``TX_CLIP`` must read 0xFFF9FFFD, 0xFFFBFFFF,
 a read one sample later must give 0x00010001.
 
 All eleven runs passed in the sign-off bench check of the ECO configuration
-(lock, design and bench checks only) that ``make eco1-bench`` ran on the
-present patches, with logs in ``build/signoff-eco1-bench``. The bench check
-took 145 s, and the times in the table are from it. Its ``clip_meet`` log
-shows both meets:
+of release 1.1 (lock, design and bench checks only), with logs in
+``build/signoff-eco1-bench``. That check took 145 s, and the times of the clip
+runs in the table above are from it. Its ``clip_meet`` log shows both meets:
 
 .. code-block:: text
 
@@ -617,10 +611,10 @@ shows both meets:
    clear at phase 6 met the clipped sample 190 at edge 1639, TX_CLIP then read 00060008
    1 of the clears met a clipped sample of both branches
 
-The same run was made outside sign-off on a scratch copy of the ECO's RTL in
-which the clear loads ``count <= '0``, so a clip in the cycle of the clear is lost. It failed
-at both meets and nowhere else, and each of the two reads was one short on
-every branch whose clipped sample met the clear:
+The same run was made outside sign-off on a scratch copy of release 1.1's RTL
+in which the clear loads ``count <= '0``, so a clip in the cycle of the clear
+is lost. It failed at both meets and nowhere else, and each of the two reads
+was one short on every branch whose clipped sample met the clear:
 
 .. code-block:: text
 
@@ -628,15 +622,15 @@ every branch whose clipped sample met the clear:
    BENCH FAIL clip_meet: clear at phase 6, edge 1639: TX_CLIP read 00050007 at edge 1699, expected 00060008
    BENCH FAIL clip_meet: 2 failures
 
-Coverage and mutants of the ECO configuration have not been run yet. Its
-other sign-off checks, gate simulation and equivalence among them, were not
-part of this check.
+That bench check left out coverage, mutants, gate simulation and
+equivalence. The full sign-off of the ECO configuration (run signoff-08)
+later passed all of them.
 
 Four-state runs
 ---------------
 
 ``tools/sim.mk`` runs the same bench in the four-state simulator, with logs in
-``build/sim/``. ``make sim`` runs the eight runs above, ``make sim-random``
+``build/sim/``. ``make sim`` runs the eleven runs above, ``make sim-random``
 runs ``resets`` from three random start states of the design, and ``make
 sim-xcheck`` runs ``+test=xcheck``. That mode leaves every input but the
 clocks, resets, ``test_mode`` and ``scan_en`` unknown during a 200 ns reset,
@@ -712,10 +706,10 @@ gate was never seen both open and stopped, when the broadcast register never
 changed or when no edge fell in a reset, since it would then have checked
 nothing.
 
-Runs signoff-06 and the ECO configuration's sign-off list two more
-survivors, 25 and 92, in the drain term of the lane clock enable. They are
-written into the copies in the same way and caught by the same checks (run
-inside-02), and are in the table below with their signoff-06 numbers.
+Run signoff-06 and the sign-off of the ECO configuration of release 1.1 list
+two more survivors, 25 and 92, in the drain term of the lane clock enable.
+They are written into the copies in the same way and caught by the same checks
+(run inside-02), and are in the table below with their signoff-06 numbers.
 
 Sign-off's mutant check (run signoff-04) left six survivors, each of which
 changes no output port under the interface specification. Since the lanes'
