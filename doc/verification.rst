@@ -558,10 +558,27 @@ alone, zero. Before this check the bench read ``FREQ`` and ``INTEG`` only at
 their reset value of zero, and a decode of ``INTEG`` at the wrong address
 went unseen: the draw of sign-off's mutant check in the ECO configuration of
 release 1.1 kept such a mutant (number 31 there, bit 6 of the address stuck at
-1 in the ``INTEG`` decode). A copy of the RTL with that decode fails the run on both
-the ``INTEG`` and the 0x06C read. Sign-off's own mutant 31 still survived the
-new run (folder ``build/so-eco1-mutants-integ``, commit ``14ae5ef``), and why
-is not known: the change as its note describes it is caught.
+1 in the ``INTEG`` decode). A copy of the RTL with that decode fails the run
+on both the ``INTEG`` and the 0x06C read. Sign-off's own mutant 31 still
+survived the new run (folder ``build/so-eco1-mutants-integ``, commit
+``14ae5ef``).
+
+That mutant turned out narrower than its note. Synthesis gives each bit group
+of the read multiplexer its own address compares, and the mutant sits in the
+``INTEG`` compare of bit 3 alone. Bit 6 of 0x02C is 0, so with that address
+bit stuck at 1 the compare never matches. No other address decodes as
+``INTEG``, and bit 3 of an ``INTEG`` read falls to the default of zero. The
+bench reads ``INTEG`` at a non-zero value once, in ``host_slots``, when the
+integrator holds 0x7577C1, whose bit 3 is 0, so every run passes with the
+mutant in place. A proof on the mutant's netlist (a SAT query on a scratch
+copy, with the mutant switched on and off) confirmed that the compare is
+constant 0 and that only bit 3 of ``INTEG`` changes. Since the bench is
+locked, the checks inside the design now include a second register bank on a
+clock of its own, read at every word address with its fields at four
+patterns (see the register decode check below). The copy ``eco1-31`` fails it
+in ``resets``. ``FREQ`` is likewise read at a non-zero value only once, so a
+one-bit decode mutant of ``FREQ`` would also pass the bench and is left to the
+register decode check.
 
 Transmit clip counters
 ----------------------
@@ -695,6 +712,13 @@ for 8 lanes.
        and ``u_apb_alive_sync``
      - At every edge of its clock at which its reset is asserted, both stages
        read the instance's ``RESET_VALUE``.
+   * - register decode
+     - ports of a second ``ecr_regs`` instance (``decode_regs``) on a 2 ns
+       clock of its own
+     - With the writable registers written, the sticky bits, snapshots and
+       clip counters set and the status inputs held, a read of every word
+       address returns its field as the register table gives it, and zero
+       elsewhere, for four patterns that pair as complements.
 
 Acceptance is tracked at the ports by the bench's own rule, so the schedule is
 not read from the design. The gate window was seen to be exact: with the
@@ -775,6 +799,12 @@ was caught (run inside-01):
      - Its source changes only at slot 1, so it holds the new word from slot 3,
        long before the lanes load it at the end of the period.
      - broadcast register, 447
+   * - eco1-31 (ECO configuration of release 1.1)
+     - bit 6 of the held address stuck at 1 in the ``INTEG`` compare of
+       ``read_value`` bit 3, so ``INTEG`` reads bit 3 as 0
+     - A port shows it on any ``INTEG`` read with bit 3 set, but the bench
+       reads ``INTEG`` at a non-zero value only once, at 0x7577C1.
+     - register decode, 2
 
 The reasons in the third column come from reading the RTL, and only that of
 mutant 1 is proved, as described below. The sign-off list names the pair of

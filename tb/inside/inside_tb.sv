@@ -1,4 +1,4 @@
-// Slot schedule and reset values inside the design, around the top-level testbench
+// Slot schedule, reset values and register decode inside the design, around the top-level testbench
 `timescale 1ns / 1ps
 
 // The sign-off bench must stay at the ports, so this one places it as an
@@ -24,9 +24,10 @@ module inside_tb;
   localparam int CHECK_BROADCAST = 1;
   localparam int CHECK_LANE_RESET = 2;
   localparam int CHECK_SYNC_RESET = 3;
-  localparam int CHECKS = 4;
+  localparam int CHECK_DECODE = 4;
+  localparam int CHECKS = 5;
   localparam string CHECK_NAMES [CHECKS] = '{"lane gates", "broadcast register", "lane reset",
-                                             "synchroniser reset"};
+                                             "synchroniser reset", "register decode"};
 
   tarawera_ecr_tb bench ();
 
@@ -240,8 +241,266 @@ module inside_tb;
     end
   end
 
+  // Register decode
+  // The bench reads FREQ and INTEG at a non-zero value once each, so a decode
+  // fault in a single bit of one field passes it wherever that bit is 0. A second
+  // register bank, on a clock of its own, is read here at every word address
+  // with its fields at four patterns, each the complement of another.
+  localparam int DECODE_PATTERNS = 4;
+  localparam int DECODE_WORDS = 1024;
+  localparam int DECODE_TIMEOUT = 16;
+  localparam int DECODE_CLIPS = 256;
+  localparam real DECODE_HALF_NS = 1.0;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h024;
+  localparam logic [11:0] FREQ_ADDRESS = 12'h028;
+  localparam logic [11:0] INTEG_ADDRESS = 12'h02C;
+  localparam logic [11:0] TAP_INDEX_ADDRESS = 12'h030;
+  localparam logic [11:0] TAP_RI_ADDRESS = 12'h040;
+  localparam logic [11:0] TAP_RQ_ADDRESS = 12'h044;
+  localparam logic [11:0] CAP_ADDR_ADDRESS = 12'h04C;
+  localparam logic [11:0] CAP_LO_ADDRESS = 12'h050;
+  localparam logic [11:0] CAP_HI_ADDRESS = 12'h054;
+  localparam logic [11:0] TX_CLIP_ADDRESS = 12'h058;
+  localparam logic [31:0] BLOCK_ID = 32'h4543_5201;
+  localparam logic [9:0] SYMLEN_MINIMUM = 10'd64;
+
+  // writable registers and the bits that read back
+  localparam int DECODE_WRITES = 11;
+  localparam logic [11:0] DECODE_WRITE_ADDRESS [DECODE_WRITES] = '{
+    12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, TAP_INDEX_ADDRESS, 12'h034,
+    12'h038, CAP_ADDR_ADDRESS};
+  localparam logic [31:0] DECODE_WRITE_MASK [DECODE_WRITES] = '{
+    32'h7, 32'hF, 32'hFF, 32'hFFFF, 32'h3FF, 32'hF0F, 32'hFF_FFFF, 32'hFF, 32'hFF_FFFF,
+    32'hFF_FFFF, 32'h3FF};
+
+  // SYMLEN's place in the list, since a value below 64 is stored as 64
+  localparam int DECODE_SYMLEN = 4;
+
+  // field words beyond the writable registers
+  localparam int FIELD_INPUTS = DECODE_WRITES;
+  localparam int FIELD_TAP = DECODE_WRITES + 1;
+  localparam int FIELD_CAPTURE = DECODE_WRITES + 2;
+  localparam int FIELD_CLIPS = DECODE_WRITES + 3;
+
+  logic decode_clk = 1'b0;
+  logic decode_done = 1'b0;
+  logic decode_rst_n = 1'b0;
+  logic decode_request = 1'b0;
+  logic decode_write = 1'b0;
+  logic [11:0] decode_address = '0;
+  logic [31:0] decode_write_data = '0;
+  logic decode_ack;
+  logic [31:0] decode_read_data;
+  logic decode_overrun = 1'b0;
+  logic decode_tap_sat = 1'b0;
+  logic [1:0] decode_tx_clip = '0;
+  logic decode_loop_hold = 1'b0;
+  logic decode_src_eff = 1'b0;
+  logic [31:0] decode_frequency_word = '0;
+  logic [22:0] decode_integ = '0;
+  logic [47:0] decode_tap_rdata = '0;
+  logic decode_capture_request;
+  logic decode_capture_ack = 1'b0;
+  logic [63:0] decode_capture_data = '0;
+  logic decode_capture_busy = 1'b0;
+  logic decode_capture_done = 1'b0;
+
+  ecr_regs #(
+    .LANES(LANES)
+  ) decode_regs (
+    .clk(decode_clk),
+    .rst_n(decode_rst_n),
+    .request(decode_request),
+    .address(decode_address),
+    .write_data(decode_write_data),
+    .write(decode_write),
+    .ack(decode_ack),
+    .read_data(decode_read_data),
+    .adapt(),
+    .freeze(),
+    .loop_src(),
+    .step(),
+    .delay(),
+    .gain(),
+    .symlen(),
+    .kp(),
+    .ki(),
+    .thresh(),
+    .overrun(decode_overrun),
+    .tap_sat(decode_tap_sat),
+    .tx_clip(decode_tx_clip),
+    .loop_hold(decode_loop_hold),
+    .src_eff(decode_src_eff),
+    .frequency_word(decode_frequency_word),
+    .integ(decode_integ),
+    .tap_index(),
+    .tap_wdata(),
+    .tap_write(),
+    .tap_rdata(decode_tap_rdata),
+    .capture_arm(),
+    .capture_read_request(decode_capture_request),
+    .capture_read_address(),
+    .capture_read_ack(decode_capture_ack),
+    .capture_read_data(decode_capture_data),
+    .capture_busy(decode_capture_busy),
+    .capture_done(decode_capture_done)
+  );
+
+  initial begin
+    while (!decode_done) begin
+      #(DECODE_HALF_NS) decode_clk = ~decode_clk;
+    end
+  end
+
+  // capture memory, answering in the next cycle
+  always @(posedge decode_clk) begin
+    decode_capture_ack <= decode_capture_request;
+  end
+
+  logic [31:0] decode_expected [DECODE_WORDS];
+  longint decode_reads = 0;
+  int decode_patterns_done = 0;
+
+  // pattern 2n+1 is the complement of pattern 2n
+  function automatic logic [63:0] decode_word(input int pattern, input int field);
+    logic [63:0] value;
+    value = bench.mix(64'hDEC0_DE00 + 64'(32 * (pattern / 2) + field));
+    return pattern % 2 == 1 ? ~value : value;
+  endfunction
+
+  task automatic decode_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] value);
+    @(negedge decode_clk);
+    decode_request = 1'b1;
+    decode_write = write;
+    decode_address = address;
+    decode_write_data = data;
+    @(negedge decode_clk);
+    decode_request = 1'b0;
+    for (int wait_cycles = 0; decode_ack !== 1'b1; wait_cycles++) begin
+      if (wait_cycles == DECODE_TIMEOUT) begin
+        inside_fail(CHECK_DECODE, $sformatf("register bank gave no ack to the %s of %03h",
+                                            write ? "write" : "read", address));
+        break;
+      end
+      @(negedge decode_clk);
+    end
+    value = decode_read_data;
+  endtask
+
+  task automatic decode_setup(input int pattern);
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [63:0] tap_word;
+    logic [47:0] tap;
+    logic [7:0] clips [2];
+    logic [7:0] tap_index;
+
+    for (int w = 0; w < DECODE_WORDS; w++) begin
+      decode_expected[w] = '0;
+    end
+    decode_expected[ID_ADDRESS[11:2]] = BLOCK_ID;
+    decode_expected[CONFIG_ADDRESS[11:2]] = LANES;
+
+    // writable registers
+    // The first two patterns keep TAP_INDEX below 8*LANES, so TAP_RI and
+    // TAP_RQ show the tap word in both polarities.
+    for (int r = 0; r < DECODE_WRITES; r++) begin
+      word = decode_word(pattern, r);
+      if (DECODE_WRITE_ADDRESS[r] == TAP_INDEX_ADDRESS && pattern < 2) begin
+        word[7:6] = 2'b00;
+      end
+      decode_access(1'b1, DECODE_WRITE_ADDRESS[r], word[31:0], value);
+      value = word[31:0] & DECODE_WRITE_MASK[r];
+      if (r == DECODE_SYMLEN && value < 32'(SYMLEN_MINIMUM)) begin
+        value = 32'(SYMLEN_MINIMUM);
+      end
+      decode_expected[DECODE_WRITE_ADDRESS[r][11:2]] = value;
+    end
+    tap_index = decode_expected[TAP_INDEX_ADDRESS[11:2]][7:0];
+
+    // status inputs
+    word = decode_word(pattern, FIELD_INPUTS);
+    @(negedge decode_clk);
+    decode_frequency_word = word[31:0];
+    decode_integ = word[54:32];
+    {decode_src_eff, decode_loop_hold, decode_capture_done, decode_capture_busy} = word[59:56];
+    decode_capture_data = decode_word(pattern, FIELD_CAPTURE);
+    tap_word = decode_word(pattern, FIELD_TAP);
+    decode_tap_rdata = tap_word[47:0];
+    decode_expected[FREQ_ADDRESS[11:2]] = word[31:0];
+    decode_expected[INTEG_ADDRESS[11:2]] = {{9{word[54]}}, word[54:32]};
+
+    // sticky flags, cleared and then set from the pattern
+    decode_access(1'b1, STATUS_ADDRESS, 32'h3, value);
+    @(negedge decode_clk);
+    {decode_tap_sat, decode_overrun} = word[61:60];
+    @(negedge decode_clk);
+    {decode_tap_sat, decode_overrun} = 2'b00;
+    decode_expected[STATUS_ADDRESS[11:2]] = {26'd0, word[59:56], word[61:60]};
+
+    // snapshots for TAP_RQ and CAP_HI
+    tap = tap_index < 8'(8 * LANES) ? tap_word[47:0] : '0;
+    decode_access(1'b0, TAP_RI_ADDRESS, 32'h0, value);
+    decode_access(1'b0, CAP_LO_ADDRESS, 32'h0, value);
+    decode_expected[TAP_RI_ADDRESS[11:2]] = {{8{tap[23]}}, tap[23:0]};
+    decode_expected[TAP_RQ_ADDRESS[11:2]] = {{8{tap[47]}}, tap[47:24]};
+    decode_expected[CAP_LO_ADDRESS[11:2]] = decode_capture_data[31:0];
+    decode_expected[CAP_HI_ADDRESS[11:2]] = decode_capture_data[63:32];
+
+    // clip counters
+    word = decode_word(pattern, FIELD_CLIPS);
+    clips[0] = word[7:0];
+    clips[1] = word[15:8];
+    decode_access(1'b1, TX_CLIP_ADDRESS, 32'h0, value);
+    for (int c = 0; c < DECODE_CLIPS; c++) begin
+      @(negedge decode_clk);
+      decode_tx_clip = {c < int'(clips[1]), c < int'(clips[0])};
+    end
+    @(negedge decode_clk);
+    decode_tx_clip = 2'b00;
+    decode_expected[TX_CLIP_ADDRESS[11:2]] = {8'd0, clips[1], 8'd0, clips[0]};
+  endtask
+
+  // Address bits 1:0 are not decoded, so each word is read at another offset.
+  task automatic decode_sweep(input int pattern);
+    logic [11:0] address;
+    logic [63:0] word;
+    logic [31:0] value;
+    for (int w = 0; w < DECODE_WORDS; w++) begin
+      address = {w[9:0], w[1:0]};
+      word = decode_word(pattern, w);
+      decode_access(1'b0, address, word[31:0], value);
+      decode_reads = decode_reads + 1;
+      if (value !== decode_expected[w]) begin
+        inside_fail(CHECK_DECODE, $sformatf("register %03h read %08h, expected %08h, in decode pattern %0d",
+                                            address, value, decode_expected[w], pattern));
+      end
+
+      // a CAP_HI read advances CAP_ADDR
+      if (w == int'(CAP_HI_ADDRESS[11:2])) begin
+        decode_expected[CAP_ADDR_ADDRESS[11:2]] = (decode_expected[CAP_ADDR_ADDRESS[11:2]] + 1) & 32'h3FF;
+      end
+    end
+  endtask
+
+  initial begin
+    repeat (2) @(negedge decode_clk);
+    decode_rst_n = 1'b1;
+    for (int pattern = 0; pattern < DECODE_PATTERNS; pattern++) begin
+      decode_setup(pattern);
+      decode_sweep(pattern);
+      decode_patterns_done = decode_patterns_done + 1;
+    end
+    decode_done = 1'b1;
+  end
+
   // A run that never saw a lane both running and stopped, the broadcast
-  // register change or an edge in reset has checked nothing.
+  // register change or an edge in reset has checked nothing, nor has a
+  // decode check that did not read every pattern.
   final begin
     for (int l = 0; l < LANES; l++) begin
       $display("lane %0d gate: %0d cycles open in periods, %0d stopped, %0d open for host writes",
@@ -260,6 +519,11 @@ module inside_tb;
              sync_reset_checked[0]);
     if (lane_reset_checked == 0 || sync_reset_checked.sum() == 0) begin
       $display("BENCH FAIL inside: no clock edge was seen in reset");
+    end
+    $display("register decode: %0d reads in %0d of %0d patterns", decode_reads, decode_patterns_done,
+             DECODE_PATTERNS);
+    if (decode_patterns_done < DECODE_PATTERNS) begin
+      $display("BENCH FAIL inside: the register decode check did not finish");
     end
     for (int check = 0; check < CHECKS; check++) begin
       $display("inside check %s: %0d failures, the last at %0.1f ns", CHECK_NAMES[check],

@@ -10,9 +10,11 @@ import sys
 # exactly once in the current RTL. A rename in the RTL therefore stops the
 # copy instead of leaving an unmutated design. The numbers and wording follow
 # the mutant list of sign-off run signoff-04 (mutants/mutants.csv), and those
-# of 25 and 92 that of run signoff-06.
+# of 25 and 92 that of run signoff-06. A name that starts with eco1- carries
+# the number from the check's run on the ECO 1 configuration of release 1.1
+# (build/so-eco1-mutants-integ), whose draw is numbered differently.
 MUTANTS = {
-    1: {
+    "1": {
         "change": "u_apb_bridge.u_ack_sync.meta is never reset",
         "edits": [
             ("rtl/ecr_sync.sv", r"\Z",
@@ -42,13 +44,13 @@ MUTANTS = {
              r"ecr_sync_unreset\1"),
         ],
     },
-    5: {
+    "5": {
         "change": "u_canceller.g_lane[3].u_lane.product_tag is never reset",
         "edits": [
             ("rtl/ecr_lane.sv", r"\n\s*product_tag <= '0;", ""),
         ],
     },
-    25: {
+    "25": {
         "change": "bit 1 of the drain count stuck at 1 in 'g_pair[PAIR].drain != 2'd0', in the logic of lane_enable",
         "edits": [
             ("rtl/ecr_canceller.sv",
@@ -56,7 +58,7 @@ MUTANTS = {
              r"({g_pair[PAIR].drain[1] | (PAIR == PAIR_MUTATED), g_pair[PAIR].drain[0]} != 2'd0)"),
         ],
     },
-    30: {
+    "30": {
         "change": "'active && (phase == 3'd7)' inverted, in the logic of g_pair[p].drain",
         "edits": [
             ("rtl/ecr_canceller.sv",
@@ -64,7 +66,7 @@ MUTANTS = {
              r"if ((p == PAIR_MUTATED) ^ (active && (phase == 3'd7))) begin\1"),
         ],
     },
-    92: {
+    "92": {
         "change": "'g_pair[PAIR].drain != 2'd0' inverted, in the logic of lane_enable",
         "edits": [
             ("rtl/ecr_canceller.sv",
@@ -72,7 +74,7 @@ MUTANTS = {
              r"((PAIR == PAIR_MUTATED) ^ (g_pair[PAIR].drain != 2'd0))"),
         ],
     },
-    94: {
+    "94": {
         "change": "bit 0 of the value after 'drain <= drain - 2'd1;' inverted in 'drain <= 2'd3;'",
         "edits": [
             ("rtl/ecr_canceller.sv",
@@ -84,7 +86,7 @@ MUTANTS = {
              r"        end"),
         ],
     },
-    102: {
+    "102": {
         "change": "bit 1 of the value after 'drain <= 2'd3;' stuck at 0",
         "edits": [
             ("rtl/ecr_canceller.sv", r"\bdrain <= 2'd3;",
@@ -93,12 +95,26 @@ MUTANTS = {
              r"drain <= (drain - 2'd1) & ((p == PAIR_MUTATED) ? 2'd1 : 2'd3);"),
         ],
     },
-    109: {
+    "109": {
         "change": "u_ref_delay.broadcast_slot inverted as the condition of 'bcast <= {delayed1, delayed0};'",
         "edits": [
             ("rtl/ecr_ref_delay.sv",
              r"end else if \(broadcast_slot\) begin(\s*bcast <= \{delayed1, delayed0\};)",
              r"end else if (!broadcast_slot) begin\1"),
+        ],
+    },
+    # Synthesis gives each bit group of the read multiplexer its own address
+    # compares, and this mutant sits in the INTEG compare of bit 3. Bit 6 of
+    # INTEG_ADDRESS is 0, so the stuck bit makes that compare fail at every
+    # address, and bit 3 of an INTEG read falls to the default of zero. No
+    # other address decodes as INTEG.
+    "eco1-31": {
+        "change": "u_apb_bridge.address[6] stuck at 1 in the INTEG compare of read_value bit 3, "
+                  "so INTEG reads bit 3 as 0",
+        "edits": [
+            ("rtl/ecr_regs.sv",
+             r"(INTEG_ADDRESS:\s*read_value = \{\{9\{integ\[22\]\}\}, )integ\};",
+             r"\1integ[22:4], 1'b0, integ[2:0]};"),
         ],
     },
 }
@@ -110,7 +126,7 @@ PAIR_PATTERN = r"(localparam int PAIRS = \(LANES \+ 1\) / 2;)"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("number", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=list(MUTANTS), help="sign-off's number, or eco1-N")
     parser.add_argument("--out", required=True, help="folder of the mutated copy")
     parser.add_argument("--pair", type=int, default=0, help="pair of lanes for the drain mutants")
     parser.add_argument("--suffix", default="",
@@ -118,19 +134,19 @@ def main():
     parser.add_argument("files", nargs="+", help="the RTL files, as the Makefile lists them")
     args = parser.parse_args()
 
-    mutant = MUTANTS[args.number]
+    mutant = MUTANTS[args.mutant]
     edits = list(mutant["edits"])
-    if args.number in (25, 30, 92, 94, 102):
+    if args.mutant in ("25", "30", "92", "94", "102"):
         declaration = rf"\1\n  localparam int PAIR_MUTATED = {args.pair};"
         edits.insert(0, ("rtl/ecr_canceller.sv", PAIR_PATTERN, declaration))
 
     texts = {name: pathlib.Path(name).read_text() for name in args.files}
     for name, pattern, replacement in edits:
         if name not in texts:
-            sys.exit(f"mutant {args.number}: {name} is not among the RTL files")
+            sys.exit(f"mutant {args.mutant}: {name} is not among the RTL files")
         matches = len(re.findall(pattern, texts[name]))
         if matches != 1:
-            sys.exit(f"mutant {args.number}: {name} matches '{pattern}' {matches} times, not once")
+            sys.exit(f"mutant {args.mutant}: {name} matches '{pattern}' {matches} times, not once")
         texts[name] = re.sub(pattern, replacement, texts[name])
 
     if args.suffix:
@@ -149,7 +165,7 @@ def main():
         path.write_text(text)
         listed.append(str(path))
     (out / "files.txt").write_text("\n".join(listed) + "\n")
-    print(f"mutant {args.number}: {mutant['change']}; copy in {out}")
+    print(f"mutant {args.mutant}: {mutant['change']}; copy in {out}")
 
 
 if __name__ == "__main__":
