@@ -62,7 +62,7 @@ sim-xcheck: $(SIM_DIR)/files.f
 INSIDE_DIR := $(SIM_DIR)/inside
 INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv
 INSIDE_RUNS := workload impulse_lags taps resets host_slots
-INSIDE_MUTANTS := 1 5 25 30 92 94 102 109
+INSIDE_MUTANTS := 1 5 25 30 92 94 102 109 eco1-31
 INSIDE_MUTANT_RUN := resets
 
 .PHONY: sim-inside sim-inside-mutants $(addprefix sim-inside-,$(INSIDE_RUNS))
