@@ -63,7 +63,7 @@ sim-xcheck: $(SIM_DIR)/files.f
 INSIDE_DIR := $(SIM_DIR)/inside
 INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv tb/inside/gate_checks.sv
 INSIDE_RUNS := workload impulse_lags taps resets host_slots
-INSIDE_MUTANTS := 1 5 25 30 92 94 102 109 gate_carry_slot2 gate_operand_no_reset gate_head_slot5 \
+INSIDE_MUTANTS := 1 5 25 30 92 94 102 109 eco1-31 gate_carry_slot2 gate_operand_no_reset gate_head_slot5 \
 	gate_sum_branch gate_clone_slot2 gate_read_inverted gate_read_low_half gate_tap_slot_only \
 	gate_lane_drain2 gate_tap_priority
 INSIDE_MUTANT_RUN := resets
