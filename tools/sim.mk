@@ -86,7 +86,7 @@ $(INSIDE_DIR)/files.f:
 $(addprefix sim-inside-,$(INSIDE_RUNS)): sim-inside-%: $(INSIDE_DIR)/files.f
 	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
 		> $(INSIDE_DIR)/$*.log 2>&1 || true
-	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority' \
+	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority\|^register decode' \
 		$(INSIDE_DIR)/$*.log
 	@$(call sim_verdict,$(INSIDE_DIR)/$*.log)
 
