@@ -305,8 +305,10 @@ def check_utilisation(report, layout, cells, settings):
         area += width * height
     target = float(settings["core_utilisation"])
     share = area / core_area
-    report.check(abs(share - target) <= UTILISATION_TOLERANCE,
-                 "utilisation %.1f%% against %.0f%% at the start of placement" % (100 * share, 100 * target))
+    # The outline was frozen at RTL freeze for the target, so a later netlist
+    # may start below it but never above.
+    report.check(share <= target + UTILISATION_TOLERANCE,
+                 "utilisation %.1f%% at the start of placement, at most %.0f%%" % (100 * share, 100 * target))
 
 
 def find_macros(layout, cells, settings):
