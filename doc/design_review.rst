@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each fault found is listed with its failing
 case, the fix now in the specification, and the test or run that covers it.
 Rows R1 to R11 come from the first review of the plan, S1 to S3 from a second
-reading of the plan. Later rows come from the project's own work.
+reading of the plan. Rows P1 to P3 come from the project's own work. Rows G1
+to G20 come from a review of the release 2.0 plan for clock gating, made
+against the specification and that plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,231 @@ reading of the plan. Later rows come from the project's own work.
      - The gates are open while the reset is asserted.
      - Four-state random-start reset runs of the bench; sign-off gate-level
        runs from random starts.
+   * - G1
+     - ``TAP_CMD`` is performed while the stream is stopped (central ``slot``
+       8). The lane gate opens for the write, and every new gate in the lane
+       stays closed. The host writes none of the new groups, and the pipeline
+       on the lane clock only moves idle tags, so the plan holds.
+     - none
+     - None.
+     - taps and host_slots runs, with a check inside the design that the
+       carry, regressor, operand and sum gates stay closed outside an active
+       period
+   * - G2
+     - A write reaches tap 3 of lane 2 in local slot 3 of an adapting period,
+       which is the same cycle as that tap's update. The AND-OR passes the host
+       data because the write to that tap masks the update term. The update in
+       slot 3 of the next period adds to the written value. ``tap_sat`` still
+       comes from the updater, which is unchanged, so ``TAP_SAT`` behaves as in
+       1.1 and the plan holds.
+     - none
+     - None.
+     - Check "tap write priority" inside the design: a second lane with
+       every tap written in the slot of its update, 512 meetings (the bench
+       never writes a tap in its update slot while adapting)
+   * - G3
+     - The AND-OR gives zero when neither select is asserted, so a tap gate
+       that opens without one of them clears the tap. In core reset this is
+       harmless because the taps reset to zero asynchronously. In function it
+       would corrupt taps if the gate's update term were the tap's slot alone
+       while the AND-OR term also needs an enabled update (``ADAPT`` clear or
+       ``FREEZE`` set).
+     - low
+     - Derive the tap gate's enable from exactly the two AND-OR selects and
+       ``!rst_n``. Assert that, with ``rst_n`` high, no tap gate opens unless
+       one select is asserted.
+     - Check "tap gate selects" inside the design in five runs, which the
+       mutant ``gate_tap_slot_only`` fails
+   * - G4
+     - A ``TAP_CMD`` in core cycle ``c``, or a change of ``TAP_INDEX``, makes
+       ``lane_rdata[l]`` differ from ``rdata`` in cycle ``c+1``. The gate then
+       opens and ``rdata`` follows one cycle late, as the ungated register did.
+       The ``TAP_RI`` read comes at least one APB transfer (about 20 core
+       cycles) later. A snapshot taken while the tap updates still gets all 48
+       bits from one cycle, so the plan holds.
+     - none
+     - None.
+     - taps and host_slots runs, and the ``rdata`` assertion inside the design
+   * - G5
+     - The tap snapshot, the ``CAP_LO`` and ``CAP_HI`` reads, the capture
+       memories and the held read data of the bridge are not behind a new gate.
+       A host capture read that meets the capture write at slot 1 still waits
+       for the next free cycle. Reads from the ``apb_clk`` side are therefore
+       unchanged.
+     - none
+     - None.
+     - host_slots run with capture armed, and the clock domain crossing check
+       in sign-off
+   * - G6
+     - A core reset is asserted in central slot 3 of period ``q``. At that
+       point ``bcast`` has taken ``b(q+1)`` and the clone has not yet copied
+       it. Both registers clear asynchronously, the counter restarts from 8,
+       and in period 0 the clone takes the unwritten word (zero) at slot 3.
+       The clone therefore still equals ``bcast`` one cycle later.
+     - none
+     - None.
+     - resets run (reset in each central slot, then a beat in the first cycle
+       after release) and the clone assertion inside the design
+   * - G7
+     - A core reset comes at local slot 3, 6 or 7, which is when the carry,
+       regressor or operand loads. It can also come at local slots 8 to 10,
+       while the drain still writes ``s[2l+1]``. Every gated register and
+       ``combined_tag`` clear asynchronously, so no sum gate is left open.
+       Sample 0 then sees zero carry, sums, operand and regressor, as in 1.1.
+     - none
+     - None.
+     - resets run and the four-state reset check
+   * - G8
+     - During core reset, ``!rst_n`` opens every new gate. The plan's checks
+       allow the carry, regressor and operand gates to open only at local 3, 6
+       and 7, the clone gates only at central slot 3, and the tap read gate
+       only when its input differs. As written, these checks fail in the
+       resets run. The stated reason for the term is also wrong, because the
+       registers take their reset value without a clock edge.
+     - low
+     - Each enable is checked against its schedule term or ``!rst_n``. The
+       specification gives the reason for the term: a simulation that starts
+       in reset sees no reset edge.
+     - resets run with the checks inside the design
+   * - G9
+     - At time zero each gate's latch is unknown, so its gated clock is
+       unknown until ``clk`` first goes low. With ``rst_n`` low from the start,
+       the enable is 1 through ``!rst_n``, and the asynchronous reset holds the
+       flops in the meantime. The tap read compare sees two reset registers.
+       No gated clock or control output is unknown after reset.
+     - none
+     - None.
+     - Four-state reset check (``make sim-xcheck``) and sign-off's gate-level
+       runs of the routed netlist
+   * - G10
+     - At 9-cycle spacing the idle cycle falls in local slot 8, and the pair's
+       ``active`` is low there. That slot's tag reaches the combine stage at
+       local 11 and makes no write. The lag ``2l+1`` writes at local 8 and 10
+       (local 1 of period ``q+1``) still come before the reads at local 3 and
+       5, the carry copy at local 3 and the echo load at central slot 4.
+     - none
+     - None.
+     - workload, impulse_lags and delay255 runs at 8-cycle and 9-cycle spacing
+       and with random gaps, and the latency measurements at both spacings
+   * - G11
+     - After the last sample before a gap, the lane gate opens for local 8 to
+       10. ``combined_tag`` then holds the idle tag and the sum gates close,
+       so the plan holds. These gates now sit beside the lane gate. A
+       ``combined_tag`` left active with an odd phase would keep a sum gate
+       open and add the frozen product on every cycle of the gap. In 1.1 the
+       lane gate prevented that.
+     - low
+     - Assert that each new enable inside a lane implies the lane gate's
+       enable. The plan relies on that property when it places these gates
+       beside the lane gate.
+     - check inside the design in the workload, host_slots and resets runs,
+       with gaps
+   * - G12
+     - ``bcast`` changes only at the end of central slot 2, and slot 3 always
+       follows. The clone loaded at slot 3 therefore equals the 1.1 copy in
+       every cycle, including after a ``DELAY`` change in mid-stream. The
+       operand (local 7) and the regressor head (local 6) read it after
+       slot 3.
+     - none
+     - None.
+     - delay255 run and the clone assertion inside the design
+   * - G13
+     - Several readers use gated registers outside their load slot:
+
+       - the echo register takes lane 0's lag-0 slices at central slot 4
+       - the carry reads lane ``l+1``'s slices at local 3
+       - the accumulator reads its own ``s[2l+1]`` at local 3 and 5
+       - the updater reads the regressor and error sign up to local 6 of the
+         next period
+
+       Each group now holds through a closed gate, as it held through its
+       multiplexer before.
+     - none
+     - None.
+     - workload, impulse_lags, converge and loop runs, bit-exact against the
+       model
+   * - G14
+     - When ``scan_en`` rises, the latch passes it while ``clk`` is low, so
+       every gate is open from the next edge without a runt pulse. When
+       ``scan_en`` falls for capture, the closed latch holds it through the
+       high phase. Capture uses the functional enables, and the tap read gate
+       captures what an ungated flop would. As with the 1.1 gates, neither
+       mode times the ``scan_en`` transition.
+     - low
+     - None.
+     - Scan shift simulation through all 16 chains of the routed netlist
+   * - G15
+     - The new gates are at the same tree level as the lane gate, so their
+       clock pins are early by the insertion delay of the subtree below them.
+       The longest enable path is the tap read compare: taps behind two gates,
+       then an 8-to-1 mux, a 48-bit compare and the OR with ``!rst_n``. The
+       reset term also puts the reset tree into every enable path. Hold at the
+       fast corner is eased, because every launching flop is clocked later
+       than the gate.
+     - low
+     - No exception may cover the path from the reset synchroniser to a gate
+       enable.
+     - sign-off timing check of clock gating, for setup at the slow corner and
+       hold at the fast corner, in func and shift
+   * - G16
+     - The compare and the slot decodes glitch while they settle. The latch
+       is transparent only while ``clk`` is low, and the AND output is low
+       then too, so the glitches do not reach the gated clock. If ``!rst_n``
+       asserts inside the latch setup window, one gated pulse can be cut
+       short. Every flop behind that gate is being reset at the same moment.
+     - none
+     - None.
+     - sign-off timing check of clock gating and the resets run
+   * - G17
+     - Without the hold multiplexers, some paths run directly from Q to D
+       between different gated subtrees. Examples are ``regressor_lag_odd`` of
+       lane ``l`` to ``regressor_lag_even`` of lane ``l+1``, ``regressor_2``
+       to lane 0, and the clone to the operand. Skew between sibling gates at
+       the fast corner can break hold on these paths.
+     - low
+     - Either expect hold buffers on these shift paths and count them in area
+       and power, or have the tree builder balance these gates as one group.
+     - sign-off hold check at the fast corner (0.05 ns kept after the ECO
+       stage)
+   * - G18
+     - The gated groups hold 4,600 flops (485 in each lane and 720 in the
+       canceller). If they are clocked one cycle in eight at the workload, the
+       saving is at most 4,600 x 4.6 uW x 7/8 = 18.5 mW. The goal needs
+       17.8 mW. If lane 7's constant carry is not built, the saving is
+       18.1 mW. The margin of 0.3 to 0.7 mW must pay for 69 gates clocked in
+       every cycle and eight 48-bit comparators. The plan counts neither of
+       these, nor the clock buffers below the gates.
+     - medium
+     - The saving was measured rather than estimated: it includes the gates,
+       the tree below them and the taps' AND-OR input.
+     - Sign-off's power check, runs power-01 (120.4 mW) and power-02
+       (92.3 mW), in the power record
+   * - G19
+     - The plan shows unchanged function only with enable checks against the
+       schedule in four runs. Those checks repeat the decode that they check.
+       The plan names no bench figures, spacing, latency, scan, four-state,
+       equivalence or timing run. A wrong load condition in the carry,
+       regressor, operand or sums has no value check, so it would show only in
+       a bench run that the plan does not require.
+     - medium
+     - Require every bench run to be bit-exact at 8-cycle and 9-cycle spacing
+       and with gaps. Require both latencies on RTL and netlists. Require an
+       equivalence of the 2.0 RTL against 1.1, with each gate mapped onto the
+       hold condition that it replaces. The clone and tap read gates differ
+       from 1.1, so they keep their value assertions.
+     - Every bench run in sign-off, the latency table, equivalence of the
+       routed netlist with the RTL, scan shift simulation, the four-state
+       reset check, and the check "release 1.1 registers" inside the design,
+       which compares every gated register with a shadow clocked in every
+       cycle under the old load condition. No RTL-to-RTL equivalence with
+       release 1.1 was run.
+   * - G20
+     - The plan says that 1.1 has three kinds of clock gate but describes
+       only two. The specification's clock tree reaches only lane gates and
+       tap gates. The plan also says that every group loading once a period
+       goes behind a gate, but the tables list only canceller groups.
+     - low
+     - The count was corrected, and the specification's table lists every
+       new gate.
+     - count of clock gate instances in the synthesised netlist (8 lane, 64
+       tap and 69 new)

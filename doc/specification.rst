@@ -545,6 +545,73 @@ reset synchronisers are bypassed. Sixteen scan chains run from ``scan_in`` to
 ``scan_out``: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``, so no chain
 mixes clocks.
 
+Clock gating
+------------
+
+Every clock gate is an ``ecr_clock_gate`` around the kit's latch-based gating
+cell ``sg13g2_slgcp_1``. The latch takes the enable while the clock is low, so
+a glitch on the enable never reaches the gated clock, and ``test_enable``,
+tied to ``scan_en``, holds the gate open in ``shift``. Each enable also has
+the term ``!rst_n``. The registers reset asynchronously, but a simulation that
+starts with the reset already low sees no reset edge and sets a register only
+at a clock edge, which the gate must then pass.
+
+Each lane's gate on ``clk`` is open while its pair of lanes is active, for
+three cycles after local slot 7 so that the last sums complete, and for a
+host write to one of its taps. Behind it, each tap has a gate that opens for
+a host write to that tap or for the update in its slot.
+
+Registers that load once a period have a gate of their own on ``clk``, beside
+the lane gate, with the load condition as enable, and no hold multiplexer. A
+flop clocked in every cycle draws about 4.6 uW at the workload even when its
+data holds, and about 1.1 uW behind such a gate. The table lists every one of
+these gates. ``active`` and ``phase`` are the pair's clones, one register
+behind the central slot counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - enable (with ``!rst_n``)
+   * - each lane's ``carry``
+     - 104
+     - ``active && phase == 3``
+   * - each lane's ``regressor_lag_even``, ``regressor_lag_odd``,
+       ``lane_error_sign``, ``lane_update_enable``
+     - 117
+     - ``active && phase == 6``
+   * - each lane's ``operand``
+     - 56
+     - ``active && phase == 7``
+   * - each lane's sum slice ``s = {lag, branch}``, four gates
+     - 52 each
+     - ``combined_tag[3] && combined_tag[0] && combined_tag[2:1] == s``
+   * - each pair's clone of the broadcast
+     - 56
+     - central ``slot == 3``
+   * - regressor head stages ``regressor_1``, ``regressor_2``
+     - 112
+     - pair 0 ``active && phase == 6``
+   * - each lane's tap read register
+     - 48
+     - its input differs from it
+
+``combined_tag`` is ``{active, phase}`` of the product in the combine stage,
+so the slices load exactly at their writes. The broadcast register changes
+only at the end of central slot 2, which slot 3 always follows, so the clone
+loaded at slot 3 equals a copy taken in every cycle. The tap read register
+loads only when its input differs, so it also equals a copy taken in every
+cycle. Every enable inside a lane implies the lane gate's enable, so the new
+gates sit beside the lane gate on ``clk`` rather than behind it.
+
+Each tap's data input is an AND-OR rather than a multiplexer: the host's data
+when the host writes the tap, the updater's result when the update fires in
+the tap's slot and the host is not writing it, and zero otherwise. The tap
+gate opens only for one of these two terms, so the loaded value is unchanged.
+The updater serves a different tap in every slot and its result changes in
+every cycle, and this keeps that change off the other seven taps' inputs.
+
 Floorplan
 =========
 
@@ -554,7 +621,9 @@ The outline is a rectangle of 1.6:1 sized for 63% starting utilisation
 0.559 mm2 of SRAM, so the core is 3.51 mm2, 2370.24 by 1481.76 um, inside a die
 of 2390.40 by 1504.44 um. These figures were fixed at RTL freeze. The flow's
 settings hold the core size, and the floorplan check holds the die and core to
-them exactly, so the outline no longer follows each synthesis.
+them exactly, so the outline no longer follows each synthesis. Release 2.0's
+netlist, without the hold multiplexers, starts placement at 60.9% in the same
+outline.
 
 The data flow runs from the south pins through the lanes and back out, so the
 lanes, the receive path and the NCO, which hold 87% of the cell area, take the
@@ -593,7 +662,7 @@ long wire to the next lane is then on the carry side, which has the whole
 period, rather than behind the adder.
 
 The ``clk`` tree starts at the south-centre pin and reaches about 12,400
-flops, the lane and tap clock gates and the six memories. The kit's fanout
+flops, the 141 clock gates and the six memories. The kit's fanout
 limit of 8 binds the tree too. Each SRAM's clock pin is driven from two
 buffer levels higher in the tree than the tree builder put it, so the SRAMs
 are clocked about 0.4 ns ahead of the registers that take their read data.
