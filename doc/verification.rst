@@ -829,6 +829,88 @@ assumptions leave room for traffic. With resets as short as 8 ns allowed, the
 same proof fails within a minute: the acknowledge level is still high when
 the APB reset is released, and ``apb_pready`` of the two copies then differs.
 
+Load gates
+----------
+
+The load gates of the clock gating (specification, "Clock gating") are
+checked in ``tb/inside/gate_checks.sv``, which ``inside_tb`` places beside the
+bench. In every cycle of the five inside runs each new gate's enable is
+compared with its schedule or ``!rst_n``. The schedule comes from the samples
+that the bench sees accepted at the ports, so the check does not repeat the
+design's slot decode. The carry, regressor and operand gates must open exactly
+at local slots 3, 6 and 7. Sum slice ``s`` must open at the end of local slot
+``2s+4``, three stages after tap ``2s+1`` is selected. The clone gates must
+open at central slot 3 and the head gate at pair 0's local slot 6. The tap
+read gate must open exactly when its input differs from the register. Every
+load gate in a lane must open only while the lane gate is open, and with the
+core out of reset each tap gate's enable must equal the OR of the two terms of
+the tap's AND-OR input, because a tap gate that opened without one would clear
+its tap.
+
+For the values, the checker keeps a shadow of every gated register, clocked in
+every cycle and loaded under release 1.1's condition from the design's own
+inputs. The taps' shadows use the old multiplexer with host priority. Every
+register is compared with its shadow at each falling edge of ``clk`` after
+reset. Each check counts its openings, or for the shadows the loads that
+changed a value, and a run with a zero count fails. The ``loop`` run, which
+has no adaptation, was seen to fail these guards.
+
+The bench never writes a tap in the slot of its update while the taps adapt,
+so the host's priority over the update is checked on a second lane,
+``priority_lane``, on a clock of its own. Its updater fires in every slot,
+every tap is written in the cycle of its update over updates that clamp and
+updates that do not, and all eight taps, ``tap_rdata`` and ``tap_sat`` are
+compared in every cycle with a reference in which the host write wins and
+``tap_sat`` follows only an update that landed. The update term is read from
+the lane, so this check does not test its arithmetic.
+
+.. list-table:: Figures of the workload run, and of the priority lane in every
+   run (run inside-03)
+   :header-rows: 1
+
+   * - check
+     - compares
+     - openings or cycles
+     - mutants that fail it
+   * - load gate schedule
+     - each new enable against its slot or ``!rst_n``, and the tap read
+       enable against its input differing
+     - carry 25,152, regressor 25,152, operand 25,152, sum slices 100,608,
+       clones 12,576, head 3,144, tap reads 23,908
+     - ``gate_carry_slot2``, ``gate_operand_no_reset``, ``gate_head_slot5``,
+       ``gate_sum_branch``, ``gate_clone_slot2``, ``gate_read_inverted``,
+       ``gate_read_low_half`` (in ``taps``), ``gate_lane_drain2``
+   * - load gates inside lane gates
+     - every carry, regressor, operand and sum slice opening against the
+       lane gate's enable
+     - 176,064
+     - ``gate_lane_drain2``
+   * - tap gate selects
+     - each tap gate enable against the two selects of its input
+     - 191,938 (2 host writes, 191,936 updates)
+     - ``gate_tap_slot_only``
+   * - release 1.1 registers
+     - every gated register against its shadow, at each falling edge
+     - 25,662 cycles; carry changed 20,895 times, sum slices 95,620, taps
+       191,210
+     - ``gate_carry_slot2``, ``gate_head_slot5``, ``gate_sum_branch``,
+       ``gate_clone_slot2``, ``gate_read_inverted``, ``gate_read_low_half``,
+       ``gate_tap_slot_only``
+   * - tap write priority
+     - the taps, ``tap_rdata`` and ``tap_sat`` of ``priority_lane`` against
+       its reference
+     - 512 writes in the slot of their update (204 over a clamp), 257 beside
+       an update, 211 clamps, 1,033 cycles
+     - ``gate_tap_priority``
+
+The gate mutants are written by ``tests/mutants/mutate.py`` under names, since
+sign-off does not draw them, and run in ``resets`` except
+``gate_read_low_half``, which only ``taps`` shows. A missing ``!rst_n`` term
+changes no value, because the registers reset asynchronously, so only the
+enable check shows ``gate_operand_no_reset``. All 19 copies of
+``INSIDE_MUTANTS`` were caught, and the real RTL passed the five runs (run
+inside-03, commit ``c15b1d1``).
+
 Scan shift simulation
 =====================
 

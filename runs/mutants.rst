@@ -149,3 +149,31 @@ of the RTL, on lanes 0 and 1 as for the other drain mutants, and runs
 
 Both are caught, with 6,626 and 7,168 failures. Sign-off's mutant check still
 lists them, since its runs see only the ports.
+
+inside-03: the load gates of release 2.0
+========================================
+
+Run inside-03 (``make sim-inside sim-inside-mutants`` on the RTL of commit
+``c15b1d1``, logs in ``build/sim/inside/``) runs the five inside runs with the
+gate checks, the register decode check and the priority lane, and all 19
+copies of ``INSIDE_MUTANTS``. The five runs pass, and every copy fails. The
+first failure of each new copy:
+
+.. code-block:: text
+
+   gate_carry_slot2: BENCH FAIL resets: lane 0 carry gate open outside its schedule at cycle 31
+   gate_operand_no_reset: BENCH FAIL resets: lane 0 operand gate closed in reset at cycle 0
+   gate_head_slot5: BENCH FAIL resets: regressor head gate open outside its schedule at cycle 34
+   gate_sum_branch: BENCH FAIL resets: lane 0 sum slice 2 gate closed where its schedule opens it at cycle 37
+   gate_clone_slot2: BENCH FAIL resets: pair 0 clone gate open outside its schedule at cycle 30
+   gate_read_inverted: BENCH FAIL resets: lane 0 tap read gate open outside its schedule at cycle 27
+   gate_read_low_half: BENCH FAIL taps: lane 0 tap read gate closed where its schedule opens it at cycle 3675
+   gate_tap_slot_only: BENCH FAIL resets: lane 0 tap gate enables 00000001, selects 00000000 and 00000000 at cycle 29
+   gate_lane_drain2: BENCH FAIL resets: lane 0 clock stopped at cycle 848, inside a period
+   gate_tap_priority: BENCH FAIL resets: priority lane tap 0 is ff37cafa32fc at 24.0 ns, expected 7f17ca80327c
+   eco1-31: BENCH FAIL resets: register 02f read 00266136, expected 0026613e, in decode pattern 0
+
+Before the priority lane was added, ``gate_tap_priority`` passed every run,
+since the bench never writes a tap in the slot of its update while the taps
+adapt. The older copies are still caught first by their own checks, and
+none of them trips the new ones.
