@@ -166,6 +166,103 @@ handoff-check: $(handoff_figures) $(handoff_name).lef scripts/handoff_figures.py
 handoff-doc: handoff-check
 	cp $(HANDOFF_DIR)/handoff_figures.rst doc/handoff_figures.rst
 
+# Port arcs of the views against flat timing
+# Each mode and corner is timed twice under the mode's hand-off constraints
+# with every port delay at 0: flat on the netlist and SPEF, and through the
+# Liberty view in a wrapper. Like the layout, the views are compared by content
+# and never named as prerequisites, so this check never remakes them. Views in
+# another folder get their own results folder, for example
+#   make -j2 handoff-views-check HANDOFF_DIR=../release/handoff HANDOFF_ARCS_DIR=build/handoff-arcs/release
+HANDOFF_ARCS_DIR ?= $(HANDOFF_WORK)/arcs
+HANDOFF_VIEW_MODES ?= $(basename $(notdir $(HANDOFF_TIMING_SDC)))
+
+handoff_view_files := $(handoff_name).v $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib \
+  $(handoff_name)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc)
+
+.PHONY: handoff-views-present
+handoff-views-present:
+	@for file in $(handoff_view_files); do \
+	  test -f $$file || { echo "handoff: no hand-off view $$file yet (make handoff)"; exit 2; }; \
+	done
+
+# Session rule: $(1) session, $(2) mode, $(3) corner, $(4) Liberty view, or
+# none for flat timing, $(5) further prerequisites
+define handoff_arc_session
+$(HANDOFF_ARCS_DIR)/$(1)_$(2)_$(3).inputs: scripts/handoff_arcs.tcl scripts/handoff_views.tcl flow/settings.tcl \
+  $(if $(4),scripts/handoff_compare.py) $(5) handoff-views-present
+	@mkdir -p $$(@D)
+	@{ echo '$$(HANDOFF_TIMER)'; sha256sum $$(filter-out handoff-views-present,$$^) $(handoff_name).$(2).sdc \
+	  $(if $(4),$(4),$(handoff_name).v $(handoff_name)_$(3).spef); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF_ARCS_DIR)/$(1)_$(2)_$(3).tsv: $(HANDOFF_ARCS_DIR)/$(1)_$(2)_$(3).inputs
+	@echo "handoff: $(1) arcs of $(2) at $(3)"
+	@$(if $(4),$$(HANDOFF_PYTHON) scripts/handoff_compare.py wrapper --view $(4) --out $$(basename $$@).v &&) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_ARC_SIDE=$(if $(4),view,flat) \
+	  HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=$(handoff_name).$(2).sdc HANDOFF_VIEW_LIB=$(4) \
+	  HANDOFF_WRAPPER=$$(basename $$@).v HANDOFF_ARCS=$$@.new \
+	  $$(HANDOFF_TIMER) scripts/handoff_arcs.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 30 $$(basename $$@).log; rm -f $$@.new; exit 1; }
+	@$$(call handoff_clean_log,$$(basename $$@).log) || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_arc_session,flat,$(mode),$(corner)))\
+  $(eval $(call handoff_arc_session,view,$(mode),$(corner),$(handoff_name)_$(corner).lib))))
+
+handoff_arc_cases := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  --case $(mode) $(corner) $(handoff_name)_$(corner).lib $(HANDOFF_ARCS_DIR)/flat_$(mode)_$(corner).tsv \
+  $(HANDOFF_ARCS_DIR)/view_$(mode)_$(corner).tsv))
+
+# A mode that the views were not written in is compared and reported, but
+# only the modes of HANDOFF_VIEW_MODES can fail the check.
+.PHONY: handoff-views-check
+handoff-views-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_ARCS_DIR)/flat_$(mode)_$(corner).tsv $(HANDOFF_ARCS_DIR)/view_$(mode)_$(corner).tsv))
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered $(HANDOFF_VIEW_MODES) $(handoff_arc_cases) \
+	  --table $(HANDOFF_ARCS_DIR)/largest.tsv --differences $(HANDOFF_ARCS_DIR)/differences.tsv \
+	  --faults $(HANDOFF_ARCS_DIR)/faults.tsv > $(HANDOFF_ARCS_DIR)/compare.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_ARCS_DIR)/compare.log; exit $$status
+
+# The check on a bad view
+# A copy of the slow view has the rising clock-to-output tables of one output
+# lowered by 0.1 ns. Against the faults of the view itself, the comparison of
+# func at slow must then find exactly one more, on that output's rising max
+# arc. Its rising min arc is lowered too, which can only take a fault away.
+HANDOFF_SHORTENED_PIN ?= tx_data[9]
+handoff_shortened_dir := $(HANDOFF_ARCS_DIR)/shortened
+handoff_shortened := $(handoff_shortened_dir)/$(LAYOUT_TOP)_slow.lib
+
+$(handoff_shortened): $(HANDOFF_ARCS_DIR)/view_func_slow.inputs scripts/handoff_compare.py
+	@mkdir -p $(@D)
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py shorten --view $(handoff_name)_slow.lib \
+	  --pin '$(HANDOFF_SHORTENED_PIN)' --table cell_rise --by 0.1 --out $@
+
+$(eval $(call handoff_arc_session,shortened,func,slow,$(handoff_shortened),$(handoff_shortened)))
+
+.PHONY: handoff-views-check-test
+handoff-views-check-test: $(HANDOFF_ARCS_DIR)/flat_func_slow.tsv $(HANDOFF_ARCS_DIR)/view_func_slow.tsv \
+  $(HANDOFF_ARCS_DIR)/shortened_func_slow.tsv
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered func --case func slow \
+	  $(handoff_name)_slow.lib $(word 1,$^) $(word 2,$^) --faults $(handoff_shortened_dir)/faults_view.tsv \
+	  > $(handoff_shortened_dir)/compare_view.log 2>&1; \
+	  test $$? -le 1 || { cat $(handoff_shortened_dir)/compare_view.log; exit 1; }
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered func --case func slow \
+	  $(handoff_shortened) $(word 1,$^) $(word 3,$^) --faults $(handoff_shortened_dir)/faults_shortened.tsv \
+	  > $(handoff_shortened_dir)/compare_shortened.log 2>&1; \
+	  test $$? -eq 1 || { cat $(handoff_shortened_dir)/compare_shortened.log; echo "handoff: the shortened view passed"; exit 1; }
+	@LC_ALL=C comm -13 $(handoff_shortened_dir)/faults_view.tsv $(handoff_shortened_dir)/faults_shortened.tsv \
+	  > $(handoff_shortened_dir)/faults_added.tsv
+	@LC_ALL=C comm -23 $(handoff_shortened_dir)/faults_view.tsv $(handoff_shortened_dir)/faults_shortened.tsv \
+	  > $(handoff_shortened_dir)/faults_lost.tsv
+	@printf 'func\tslow\toptimistic\t%s max rise (clk)\n' '$(HANDOFF_SHORTENED_PIN)' \
+	  | cmp -s - $(handoff_shortened_dir)/faults_added.tsv \
+	  && ! grep -v -F '$(HANDOFF_SHORTENED_PIN) min rise' $(handoff_shortened_dir)/faults_lost.tsv \
+	  || { echo "handoff: the shortened view did not fail on exactly $(HANDOFF_SHORTENED_PIN) max rise"; \
+	  cat $(handoff_shortened_dir)/faults_added.tsv $(handoff_shortened_dir)/faults_lost.tsv; exit 1; }
+	@cat $(handoff_shortened_dir)/faults_added.tsv
+	@echo "handoff: the comparison failed on exactly $(HANDOFF_SHORTENED_PIN) max rise, as it should"
+
 # Placed cells by unit, from the final DEF
 # The viewer writes each unit's cells, the macros and the pins to a list, and
 # KLayout draws it.

@@ -18,6 +18,12 @@ read_spef $::env(HANDOFF_SPEF)
 # Timing model
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+
+# The constraints leave both resets asynchronous and bound them only to the
+# reset pins, an exception with -to that the model writer drops. We cut them
+# from the model, or each view would carry a recovery arc against its clock
+# that no hand-off constraint asks for.
+set_false_path -from [get_ports {rst_n apb_rst_n}]
 write_timing_model -library_name ${top}_$corner $::env(HANDOFF_LIB)
 
 # Output paths of the sample stream

@@ -1,0 +1,317 @@
+==========================================
+Hand-off timing views against flat timing
+==========================================
+
+Chip integration gets one Liberty view of the block per corner (slow, typ,
+fast). The router writes each view in a session of its own from the routed
+database, the corner's hand-off SPEF and a copy of ``constraints/func.sdc``
+without its driving cells. Until now only the netlist, SPEF and SDC files had
+been timed again (run record "Hand-off constraints read by a fresh timer"),
+and nothing had compared the views' port arcs with flat timing of the block.
+
+This record covers the views that release 1.1 handed over (commit
+``ad37979``, ECO 1 layout of run eco1-04), read from the release's build
+folder. Commands are under Rerunning.
+
+How the arcs are compared
+=========================
+
+``scripts/handoff_arcs.tcl`` runs one timer session per side, mode and corner,
+12 sessions in all. The flat side reads the hand-off netlist, the corner's
+SPEF and the kit's Liberty. The view side reads the view alone, in a wrapper
+with the block's ports that ``scripts/handoff_compare.py`` writes from the
+view. Both sides source the mode's hand-off SDC with two changes. Every port
+delay counts from its clock edge at the port and is 0, and the clock
+uncertainty is left out, so that each slack reads directly as an arc. The
+clocks, case analysis, derates, driving cells and loads stay as the SDC has
+them. On the view side the exceptions and the internal pins they name are
+left out and listed, because a Liberty cell can carry neither.
+
+For every port with a port delay, each session reports the worst path from
+(or to) the port for each transition, by clock. With the period T and the
+slack s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - Liberty groups
+     - value
+   * - setup of an input
+     - setup, recovery
+     - T - s
+   * - hold of an input
+     - hold, removal
+     - -s
+   * - clock to output, max
+     - rising_edge
+     - T - s
+   * - clock to output, min
+     - rising_edge
+     - s
+
+The difference is the view's slack minus the flat slack, so a positive
+difference means the view is optimistic. The check fails on any of these:
+
+- an arc that is optimistic by more than the tolerance
+- an arc found on one side only
+- a Liberty arc of the view that no constraint of the mode reaches
+- a port that is not on both sides
+- a missing file, a line that cannot be read, or a warning or error in a
+  session log
+
+The view's clock tree, minimum period and pulse width groups (8 per view) are
+listed but not compared.
+
+The tolerance is 2 ps. The views keep 5 decimals in ns, so their rounding is
+0.01 ps. We drove both clock ports with the same 0.078 ns ramp on the two
+sides, and then no arc at slow was more than 1.6 ps optimistic. That remainder
+is the difference in delay calculation and table interpolation between the
+router, which wrote the views, and the timer that reads them.
+
+Modes
+=====
+
+The views carry no ``mode_definition``, ``when`` or ``mode``. They are
+written from the func constraints with ``test_mode`` and ``scan_en`` held at
+0, so they describe func only. The scan ports still have arcs in them
+(``scan_in`` setup and hold, ``scan_out`` clock to output), because the kit's
+scan flop has no condition on its ``SCD`` checks and func times them. A top
+timer would use the same arcs in shift. **The views do not cover shift.** The
+check compares shift against the same views and prints the result for
+information, and only func can fail it. The comparison script stops with an
+error on a view that does carry modes or conditions, since it does not read
+them.
+
+Results
+=======
+
+``make handoff-views-check`` took 8 minutes with ``-j2`` and two threads per
+session. Every session log was free of warnings and errors, and 1100 arcs
+matched on the two sides in each of the six cases. Differences in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults
+     - largest optimistic
+     - largest pessimistic
+   * - func
+     - slow
+     - 545
+     - +4.9 ``tx_data[43]`` min fall
+     - -41.8 ``fw_in_valid`` hold fall
+   * - func
+     - typ
+     - 391
+     - +3.5 ``tx_data[10]`` min rise
+     - -27.5 ``fw_in_valid`` hold fall
+   * - func
+     - fast
+     - 22
+     - +2.3 ``rx_data[19]`` setup rise
+     - -17.9 ``fw_in_valid`` hold fall
+   * - shift (not covered)
+     - slow
+     - 547
+     - +4.9 ``tx_data[5]`` min fall
+     - -311.6 ``apb_pslverr`` max rise
+   * - shift (not covered)
+     - typ
+     - 422
+     - +3.5 ``tx_data[10]`` min rise
+     - -205.4 ``apb_pslverr`` max rise
+   * - shift (not covered)
+     - fast
+     - 22
+     - +2.3 ``rx_data[19]`` setup rise
+     - -135.6 ``apb_pslverr`` max rise
+
+.. code-block:: text
+
+   handoff_compare: func slow: 1100 arcs compared, 545 faults; not compared: 2 max_clock_tree_path, 2 min_clock_tree_path, 2 min_pulse_width, 2 minimum_period; left out on the view side: all_registers, get_pins, set_false_path, set_max_delay
+     largest optimistic: +4.9 ps at tx_data[43] min fall (clk), flat 3.7052 ns, view 3.7101 ns
+     FAIL: view arc untimed: apb_rst_n setup rise (apb_clk): no func constraint reaches it
+     FAIL: view arc untimed: rst_n setup rise (clk): no func constraint reaches it
+     FAIL: optimistic: tx_data[43] min fall (clk): by 4.9 ps: view 3.7101 ns, flat 3.7052 ns through u_rx_path.g_part[3].output_value[1]$_DFFE_PP0P_/Q
+   handoff_compare: FAIL at a tolerance of 2.0 ps, 958 faults in func
+
+Of the 958 faults in func, 952 are optimism of just over 2.0 to 4.9 ps, and
+6 are the reset arcs (two per corner). Every optimistic arc lies on the clock side, and
+every arc is shifted the same way. The view's clock to output is later than
+flat (min arcs +1.7 to +4.9 ps at slow, max arcs -3.0 to -11.5 ps), and its
+setup is smaller (+2.0 to +4.1 ps). The view therefore sees the clock arrive
+about 3 to 5 ps later than flat timing does.
+
+Cause: the wire at the clock pins
+---------------------------------
+
+The root buffer of each tree sits about 80 um from its pin. ``clk`` enters
+at (1192.8, 0.4) and ``clkbuf_0_clk`` is placed at (1218.7, 56.7). For
+``apb_clk`` the pin is at (1193.3, 1504.1) and ``clkbuf_0_apb_clk`` at
+(1161.6, 1459.1). The wire between them carries 0.012 pF on ``clk`` and
+0.009 pF on ``apb_clk``. The timer models that wire in two ways. With the
+SDC's ``sg13g2_buf_2`` driving the port (flat side), it gives the wire no
+delay and almost no slew. With a ramp at the port, which is how a Liberty view
+is characterized, it gives the wire 1.6 ps of delay and 3.3 ps more slew. Path
+of ``fw_out[0]`` min rise at slow, flat, with a ramp of the driver's slew and
+then with the driving cell:
+
+.. code-block:: text
+
+   ramp 0.0785 ns at clk
+      0.02023    0.07850    0.00000    0.00000 ^ clk (in)
+                 0.08180    0.00157    0.00157 ^ clkbuf_0_clk/A (sg13g2_buf_8)
+      0.13306    0.12124    0.15657    0.15814 ^ clkbuf_0_clk/X (sg13g2_buf_8)
+   driving cell sg13g2_buf_2
+      0.02023    0.07834    0.04699    0.04699 ^ clk (in)
+                 0.07845    0.00000    0.04699 ^ clkbuf_0_clk/A (sg13g2_buf_8)
+      0.13306    0.12117    0.15473    0.20172 ^ clkbuf_0_clk/X (sg13g2_buf_8)
+
+After the first buffer both trees are the same to the picosecond. The ramp's
+clock is therefore 3.4 ps later, and the view carries that in every arc.
+
+To confirm it, we ran func at slow with both clock ports driven by a 0.078
+ns ramp on both sides and all other inputs by the driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock ports
+     - optimistic faults
+     - largest optimistic
+   * - ``sg13g2_buf_2`` (hand-off SDC)
+     - 543
+     - +4.9 ps
+   * - 0.078 ns ramp on both sides
+     - 0
+     - +1.6 ps
+
+We have not checked which of the two models is closer to silicon, and with a
+driving cell the 80 um wire gets no delay at all. The check holds the views
+to flat timing under the hand-off SDC, so it reports the difference as
+optimism. Placing each root buffer at its clock pin in the clock tree stage
+would shrink that wire, and with it the difference. Alternatively, the
+hand-off SDC could drive the clock ports with an input transition in place of
+a cell. Neither fix is made here, since both change the signed-off layout or
+constraints. Until one of them is made, the integration notes should tell the
+top to keep 5 ps at slow (3.5 at typ, 2.3 at fast) of extra setup margin on
+the inputs and extra hold margin on the min clock to output.
+
+Cause: the reset arcs
+---------------------
+
+Each view carries a ``setup_rising`` arc on ``rst_n`` (to ``clk``) and on
+``apb_rst_n`` (to ``apb_clk``). The constraints leave both resets
+asynchronous and give them no port delay. Instead they bound each reset to
+the reset pins with a ``set_max_delay -to [all_registers -async_pins]`` and
+drop its hold check. The router's log of every view session warns that the
+model writer leaves out exceptions with ``-through`` or ``-to``. The bound is
+therefore dropped, and the recovery checks at the two reset synchronisers
+(``u_core_reset_sync`` and ``u_apb_reset_sync``) stand in the views as clocked
+arcs that no hand-off constraint reaches.
+
+The arcs are true as numbers. With a copy of the func constraints that clocks
+both resets (port delay 0) and has no reset exceptions, flat recovery came to
+8.88616 ns of slack on ``rst_n`` against the view's 8.88815 ns. For
+``apb_rst_n`` it was 20.05653 ns against 20.05911 ns. The 2.0 and 2.6 ps are
+again the clock pins. Still, they are checks that the constraints do not
+make, on synchronisers that are there to absorb them.
+
+Fix: ``flow/handoff.tcl`` now sets ``set_false_path -from [get_ports {rst_n
+apb_rst_n}]`` after reading the constraints. The model writer keeps that
+exception because it names only ``-from``. We wrote the slow view again from
+the release 1.1 database, SPEF and constraint copy with the changed script, in
+a scratch folder, and timed it with the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow view
+     - reset arcs
+     - arc slacks against the release view
+     - faults in func
+   * - release 1.1
+     - 2
+     - (reference)
+     - 545
+   * - changed ``flow/handoff.tcl``
+     - 0
+     - all 1100 identical
+     - 543
+
+Shift
+-----
+
+In shift the same 1100 arcs match on both sides, and every difference is
+within 0.3 ps of its func difference except on ``apb_pready`` and
+``apb_pslverr``. On their max arcs flat timing in shift is up to 312 ps
+shorter than the views (pessimistic), because the case values of shift cut
+the slowest path to them. No arc is missing on either side. Used in shift, the
+views are therefore as close as in func, but they do not say so themselves.
+The integration notes should state that they were made in func.
+
+Verdict
+=======
+
+The check fails on the release 1.1 views. Are the views true? Every port arc
+is present on both sides, and the largest optimism is 4.9 ps at slow, 3.5 ps
+at typ and 2.3 ps at fast. All of it comes from the clock pin wire described
+above, and none of it comes from a missing or wrong path. The two reset arcs
+hold numbers that flat recovery confirms, but no hand-off constraint asks for
+them. The views cover func only. On the pessimistic side the hold of
+``fw_in_valid`` is up to 42 ps higher than flat. We did not look into why.
+
+Seen failing
+============
+
+``make handoff-views-check-test`` copies the slow view and lowers both
+``cell_rise`` tables of ``tx_data[9]`` (late and early) by 0.1 ns. It then
+compares func at slow. The comparison exited 1, and against the view's own
+faults it found exactly one more:
+
+.. code-block:: text
+
+     FAIL: optimistic: tx_data[9] max rise (clk): by 95.5 ps: view 5.1201 ns, flat 5.2156 ns through u_rx_path.g_part[0].output_value[9]$_DFFE_PP0P_/Q
+   func    slow    optimistic      tx_data[9] max rise (clk)
+   handoff: the comparison failed on exactly tx_data[9] max rise, as it should
+
+The min rise arc of the same pin lost its fault, which the target allows,
+because the lowered early table moves that arc to the pessimistic side. The
+comparison also exited 2, without a verdict, when given a missing session
+file, a session file with a short ``arc`` line, and a view cut off after
+400 kB.
+
+Not checked
+===========
+
+- The clock tree path, minimum period and minimum pulse width groups of the
+  views, and their pin capacitances, transition and capacitance limits.
+- Which model of the clock pin wire is closer to silicon.
+- The changed ``flow/handoff.tcl`` at typ and fast, and in a full ``make
+  handoff``. Only the slow view was written again.
+- Shift against views made in shift, since none exist.
+
+Rerunning
+=========
+
+On release 1.1's views, from the main checkout, with the results in a folder
+of their own:
+
+.. code-block:: sh
+
+   make -k -j2 handoff-views-check handoff-views-check-test HANDOFF_THREADS=2 \
+     HANDOFF_DIR=/var/cache/tarawera-ecr/release11-build/eco1/handoff \
+     HANDOFF_ARCS_DIR=build/handoff-arcs/release-1.1
+
+On a new release's views, after ``make handoff``, the defaults point at
+``build/handoff`` and write the results to ``build/handoff/work/arcs``:
+
+.. code-block:: sh
+
+   make -k -j2 handoff-views-check handoff-views-check-test HANDOFF_THREADS=2
+
+``largest.tsv``, ``differences.tsv`` and ``faults.tsv`` in the results folder
+hold the table above, every arc's difference and every fault.
