@@ -69,6 +69,31 @@ foreach inst $srams {
   puts "sram clock: [$inst getName] on [[$pin getNet] getName], $level levels up"
 }
 
+# Root buffers at the clock pins
+# The tree builder put each root buffer about 80 um inside the die. A timer
+# gives that wire no delay behind a driving cell and 1.6 ps behind a ramp, so
+# the hand-off views, which see a ramp, had a later clock than flat timing.
+# Each root buffer goes to the row next to its pin; detailed placement below
+# legalizes it.
+set core [[block] getCoreArea]
+foreach clock $clock_ports {
+  set bterm [[block] findBTerm $clock]
+  set roots [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+  }]
+  if {[llength $roots] != 1} {
+    error "clock $clock drives [llength $roots] cells, not one root buffer"
+  }
+  set root [lindex $roots 0]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set master [$root getMaster]
+  set x [expr {max([$core xMin], min($pin_x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($pin_y, [$core yMax] - [$master getHeight]))}]
+  $root setLocation $x $y
+  puts "clock root: [$root getName] of $clock at [microns $x] [microns $y]"
+}
+
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again before the repair.
 set ::clock_tree_built 1

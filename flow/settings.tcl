@@ -104,6 +104,7 @@ set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
+set clock_ports {clk apb_clk}
 set sram_clock_pin A_CLK
 set sram_clock_lift 2
 # Hold repair on placement and global-route estimates aims at the ECO
