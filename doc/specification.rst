@@ -662,7 +662,10 @@ long wire to the next lane is then on the carry side, which has the whole
 period, rather than behind the adder.
 
 The ``clk`` tree starts at the south-centre pin and reaches about 12,400
-flops, the 141 clock gates and the six memories. The kit's fanout
+flops, the 141 clock gates and the six memories. The root buffer of each tree
+is placed in the row next to its pin, so the wire from the pin is short and a
+timer of the hand-off views, which drives the pin with a ramp, sees the same
+clock as flat timing. The kit's fanout
 limit of 8 binds the tree too. Each SRAM's clock pin is driven from two
 buffer levels higher in the tree than the tree builder put it, so the SRAMs
 are clocked about 0.4 ns ahead of the registers that take their read data.

@@ -32,3 +32,4 @@ eco1-03,2026-12-24,feeeed1+,eco1,8,119652,2335748,0.167,0.00,0.100,,0,20 centrin
 eco1-04,2026-12-24,fe5d0a2,eco1,8,119423,2333745,0.058,0.00,0.100,,0,second repair round on extraction at 0.05 ns margin; 1469 added; 593 removed; chains 821-822; equivalent to the patched RTL; release 1.1 layout
 route-07,2026-12-25,760946f,final,8,118286,2314542,0.032,0.00,0.070,319,,release 1.1's RTL with the clip counters in the sources; flow +0.032/+0.092 ns; power-01 120.4 mW
 route-08,2026-12-25,fd83df2,final,8,110240,2241817,0.272,0.00,0.061,359,,registers that load once a sample behind their own gates; 96545 synthesised cells; starting utilisation 60.9%; power-02 92.3 mW; equivalent to the RTL
+route-09,2026-12-25,f83526f,final,8,111082,2250261,0.251,0.00,0.094,,,root buffers of clk and apb_clk at their pins; views check 15 faults of 2.1 to 2.4 ps (958 on release 1.1's views)
