@@ -330,8 +330,10 @@ against the specification and that plan alone.
      - low
      - No exception may cover the path from the reset synchroniser to a gate
        enable.
-     - sign-off timing check of clock gating, for setup at the slow corner and
-       hold at the fast corner, in func and shift
+     - Sign-off's slack check, which times every gate's enable pin as a setup
+       and hold endpoint in both modes at every corner: worst +0.328 ns setup
+       at slow (a tap read gate, from ``TAP_INDEX``) and +0.362 ns hold at
+       fast (a sum slice gate) in signoff-10
    * - G16
      - The compare and the slot decodes glitch while they settle. The latch
        is transparent only while ``clk`` is low, and the AND output is low
@@ -340,7 +342,8 @@ against the specification and that plan alone.
        short. Every flop behind that gate is being reset at the same moment.
      - none
      - None.
-     - sign-off timing check of clock gating and the resets run
+     - Sign-off's slack check of the gate enables (signoff-10) and the
+       resets run
    * - G17
      - Without the hold multiplexers, some paths run directly from Q to D
        between different gated subtrees. Examples are ``regressor_lag_odd`` of

@@ -7,6 +7,40 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 2.0
+===========
+
+Release 2.0 has release 1.1's function and register map, with a new layout
+of lower workload power. What changes for the chip:
+
+- No port, pin, outline, supply pin or clock changes. The abstract keeps its
+  size, its obstructions and every pin's shape and place. Only the antenna
+  figures of the signal pins change, since every port net is routed again.
+- The layout is new. Registers that load once a sample are clocked only when
+  they load, through 69 new clock gates (specification, "Clock gating"), the
+  hold multiplexers are gone, and the root buffer of each clock tree sits at
+  its pin. Every view is written again from this layout, and the figures in
+  this note come from it.
+- Workload power is 93.0 mW at the typical corner (release 1.1: 123.2 mW),
+  with 0.11% of static IR drop.
+- The word setup window at slow is 4.18 ns (release 1.1: 3.89 ns), see
+  "Frequency word between the instances".
+- The scan chains hold the same 12,395 flops in a new order: chains 3, 7, 11
+  and 14 hold 822 flops, the other chains on ``clk`` 821, and chain 15 holds
+  76. Test patterns must be generated again.
+- The timing views change. Each port arc of the views was compared with flat
+  timing of the routed netlist under the hand-off SDC (``make
+  handoff-views-check``, record "Hand-off timing views against flat timing").
+  In ``func``, 15 of the 3,300 arcs at the three corners are optimistic by
+  more than the check's 2 ps tolerance, by 2.1 to 2.4 ps at slow and typical,
+  against 952 arcs by up to 4.9 ps in release 1.1's views. Keep 2.5 ps of
+  extra margin at slow on input setup and on the minimum clock to output when
+  timing the top with the views. The views no longer carry recovery arcs on
+  ``rst_n`` and ``apb_rst_n``. Both resets are asynchronous and pass reset
+  synchronisers inside the block, so the chip need not time them.
+- The views describe ``func`` only, as before. Time ``shift`` with the
+  netlist, SPEF and ``tarawera_ecr.shift.sdc``.
+
 Release 1.1
 ===========
 
@@ -247,6 +281,7 @@ Test
 
 Sixteen scan chains run from ``scan_in[c]`` on the west edge to
 ``scan_out[c]`` on the east edge, chains 0 to 14 on ``clk`` and chain 15 on
-``apb_clk``. In release 1.1, chains 0 to 9 and 14 hold 821 flops, chains 10 to
-13 hold 822, and chain 15 holds 76 (release 1.0.1: 819 on each ``clk`` chain). In shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks
+``apb_clk``. In release 2.0, chains 3, 7, 11 and 14 hold 822 flops, the other
+chains on ``clk`` 821, and chain 15 holds 76 (release 1.1: 822 on chains 10 to
+13; release 1.0.1: 819 on each ``clk`` chain). In shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks
 run at up to 25 MHz.

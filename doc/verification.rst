@@ -813,6 +813,30 @@ pair 0. Mutants 1 and 5 fail at power-on and again at resets in mid-traffic,
 the last at 59.9 us and 26.8 us. Sign-off's check still reports the six as
 survivors (run mutants-01), and its bars are met without them.
 
+Sign-off's draw on release 2.0's RTL (run signoff-09, commit ``c15b1d1``)
+caught 28 of 30 mutants over all modules and 19 of 20 in control logic, and
+kept three survivors, each one of the changes above under another number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (signoff-09)
+     - change
+     - copy that is caught
+   * - 1
+     - first stage of ``u_ack_sync`` without reset
+     - 1, synchroniser reset
+   * - 17
+     - ``product_tag`` of lane 3 never reset
+     - 5, lane tag reset
+   * - 93
+     - the drain term of the lane clock enable inverted
+     - 92, lane clock gates
+
+Each survives for the reason given in the table above, and the copies were
+caught in run inside-03 on the same RTL. No survivor of this draw lies in the
+new load gates.
+
 Mutant 1 is also proved to change no port of the bridge. ``make proofs``
 (``tests/proofs.mk``) places the bridge and its mutant copy side by side
 behind the two reset synchronisers, with ``test_mode`` low and one step of the

@@ -294,6 +294,67 @@ Not checked
   handoff``. Only the slow view was written again.
 - Shift against views made in shift, since none exist.
 
+Release 2.0
+===========
+
+For release 2.0 the clock tree stage places each root buffer at its pin
+(``flow/cts.tcl``), and ``flow/handoff.tcl`` cuts the reset arcs. In the
+release's fresh clone of ``8ce3311`` (run signoff-10), ``make handoff`` wrote
+the views and ``make -k -j2 handoff-views-check handoff-views-check-test
+HANDOFF_THREADS=2`` compared them, in 6 minutes. The same figures came from
+the working build's route-09 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults (release 1.1)
+     - faults
+     - largest optimistic
+     - largest pessimistic
+   * - func
+     - slow
+     - 545
+     - 14
+     - +2.4 ``tx_data[9]`` min fall
+     - -41.4 ``rx_valid`` hold fall
+   * - func
+     - typ
+     - 391
+     - 1
+     - +2.1 ``tx_data[55]`` min fall
+     - -23.0 ``fw_in_valid`` hold rise
+   * - func
+     - fast
+     - 22
+     - 0
+     - +1.7 ``tx_data[55]`` min fall
+     - -15.5 ``fw_in_valid`` hold rise
+   * - shift (not covered)
+     - slow
+     - 547
+     - 14
+     - +2.3 ``tx_data[9]`` min fall
+     - -361.7 ``apb_pslverr`` max rise
+
+.. code-block:: text
+
+   handoff_compare: func slow: 1100 arcs compared, 14 faults
+     largest optimistic: +2.4 ps at tx_data[9] min fall (clk), flat 3.1793 ns, view 3.1817 ns
+     FAIL: optimistic: rx_data[8] setup rise (clk): by 2.2 ps: view -0.4834 ns, flat -0.4811 ns through u_rx_path.sample[8]$_DFFE_PP0P_/D
+   handoff: the comparison failed on exactly tx_data[9] max rise, as it should
+   handoff_compare: FAIL at a tolerance of 2.0 ps, 15 faults in func
+
+No reset arc is left. The 15 faults are optimistic by 2.1 to 2.4 ps, 0.1 to
+0.4 ps past the tolerance, on ``tx_data`` minimum clock to output, ``rx_data``
+setup and one ``scan_out`` arc. They are within 0.8 ps of the 1.6 ps that two
+identical ramps left on release 1.1's views, which the tolerance was set
+from, and their cause was not traced further. The check therefore still fails
+on release 2.0's views, and the integration notes ask for 2.5 ps of extra
+margin at slow on those arcs. The test target still sees exactly the
+shortened arc.
+
 Rerunning
 =========
 

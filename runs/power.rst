@@ -281,9 +281,57 @@ tap read registers open in 11.7% of cycles, when the selected tap updates.
 The gates open in 12.3% rather than 12.5% of cycles because the workload has
 gaps between samples.
 
+Release 2.0
+===========
+
+The release layout differs from route-08 only in the clock tree stage, which
+now places each root buffer at its clock pin (layout route-09). Sign-off's
+power check in the release's own run, signoff-10 (fresh clone of
+``8ce3311``), read 93.0 mW:
+
+.. list-table:: By part, mW
+   :header-rows: 1
+
+   * - part
+     - power-01
+     - power-02
+     - signoff-10
+   * - flops
+     - 62.7
+     - 44.2
+     - 44.2
+   * - logic
+     - 24.1
+     - 23.1
+     - 23.1
+   * - clock tree buffers
+     - 22.6
+     - 14.6
+     - 14.7
+   * - repair buffers and inverters
+     - 7.0
+     - 6.1
+     - 6.6
+   * - SRAMs
+     - 3.8
+     - 3.8
+     - 3.8
+   * - clock gates
+     - 0.3
+     - 0.5
+     - 0.5
+   * - total
+     - 120.4
+     - 92.3
+     - 93.0
+
+Of the tree's 14.7 mW, the 736 free-running buffers and inverters draw 6.1
+mW and the 3,859 below a gate 8.6 mW. The goal of 105 mW is met with 12 mW to
+spare, so the release is signed off on power.
+
 Not done
 ========
 
 The repair buffers (6.1 mW) and the drive of the tree's buffers were not
-changed, since the goal is met with 12.7 mW to spare. The power check leaves
+changed, since the goal is met with 12 mW to spare. The power check leaves
 out glitch power, because its activity comes from a run without cell delays.

@@ -443,3 +443,82 @@ bars, in 51 minutes.
 Every check passed, so release 1.1 is signed off. The block's release run
 was not repeated for release 1.1: signoff-07 judged the same release 1.0.1
 layout as release-02, with the same figures.
+
+signoff-09: release 2.0's gating, route-08
+==========================================
+
+``make signoff`` in the working build, on layout route-08 (RTL of
+``fd83df2``, the registers that load once a sample behind their own gates).
+Every check passed but record, whose figures were still those of release
+1.0.1:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1711 s
+   PASS  mutants      2 of 2 items passed, 3225 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       15 of 20 items passed, 0 s
+         fail power_mw: 92.298, recorded as 122.82 (within 2.46)
+         fail synth_cells: 96539, recorded as 1.0521e+05 (within 2.1e+03)
+   SIGNOFF FAIL tarawera_ecr (not signed off): 29 passed; failed: record
+
+The mutant check drew from release 2.0's RTL for the first time: 28 of 30
+caught over all modules and 19 of 20 in control logic, with survivors 1, 17
+and 93 (``doc/verification.rst``). The layout was then changed once more,
+with each clock root at its pin (route-09), for the hand-off views.
+
+signoff-10: release 2.0 on route-09, recorded
+=============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``8ce3311``
+under /work with an empty build folder, 60 minutes. The flow wrote the same
+DEF as route-09 in the working build. The project's own checks passed in the
+same run (floorplan and pin check, four-state reset check, the five inside
+runs, scan shift of 16 chains, latency 6 cycles and 22, 19 at 8-cycle
+spacing).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 498 s
+   PASS  slack        36 of 36 items passed, 1130 s
+   PASS  power        4 of 4 items passed, 1177 s
+   PASS  lvs          12 of 12 items passed, 2018 s
+   PASS  drc          3 of 3 items passed, 2146 s
+   PASS  rtl          7 of 7 items passed, 2158 s
+   PASS  ir           2 of 2 items passed, 2608 s
+   PASS  gatesim      22 of 22 items passed, 2612 s
+   PASS  mutants      2 of 2 items passed, 2754 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-08 (release 1.1)
+     - signoff-10 (release 2.0)
+   * - setup at slow (``func``, ``shift``), hold at fast
+     - +0.059 ns, +0.214 ns, +0.100 ns
+     - +0.252 ns, +0.813 ns, +0.092 ns
+   * - clock gate enables, worst setup at slow and hold at fast
+     - not read
+     - +0.328 ns, +0.362 ns
+   * - workload power (goal at most 105 mW), IR drop
+     - 123.2 mW, 0.10% (1.24 mV)
+     - 92.97 mW, 0.11% (1.32 mV)
+   * - ``clk`` insertion at slow
+     - 1.88 ns
+     - 1.78 ns
+   * - utilisation at the end
+     - 66.4%
+     - 64.1%
+   * - synthesised cells, placed cells, cell area
+     - 105,501, 119,423, 1.775 mm2
+     - 96,539, 111,082, 1.692 mm2
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 86.7% and 90%
+     - lines 100%, branches 99.7%; 93.3% and 95%

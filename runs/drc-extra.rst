@@ -1,0 +1,112 @@
+==================================
+Extra DRC rules and density rules
+==================================
+
+The block's sign-off configuration runs the kit's main DRC rules only, as a
+release of a block over 10,000 cells does, and no density check. The
+configuration ``signoff/tarawera_ecr_drc.toml`` includes the same limits and
+checks with ``decks.extra_rules`` and ``decks.density`` on. We ran its drc
+check alone, each time with a folder of its own:
+
+.. code-block:: sh
+
+   signoff run signoff/tarawera_ecr_drc.toml --only drc -j 4 \
+     -D synth=SYNTH_FOLDER -D layout=LAYOUT_FOLDER --out build/drc-extra-NAME
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - GDS
+     - time
+     - verdict
+   * - drc-extra-r11
+     - release 1.1, ECO layout eco1-04 (build of ``fe5d0a2``)
+     - 103 minutes
+     - FAIL, 3 of 14 items passed
+   * - drc-extra-r20
+     - release 2.0, layout route-09 (``f83526f``; the fresh clone of
+       ``8ce3311`` wrote the same DEF)
+     - see below
+     - FAIL on the density rules (see below)
+
+Release 1.1's GDS matched its database (no shape or cell missing), and the
+deck ran 862 rules and the density table. Release 2.0's run had finished the
+density table, the front-end, well and five of the six extra rule decks when
+this record was written, and the main rules (tiled) and one extra deck were
+still running; its verdict is added when it ends.
+
+Markers by rule
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+     - release 1.1
+     - release 2.0
+   * - extra rules (all but density)
+     - no marker
+     - none
+     - none in 7 of the 8 decks (see below)
+   * - ``AFil.g`` global Activ density
+     - 35% at least
+     - 1 (34.79%)
+     - 1 (34.41%)
+   * - ``M1.j`` global Metal1 density
+     - 35% at least
+     - 1 (31.51%)
+     - 1 (30.81%)
+   * - ``M2.j``, ``M2Fil.h`` Metal2 global, and in 800 um windows
+     - 35%, 25% at least
+     - 1 (17.95%), 15 windows
+     - 1 (18.51%), 15 windows
+   * - ``M3.j``, ``M3Fil.h``
+     - 35%, 25% at least
+     - 1 (22.51%), 12 windows
+     - 1 (23.37%), 12 windows
+   * - ``M4.j``, ``M4Fil.h``
+     - 35%, 25% at least
+     - 1 (23.84%), 11 windows
+     - 1 (24.05%), 12 windows
+   * - ``M5.j``, ``M5Fil.h``
+     - 35%, 25% at least
+     - 1 (29.01%), 3 windows
+     - 1 (29.56%), 2 windows
+   * - ``TM2.c`` global TopMetal2 density
+     - 25% at least
+     - 1 (0%)
+     - 1 (0%)
+
+GatPoly (20.6% and 21.1% against 15%) and TopMetal1 (44.9% against 25 to
+70%) pass.
+
+Causes
+======
+
+The extra rules find nothing. Every marker is a density rule, and each has
+one of three causes.
+
+TopMetal2 is left to the chip by design: the block's supply pins are
+TopMetal1 straps that the chip's grid meets on TopMetal2, so the block draws
+nothing there. Its density is the chip's to meet, with its grid and fill.
+
+Metal1 to Metal5 are filled, but thinly. The fill stage runs the router's
+``density_fill`` with the kit platform's fill rules, which place one shape
+size (2 x 5 um) with 1.2 um between fill shapes and 1.0 um to other metal.
+In the release 2.0 GDS the fill adds 0.19 mm2 on Metal2 (19,090 shapes) to
+0.48 mm2 of drawn metal over a die of 3.60 mm2, so the dense routing channels
+and the SRAMs, which the fill does not enter, leave the average below 35%.
+The kit allows fill shapes from 1 um wide at 0.42 um from other metal, so a
+fill with several shape sizes and smaller spacing would reach further. It
+also adds coupling capacitance to the signal nets, which the flow and sign-off
+would then have to extract, so it was not tried for this release.
+
+Activ misses by 0.2 and 0.6 points because the block has no front-end fill: the
+filler cells carry no Activ, and the fill stage fills metal only. The kit's
+own fill generator can add Activ and GatPoly fill.
+
+These are listed as open in the README. The chip's own fill over the whole
+die, which the chip needs anyway for TopMetal2, can meet the global rules,
+but the window rules inside the block's outline can only be met by the block.
