@@ -27,14 +27,11 @@ check alone, each time with a folder of its own:
    * - drc-extra-r20
      - release 2.0, layout route-09 (``f83526f``; the fresh clone of
        ``8ce3311`` wrote the same DEF)
-     - see below
-     - FAIL on the density rules (see below)
+     - 88 minutes
+     - FAIL, 3 of 14 items passed
 
-Release 1.1's GDS matched its database (no shape or cell missing), and the
-deck ran 862 rules and the density table. Release 2.0's run had finished the
-density table, the front-end, well and five of the six extra rule decks when
-this record was written, and the main rules (tiled) and one extra deck were
-still running; its verdict is added when it ends.
+Both GDS files matched their databases (no shape or cell missing), and each
+run's deck ran 862 rules and the density table.
 
 Markers by rule
 ===============
@@ -49,7 +46,7 @@ Markers by rule
    * - extra rules (all but density)
      - no marker
      - none
-     - none in 7 of the 8 decks (see below)
+     - none
    * - ``AFil.g`` global Activ density
      - 35% at least
      - 1 (34.79%)
@@ -102,6 +99,51 @@ The kit allows fill shapes from 1 um wide at 0.42 um from other metal, so a
 fill with several shape sizes and smaller spacing would reach further. It
 also adds coupling capacitance to the signal nets, which the flow and sign-off
 would then have to extract, so it was not tried for this release.
+
+A trial measured how far a denser metal fill reaches, without a DRC run. On
+route-09's database before fill (``9_eco.odb``), the router's
+``density_fill`` with shapes of 5, 3, 2 and 1 um, 0.6 um between fill shapes
+and still 1.0 um to other metal added these areas, against a die of 3.60
+mm2 (drawn metal read from the release 2.0 GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - drawn (mm2)
+     - fill now (mm2)
+     - fill of the trial (mm2)
+     - density of the trial
+   * - Metal1
+     - 1.05
+     - 0.06
+     - 0.23
+     - about 35%
+   * - Metal2
+     - 0.48
+     - 0.19
+     - 0.45
+     - about 26%
+   * - Metal3
+     - 0.63
+     - 0.21
+     - 0.38
+     - about 28%
+   * - Metal4
+     - 0.55
+     - 0.32
+     - 0.67
+     - about 34%
+   * - Metal5
+     - 0.56
+     - 0.50
+     - 0.83
+     - about 39%
+
+Metal2 and Metal3 stay short even so, because their routing leaves gaps that
+a 1.0 um keep-out fills poorly. Meeting 35% there needs fill closer to the
+signal wires, towards the kit's 0.42 um, which adds coupling capacitance that
+the flow and sign-off would have to extract.
 
 Activ misses by 0.2 and 0.6 points because the block has no front-end fill: the
 filler cells carry no Activ, and the fill stage fills metal only. The kit's
