@@ -522,3 +522,27 @@ spacing).
    * - coverage, mutants
      - lines 100%, branches 99.7%; 86.7% and 90%
      - lines 100%, branches 99.7%; 93.3% and 95%
+
+release-04: release 2.0 on route-09
+===================================
+
+In the same clone, after ``make handoff handoff-check handoff-doc
+HANDOFF_RUN=signoff-10``, the views check (``runs/handoff-views.rst``), the
+pictures and the commit of the record (``7a01fac``), ``signoff run
+signoff/tarawera_ecr.toml -j 8 --release --out build/signoff-release`` judged
+the layout with the release bars, in 39 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1113 s
+   PASS  power        4 of 4 items passed, 1390 s
+   PASS  lvs          12 of 12 items passed, 1652 s
+   PASS  drc          3 of 3 items passed, 1888 s
+   PASS  gatesim      22 of 22 items passed, 2197 s
+   PASS  mutants      2 of 2 items passed, 2345 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0 is signed off. Its figures equal signoff-10's.
