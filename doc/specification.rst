@@ -612,6 +612,105 @@ gate opens only for one of these two terms, so the loaded value is unchanged.
 The updater serves a different tap in every slot and its result changes in
 every cycle, and this keeps that change off the other seven taps' inputs.
 
+Spare cells
+===========
+
+From release 2.1 the layout carries spare cells, so that a late fix to the
+block changes only metal. The spare set is part of the layout, not of the
+RTL: the flow adds it after global placement, and the netlist that synthesis
+writes has none of it.
+
+Every spare cell, its tie cells and its tie nets are named ``spare_*``, so one
+pattern finds them all, and a later metal-only ECO's frozen check excludes
+them by that name. A group is named by its row and column in the group grid,
+``spare_rR_cCC``, and each cell by the group, its kind and a count, for
+example ``spare_r3_c07_nand2_1``.
+
+Each group has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every input of a
+spare gate is tied low through the group's ``sg13g2_tielo``, and every output
+is left open. A spare flop takes no clock from the tree: its ``CLK``, ``D``,
+``SCD`` and ``SCE`` are tied low, and its ``RESET_B`` too, so it is held in
+reset, reads 0 in simulation and in test, and never toggles. The
+``sg13g2_tiehi`` serves a fix that needs a constant 1. Spare flops are not on
+the scan chains; the scan check names them as its one exception, since a flop
+without a clock cannot shift. The chains stay at 821 and 822 flops. A fix
+that uses a spare flop connects its clock to a leaf of the tree and its reset
+to ``rst_n``, and regenerates the scan patterns if it stitches the flop in.
+
+Spare cells are kept out of timing repair and resizing. Their dynamic power
+is nil, and their leakage is a fraction of a milliwatt.
+
+The cell kinds cover the fixes that a metal-only ECO of this design has most
+often to make: a changed condition (two-input NAND and NOR, AND-OR and
+AND-OR-invert), a polarity or drive fix (inverter and buffer at drive 4), a
+changed select (multiplexer), a parity or compare bit (XOR) and a new register
+stage (the scan flop that the design's flops already use).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a lane group
+     - in a north group
+   * - two-input NAND
+     - ``sg13g2_nand2_2``
+     - 3
+     - 2
+   * - two-input NOR
+     - ``sg13g2_nor2_2``
+     - 3
+     - 1
+   * - AND-OR
+     - ``sg13g2_a21o_1``
+     - 1
+     - 1
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+   * - inverter
+     - ``sg13g2_inv_4``
+     - 2
+     - 1
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 2
+     - 1
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 1
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 1
+   * - spare cells in a group
+     -
+     - 16
+     - 10
+
+The groups stand on a grid of 12 columns by 8 rows over the core, at a pitch
+of 197.5 um by 185.2 um, each at the centre of its grid cell. Every point of
+the core then has a group within 135 um, and every register and every SRAM
+pin within the 150 um that a fix can reach without a long new wire. The six
+south rows lie in the lane band, which holds the lanes, the spine and the
+receive path, where most fixes fall; their 72 groups are lane groups. The two
+north rows hold the SRAMs, their channels, the capture unit, the loop and the
+host; their 24 groups are north groups. A group whose grid point falls on a
+memory or its halo moves to the nearest free rows, which lie in the memory's
+pin channel to the south, so it still serves the memory's pins.
+
+That gives 1,392 spare cells (1,152 in lane groups and 240 in north groups),
+of them 168 flops, and 192 tie cells: 1,584 cells, 1.4% of the 111,082 cells
+that release 2.0 placed. The flow's spare script writes the list of every
+spare cell with its kind, name and place, which is a hand-off file, and the
+layout check holds every register and SRAM pin within 150 um of a group.
+
 Floorplan
 =========
 
