@@ -626,9 +626,11 @@ them by that name. A group is named by its row and column in the group grid,
 ``spare_rR_cCC``, and each cell by the group, its kind and a count, for
 example ``spare_r3_c07_nand2_1``.
 
-Each group has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every input of a
-spare gate is tied low through the group's ``sg13g2_tielo``, and every output
-is left open. A spare flop takes no clock from the tree: its ``CLK``, ``D``,
+Every input of a spare cell is tied low through one of its group's
+``sg13g2_tielo`` cells, each of which drives at most eight inputs, the kit's
+fanout limit, and every output is left open. A lane group has 37 inputs and
+five tie-low cells, a north group 24 inputs and three. Each group also has
+one ``sg13g2_tiehi``. A spare flop takes no clock from the tree: its ``CLK``, ``D``,
 ``SCD`` and ``SCE`` are tied low, and its ``RESET_B`` too, so it is held in
 reset, reads 0 in simulation and in test, and never toggles. The
 ``sg13g2_tiehi`` serves a fix that needs a constant 1. Spare flops are not on
@@ -702,11 +704,14 @@ south rows lie in the lane band, which holds the lanes, the spine and the
 receive path, where most fixes fall; their 72 groups are lane groups. The two
 north rows hold the SRAMs, their channels, the capture unit, the loop and the
 host; their 24 groups are north groups. A group whose grid point falls on a
-memory or its halo moves to the nearest free rows, which lie in the memory's
-pin channel to the south, so it still serves the memory's pins.
+memory or its halo moves to the nearest place where the whole group clears
+every halo. Under the capture memories that is their pin channel to the
+south. On the correlator memories it is the strip of rows between their halo
+and the capture memories' halo to the north, and the groups of the row below
+serve the correlator memories' pins.
 
 That gives 1,392 spare cells (1,152 in lane groups and 240 in north groups),
-of them 168 flops, and 192 tie cells: 1,584 cells, 1.4% of the 111,082 cells
+of them 168 flops, and 528 tie cells: 1,920 cells, 1.7% of the 111,082 cells
 that release 2.0 placed. The flow's spare script writes the list of every
 spare cell with its kind, name and place, which is a hand-off file, and the
 layout check holds every register and SRAM pin within 150 um of a group.

@@ -12,6 +12,18 @@ foreach {layer adjustment} $route_adjustment {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 
+# Spare flops
+# The spare stage leaves them free, because the tree builder stops on a
+# dont_touch flop (ODB-0370). From here on repair keeps off them.
+set spare_flops [lmap inst [[block] getInsts] {
+  if {![string match ${spare_prefix}_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  $inst getName
+}]
+if {[llength $spare_flops] > 0} {
+  set_dont_touch [get_cells $spare_flops]
+}
+puts "spare flops held: [llength $spare_flops]"
+
 # SRAM clocks
 # An SRAM gives its read data 6.4 to 6.8 ns after the clock at the slow corner,
 # while the paths into it had 1.4 ns to spare on route-04. We move each SRAM's
@@ -82,6 +94,17 @@ foreach clock $clock_ports {
     if {![$iterm isInputSignal]} continue
     $iterm getInst
   }]
+  # The tree builder can leave a small tree without a root buffer, with the
+  # pin driving the first level, so one buffer goes in ahead of that level.
+  if {[llength $roots] > 1} {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell [[[lindex $roots 0] getMaster] getName] \
+      -buffer_name clkbuf_root_$clock -net_name clknet_root_$clock
+    puts "clock root: buffer inserted ahead of [llength $roots] cells of $clock"
+    set roots [lmap iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm getInst
+    }]
+  }
   if {[llength $roots] != 1} {
     error "clock $clock drives [llength $roots] cells, not one root buffer"
   }

@@ -83,7 +83,8 @@ $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_pins.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan_swap,$(LAYOUT_DIR)/3_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,5_global_place,$(LAYOUT_DIR)/4_scan_swap.odb,flow/place.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,flow/scan_stitch.tcl,$(LAYOUT_SDC)))
-$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,flow/detail_place.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,6_spares,$(LAYOUT_DIR)/6_scan_stitch.odb,flow/spares.tcl,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_spares.odb,flow/detail_place.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_cts,$(LAYOUT_DIR)/7_detail_place.odb,flow/cts.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_cts.odb,flow/route.tcl,$(LAYOUT_SDC)))
 $(eval $(call layout_extraction,9_route))
@@ -112,8 +113,9 @@ $(LAYOUT_DIR)/reports/placed.done: $(LAYOUT_DIR)/7_detail_place.odb flow/place_r
 	@touch $@
 
 .PHONY: layout-always layout-floorplan layout-pins layout-pdn layout-scan-swap \
-  layout-global-place layout-scan-stitch layout-place layout-place-report layout-cts \
-  layout-route layout-eco layout-timing layout-fill layout-final layout-check layout-picture
+  layout-global-place layout-scan-stitch layout-spares layout-place layout-place-report layout-cts \
+  layout-route layout-eco layout-timing layout-fill layout-final layout-spare-list layout-check \
+  layout-check-test layout-picture
 layout-always:
 
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -122,6 +124,7 @@ layout-pdn: $(LAYOUT_DIR)/3_pdn.odb
 layout-scan-swap: $(LAYOUT_DIR)/4_scan_swap.odb
 layout-global-place: $(LAYOUT_DIR)/5_global_place.odb
 layout-scan-stitch: $(LAYOUT_DIR)/6_scan_stitch.odb
+layout-spares: $(LAYOUT_DIR)/6_spares.odb
 layout-place: $(LAYOUT_DIR)/7_detail_place.odb
 layout-place-report: $(LAYOUT_DIR)/reports/placed.done
 layout-cts: $(LAYOUT_DIR)/8_cts.odb
@@ -130,17 +133,39 @@ layout-eco: $(LAYOUT_DIR)/9_eco.odb
 layout-timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_summary_$(mode).txt)
 layout-fill: $(LAYOUT_DIR)/10_fill.odb
 layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds layout-timing
+layout-spare-list: $(LAYOUT_DIR)/spare_cells.csv
 
 # Floorplan and scan targets
 layout-check: $(LAYOUT_DIR)/7_detail_place.odb
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py \
 	  --start $(LAYOUT_DIR)/4_scan_swap.def $(LAYOUT_DIR)/7_detail_place.def
 
-# Picture of the placed design
-layout-picture: doc/layout.png doc/layout_density.png
+# The same check on a copy of the placed design with one spare group moved to
+# the south-west corner must fail on the reach of the spares.
+layout-check-test: $(LAYOUT_DIR)/7_detail_place.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@sed -E '/^ *- spare_r2_c05_/ s/PLACED \( -?[0-9]+ -?[0-9]+ \)/PLACED ( 10080 11340 )/' \
+	  $(LAYOUT_DIR)/7_detail_place.def > $(LAYOUT_DIR)/reports/spares_moved.def
+	@$(LAYOUT_PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/reports/spares_moved.def \
+	  > $(LAYOUT_DIR)/reports/spares_moved.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(LAYOUT_DIR)/reports/spares_moved.log; \
+	  test $$status -eq 1 && grep -q '^FAIL [0-9]* registers within' $(LAYOUT_DIR)/reports/spares_moved.log \
+	  || { echo "layout: the check passed a spare group moved away"; exit 1; }
+
+# Spare cells of the routed layout, a hand-off file for metal-only ECOs
+$(LAYOUT_DIR)/spare_cells.csv: $(LAYOUT_DIR)/final.def scripts/spare_list.py
+	@$(LAYOUT_PYTHON) scripts/spare_list.py $< --out $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Pictures of the placed and routed design and of its spare groups
+layout-picture: doc/layout.png doc/layout_density.png doc/spares.png
 doc/layout_density.png: $(LAYOUT_DIR)/7_detail_place.odb scripts/layout_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/7_detail_place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
 doc/layout.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_STYLE=routed LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1
+doc/spares.png: $(LAYOUT_DIR)/final.def scripts/spare_picture.py flow/settings.tcl
+	$(LAYOUT_KLAYOUT) -zz -r scripts/spare_picture.py -rd def_file=$< -rd settings=flow/settings.tcl \
+	  -rd picture=$@ -rd picture_width=900 > $(LAYOUT_DIR)/logs/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture_spares.log; exit 1; }

@@ -99,6 +99,33 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Spare cells
+# Groups stand at the centres of a grid of spare_columns by spare_rows over
+# the core, numbered from the south-west corner. The south spare_lane_rows
+# rows hold lane groups, the others north groups. Each kind gives its cell
+# and its count in a lane and in a north group.
+set spare_prefix spare
+set spare_columns 12
+set spare_rows 8
+set spare_lane_rows 6
+set spare_kinds {
+  nand2   sg13g2_nand2_2   3 2
+  nor2    sg13g2_nor2_2    3 1
+  a21o    sg13g2_a21o_1    1 1
+  a21oi   sg13g2_a21oi_1   1 1
+  inv     sg13g2_inv_4     2 1
+  buf     sg13g2_buf_4     2 1
+  mux2    sg13g2_mux2_1    1 1
+  xor2    sg13g2_xor2_1    1 1
+  sdfrbpq sg13g2_sdfrbpq_1 2 1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# A tie cell drives no more inputs than the kit's fanout limit.
+set spare_tie_loads 8
+set spare_group_width 30.0
+set spare_reach 150.0
+
 # Clock tree
 # Clusters of 8 keep the tree's leaves within the kit's fanout limit.
 set cts_cluster_size 8
@@ -136,13 +163,14 @@ set fill_excluded_layers {TopMetal2}
 
 # ECO
 # The ECO stage times on sign-off's own extraction, within 1 ps of sign-off's
-# slack, so it aims at zero setup slack. It keeps 0.05 ns of hold slack at
+# slack. It aims at 0.25 ns of setup slack, the margin of release 2.0, whose
+# worst path (the capture SRAM's read) repair cannot shorten. It keeps 0.05 ns of hold slack at
 # the fast corner for the chip's clock tree: the ports are timed from the mean
 # clock arrival with no minimum input delay, so any skew between a
 # neighbouring block's registers and ours comes off their hold slack. The
 # repair also pads ends just above its aim, so where it works, hold lands
 # near 0.1 ns.
-set eco_setup_margin 0.0
+set eco_setup_margin 0.25
 set eco_hold_margin 0.05
 set eco_antenna_rounds 3
 

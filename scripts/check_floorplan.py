@@ -2,7 +2,9 @@
 """Floorplan and scan check of a placed tarawera_ecr layout."""
 
 import argparse
+import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -107,6 +109,11 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin:
                 cells[name]["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin:
+                cells[name].setdefault("use", {})[pin] = words[1]
+            elif words[0] == "RECT" and pin:
+                shape = [float(value) for value in words[1:5]]
+                cells[name].setdefault("shapes", {}).setdefault(pin, ((shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -465,6 +472,19 @@ def check_scan(report, layout, cells, settings):
         return None
 
     scan_flops = {name for name, component in components.items() if "SCD" in cells[component["master"]]["pins"]}
+    # Spare flops are the one exception to full scan: their clocks are tied
+    # low, so they cannot shift.
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, settings["spare_prefix"] + "_*")}
+
+    def clock_driver(name):
+        owner = driver.get(pin_net.get((name, "CLK")), (None, None))[0]
+        return components[owner]["master"] if owner in components else None
+
+    clocked = sorted(name for name in spare_flops if clock_driver(name) != settings["spare_tie_low"])
+    report.check(not clocked, "%d spare flops off the chains, each with its clock tied low" % len(spare_flops) +
+                 (" (%s has a clock)" % clocked[0] if clocked else ""))
+    on_chains = set()
+    scan_flops -= spare_flops
     domain = {name: clock_port(pin_net.get((name, "CLK"))) for name in scan_flops}
     seen = set()
     lengths = []
@@ -481,6 +501,9 @@ def check_scan(report, layout, cells, settings):
                     owner == "PIN" and pin == "scan_in[%d]" % chain for owner, pin in nets.get(net, []))
                 break
             owner, pin = driver[net]
+            if owner in spare_flops:
+                on_chains.add(owner)
+                break
             if owner in scan_flops and pin in ("Q", "Q_N"):
                 flops.append(owner)
                 net = pin_net.get((owner, "SCD"))
@@ -506,6 +529,7 @@ def check_scan(report, layout, cells, settings):
     report.check(max(core_lengths) - min(core_lengths) <= CHAIN_BALANCE,
                  "core chains balanced, %d to %d flops" % (min(core_lengths), max(core_lengths)))
     report.check(seen == scan_flops, "every scan flop is on a chain (%d of %d)" % (len(seen & scan_flops), len(scan_flops)))
+    report.check(not on_chains, "no spare flop on a chain" + (" (%s)" % sorted(on_chains)[0] if on_chains else ""))
 
     enable = pins["scan_en"]["net"]
     tree = [enable]
@@ -524,6 +548,153 @@ def check_scan(report, layout, cells, settings):
         len(reached & scan_flops), len(scan_flops)))
     report.check(len(tree) > 1 and worst <= fanout_limit,
                  "scan_en has a buffer tree of %d nets, fanout at most %d" % (len(tree), worst))
+
+
+def spare_table(settings):
+    words = settings["spare_kinds"].split()
+    return [(words[index], words[index + 1], int(words[index + 2]), int(words[index + 3]))
+            for index in range(0, len(words), 4)]
+
+
+def check_spares(report, layout, cells, settings):
+    units = layout["units"]
+    components = layout["components"]
+    prefix = settings["spare_prefix"]
+    columns = int(settings["spare_columns"])
+    rows = int(settings["spare_rows"])
+    lane_rows = int(settings["spare_lane_rows"])
+    tie_low = settings["spare_tie_low"]
+    tie_high = settings["spare_tie_high"]
+    reach = float(settings["spare_reach"])
+    kinds = spare_table(settings)
+
+    pin_net = {}
+    for net, terminals in layout["nets"].items():
+        for owner, pin in terminals:
+            pin_net[(owner, pin)] = net
+
+    # Names and kinds
+    pattern = re.compile(r"^%s_r(\d+)_c(\d\d)_(.+)$" % re.escape(prefix))
+    groups = {}
+    group_rows = {}
+    stray = []
+    for name in components:
+        if not name.startswith(prefix + "_"):
+            continue
+        match = pattern.match(name)
+        if not match:
+            stray.append(name)
+            continue
+        group = "%s_r%s_c%s" % (prefix, match.group(1), match.group(2))
+        groups.setdefault(group, []).append((match.group(3), name))
+        group_rows[group] = int(match.group(1))
+    expected = {"%s_r%d_c%02d" % (prefix, row, column) for row in range(rows) for column in range(columns)}
+    report.check(set(groups) == expected and not stray, "%d spare groups of %d, named %s_rR_cCC" % (
+        len(set(groups) & expected), len(expected), prefix) +
+        (" (missing %s)" % sorted(expected - set(groups))[0] if expected - set(groups) else "") +
+        (" (unexpected %s)" % sorted(set(groups) - expected)[0] if set(groups) - expected else "") +
+        (" (stray %s)" % stray[0] if stray else ""))
+
+    tie_loads = int(settings["spare_tie_loads"])
+
+    def input_pins(master):
+        return [pin for pin, direction in cells[master]["pins"].items()
+                if direction == "INPUT" and cells[master].get("use", {}).get(pin) not in ("POWER", "GROUND")]
+
+    wrong = []
+    counts = {}
+    for group, members in sorted(groups.items()):
+        lane = group_rows[group] < lane_rows
+        want = {"tiehi": (tie_high, 1)}
+        inputs = 0
+        for kind, master, lane_count, north_count in kinds:
+            want[kind] = (master, lane_count if lane else north_count)
+            inputs += want[kind][1] * len(input_pins(master))
+        want["tielo"] = (tie_low, -(-inputs // tie_loads))
+        found = {}
+        for suffix, name in members:
+            kind = re.sub(r"_\d+$", "", suffix)
+            master = components[name]["master"]
+            counts[master] = counts.get(master, 0) + 1
+            if kind not in want or want[kind][0] != master:
+                wrong.append("%s is %s" % (name, master))
+            found[kind] = found.get(kind, 0) + 1
+        for kind, (master, count) in want.items():
+            if found.get(kind, 0) != count:
+                wrong.append("%s has %d %s, not %d" % (group, found.get(kind, 0), kind, count))
+    report.check(not wrong, "every group holds its kinds and counts, one %s and a %s for every %d inputs" % (
+                 tie_high, tie_low, tie_loads) +
+                 (" (%d faults, such as %s)" % (len(wrong), wrong[0]) if wrong else ""))
+    print("     spare cells: " + ", ".join("%d %s" % (count, master) for master, count in sorted(counts.items())))
+
+    # Ties and open outputs
+    loose = []
+    for group, members in sorted(groups.items()):
+        low_nets = {}
+        for suffix, name in members:
+            match = re.match(r"^tielo_(\d+)$", suffix)
+            if match:
+                low_nets[name] = pin_net.get((name, "L_LO"))
+        high_net = pin_net.get(("%s_tiehi" % group, "L_HI"))
+        misnamed = [net for name, net in low_nets.items() if net != "%s_lo_%s" % (group, name.rsplit("_", 1)[1])]
+        if not low_nets or misnamed or high_net != group + "_hi":
+            loose.append("%s has tie nets %s and %s" % (group, sorted(map(str, low_nets.values())), high_net))
+            continue
+        for net in list(low_nets.values()) + [high_net]:
+            outsiders = [owner for owner, _pin in layout["nets"][net] if not owner.startswith(group + "_")]
+            if outsiders:
+                loose.append("%s ties %s" % (group, outsiders[0]))
+            if len(layout["nets"][net]) - 1 > tie_loads:
+                loose.append("%s drives %d inputs" % (net, len(layout["nets"][net]) - 1))
+        for suffix, name in members:
+            if re.match(r"^tie(lo_\d+|hi)$", suffix):
+                continue
+            for pin, direction in cells[components[name]["master"]]["pins"].items():
+                if cells[components[name]["master"]].get("use", {}).get(pin) in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and net not in low_nets.values():
+                    loose.append("%s/%s on %s" % (name, pin, net))
+                elif direction == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
+                    loose.append("%s/%s drives %s" % (name, pin, net))
+    report.check(not loose, "every spare input on one of its group's tie-low nets, at most %d on each, "
+                 "every output open" % tie_loads +
+                 (" (%d faults, such as %s)" % (len(loose), loose[0]) if loose else ""))
+
+    # Reach of every register and SRAM pin
+    centres = {}
+    for group, members in groups.items():
+        points = []
+        for _suffix, name in members:
+            box = box_of(components[name], cells, units)
+            points.append(((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units))
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    if not centres:
+        report.check(False, "registers and SRAM pins within %.0f um of a spare group (no group)" % reach)
+        return
+
+    def nearest(x, y):
+        return min((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in centres.items())
+
+    registers = []
+    srams = []
+    for name, component in components.items():
+        master = cells[component["master"]]
+        if name.startswith(prefix + "_"):
+            continue
+        if master["class"] == "BLOCK":
+            for pin, (px, py) in master.get("shapes", {}).items():
+                if master.get("use", {}).get(pin, "SIGNAL") == "SIGNAL":
+                    srams.append(("%s/%s" % (name, pin), component["x"] / units + px, component["y"] / units + py))
+        elif "CLK" in master["pins"] and ("Q" in master["pins"] or "Q_N" in master["pins"]):
+            box = box_of(component, cells, units)
+            registers.append((name, (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units))
+    for label, points in (("registers", registers), ("SRAM pins", srams)):
+        worst = max(((nearest(x, y), name) for name, x, y in points), default=None)
+        far = [name for name, x, y in points if nearest(x, y)[0] > reach]
+        report.check(points and not far, "%d %s within %.0f um of a spare group, farthest %s" % (
+            len(points), label, reach, "%.1f um (%s to %s)" % (worst[0][0], worst[1], worst[0][1]) if worst else "none") +
+            (" (%d beyond)" % len(far) if far else ""))
 
 
 def main():
@@ -548,6 +719,7 @@ def main():
     boxes = check_macros(report, layout, cells, settings)
     check_pins(report, layout, pin_table(arguments.interface), boxes)
     check_scan(report, layout, cells, settings)
+    check_spares(report, layout, cells, settings)
     print("%d failed" % report.failures)
     return 1 if report.failures else 0
 

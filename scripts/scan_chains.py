@@ -2,6 +2,7 @@
 """Scan chains of a routed netlist, traced from scan_in to scan_out."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -232,6 +233,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--spares", default="spare_*", help="names of the spare flops, which stay off the chains")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -272,6 +274,18 @@ def trace(arguments):
                 unscanned.append(inst)
     if unscanned:
         raise ChainError(f"{len(unscanned)} flops without scan input, such as {unscanned[0]}")
+
+    # Spare flops are the one exception to full scan. Their clocks are tied,
+    # so they cannot shift, and each must stay so until an ECO stitches it in.
+    spares = [inst for inst in scan_flops if fnmatch.fnmatchcase(inst, arguments.spares)]
+    for inst in spares:
+        driver = netlist.driver(netlist.cells[inst][1].get("CLK"))
+        master = netlist.cells[driver[0]][0] if driver and driver[0] else None
+        if master is None or any(direction == "input" for direction in directions[master].values()):
+            raise ChainError(f"spare flop {inst} has a clock, so it belongs on a chain")
+    scan_flops = [inst for inst in scan_flops if inst not in set(spares)]
+    print(f"scan chains: {len(spares)} spare flops ({arguments.spares}) off the chains, "
+          f"since their clocks are tied and they cannot shift")
     scan_set = set(scan_flops)
 
     # Clock of every scan flop
