@@ -86,16 +86,22 @@ release takes its own::
      - ``tarawera_ecr.gds``
    * - abstract, with antenna figures on every signal pin
      - ``tarawera_ecr.lef``
-   * - timing, one per corner
+   * - timing of ``func``, one per corner
      - ``tarawera_ecr_slow.lib``, ``tarawera_ecr_typ.lib``, ``tarawera_ecr_fast.lib``
+   * - timing of ``shift``, one per corner
+     - ``tarawera_ecr_shift_slow.lib``, ``tarawera_ecr_shift_typ.lib``, ``tarawera_ecr_shift_fast.lib``
    * - netlist
      - ``tarawera_ecr.v``
    * - parasitics, one per corner
      - ``tarawera_ecr_slow.spef``, ``tarawera_ecr_typ.spef``, ``tarawera_ecr_fast.spef``
    * - constraints, one per mode
      - ``tarawera_ecr.func.sdc``, ``tarawera_ecr.shift.sdc``
+   * - spare cells, for metal-only ECOs (group, kind, name, cell, place and
+       orientation)
+     - ``tarawera_ecr_spares.csv``
 
-The netlist contains neither supply connections nor fill and decap cells.
+The netlist contains neither supply connections nor fill and decap cells. It
+contains the spare cells and their tie cells.
 
 The main branch builds release 2.0. Release 1.1 is built from its commit
 ``ad37979``: after ``git checkout ad37979``, ``make signoff`` builds and signs
@@ -154,12 +160,16 @@ nominal capacitance, and each SPEF carries its factor in the capacitance unit
 extraction (``*C_UNIT 1 PF``), and every typical figure below was timed on it
 with the kit's typical Liberty of the cells and SRAMs.
 
-The timing views are written one corner per session from that corner's SPEF,
-with constraints without the driving-cell lines, so that the fast view carries
-the fast clock-to-output. The views are for the functional mode, with
-``test_mode`` and ``scan_en`` held at 0. The model leaves out the 8 ns bounds
-that the constraints put on the resets, so ``rst_n`` and ``apb_rst_n`` appear
-with plain setup and hold checks against ``clk`` and ``apb_clk``.
+The timing views are written one mode and corner per session, from that
+corner's SPEF and the mode's constraints without the driving-cell lines, so
+that the fast view carries the fast clock-to-output. The ``func`` views hold
+``test_mode`` and ``scan_en`` at 0, and the ``shift`` views hold them and both
+resets at 1. A view carries no mode or condition, so a top times each mode
+with that mode's views. Neither mode's views carry arcs on ``rst_n`` and
+``apb_rst_n``, which are asynchronous and pass reset synchronisers inside the
+block. ``make handoff-views-check`` compares every port arc of the views with
+flat timing of the netlist under the hand-off SDC of the same mode (record
+"Hand-off timing views against flat timing").
 
 Antenna figures
 ===============

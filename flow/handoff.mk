@@ -14,13 +14,12 @@ HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/final.def
 HANDOFF_GDS ?= $(HANDOFF_LAYOUT)/final.gds
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_TIMING_SDC ?= constraints/func.sdc
+HANDOFF_VIEW_MODES ?= func shift
 HANDOFF_PYTHON ?= python3
 HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_EXTRACTOR ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 handoff_name := $(HANDOFF_DIR)/$(LAYOUT_TOP)
-handoff_sdc := $(HANDOFF_WORK)/func_views.sdc
 handoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).spef)
 handoff_scripts := flow/settings.tcl scripts/handoff_views.tcl
 
@@ -31,11 +30,22 @@ handoff_sram_lefs := $(foreach master,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) missing-lef-of-$(master)))
 handoff_lefs := $(handoff_kit)/lef/sg13g2_tech.lef $(handoff_kit)/lef/sg13g2_stdcell.lef $(handoff_sram_lefs)
 
-# The constraints hold test_mode and scan_en at 0 only where LAYOUT_SDC is
-# unset, so it is taken out of the environment to get functional views.
+# Timing view of a mode at a corner. The functional views keep the names of
+# earlier releases, and a mode without views of its own is compared against
+# the first mode's.
+handoff_lib = $(handoff_name)$(if $(filter-out $(firstword $(HANDOFF_VIEW_MODES)),$(1)),_$(1))_$(2).lib
+handoff_view_of = $(call handoff_lib,$(if $(filter $(1),$(HANDOFF_VIEW_MODES)),$(1),$(firstword $(HANDOFF_VIEW_MODES))),$(2))
+handoff_libs := $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(mode),$(corner))))
+
+# Settings of the router's model writer that OpenROAD lacks, kept with the
+# router's other files
+HANDOFF_MODEL_SETUP ?= $(wildcard tools/handoff_model.tcl)
+
+# The functional constraints hold test_mode and scan_en at 0 only where
+# LAYOUT_SDC is unset, so it is taken out of the environment.
 handoff_env = env -u LAYOUT_SDC LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_THREADS=$(HANDOFF_THREADS) \
   LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_IN=$(HANDOFF_DATABASE) \
-  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_SDC=$(handoff_sdc)
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP)
 
 # A timer's log passes only without a warning or an error.
 handoff_clean_log = ! grep -E -i -m 5 '(^|[^a-z])(warning|error)[^a-z]' $(1)
@@ -74,9 +84,14 @@ endef
 
 $(eval $(call handoff_session,abstract,$(HANDOFF_WORK)/abstract.lef $(handoff_name).v,flow/abstract.tcl,,\
   HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(corner),$(handoff_name)_$(corner).lib,\
-  flow/handoff.tcl,$(handoff_sdc) $(handoff_name)_$(corner).spef,\
-  HANDOFF_CORNER=$(corner) HANDOFF_LIB=$(handoff_name)_$(corner).lib HANDOFF_SPEF=$(handoff_name)_$(corner).spef)))
+
+# Each view is written in a session of its own, with one corner loaded. With
+# several corners in one session the fast view gets the slow corner's delays.
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(mode)_$(corner),\
+  $(call handoff_lib,$(mode),$(corner)),flow/handoff.tcl,\
+  $(HANDOFF_WORK)/$(mode)_views.sdc $(handoff_name)_$(corner).spef $(HANDOFF_MODEL_SETUP),\
+  HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_views.sdc HANDOFF_LIB=$(call handoff_lib,$(mode),$(corner)) \
+  HANDOFF_SPEF=$(handoff_name)_$(corner).spef HANDOFF_MODEL_SETUP=$(HANDOFF_MODEL_SETUP)))))
 
 # Parasitics
 # The place-and-route tool's own extraction gave setup slack 127 ps below
@@ -100,8 +115,8 @@ $(handoff_name).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/database.input
 
 # Constraints
 # write_timing_model counts the driving cell of the clock port into every
-# arc, so the timing views are written from a copy without it.
-$(handoff_sdc): $(HANDOFF_TIMING_SDC)
+# arc, so the timing views are written from copies without it.
+$(HANDOFF_WORK)/%_views.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -119,10 +134,15 @@ $(handoff_name).$(1).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl $(handoff
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
+# Spare cells, for the chip's metal-only ECOs
+$(handoff_name)_spares.csv: handoff-layout scripts/spare_list.py
+	@mkdir -p $(@D)
+	@$(HANDOFF_PYTHON) scripts/spare_list.py $(HANDOFF_DEF) --out $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 .PHONY: handoff handoff-layout
-handoff: $(handoff_name).gds $(handoff_name).lef $(handoff_name).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib) $(handoff_spefs) \
-  $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc)
+handoff: $(handoff_name).gds $(handoff_name).lef $(handoff_name).v $(handoff_libs) $(handoff_spefs) \
+  $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc) $(handoff_name)_spares.csv
 
 # Timing of the views
 # A fresh timer reads only the hand-off netlist, SPEF, SDC and the kit's
@@ -174,10 +194,9 @@ handoff-doc: handoff-check
 # another folder get their own results folder, for example
 #   make -j2 handoff-views-check HANDOFF_DIR=../release/handoff HANDOFF_ARCS_DIR=build/handoff-arcs/release
 HANDOFF_ARCS_DIR ?= $(HANDOFF_WORK)/arcs
-HANDOFF_VIEW_MODES ?= $(basename $(notdir $(HANDOFF_TIMING_SDC)))
 
-handoff_view_files := $(handoff_name).v $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib \
-  $(handoff_name)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc)
+handoff_view_files := $(handoff_name).v $(handoff_libs) $(handoff_spefs) \
+  $(foreach mode,$(HANDOFF_MODES),$(handoff_name).$(mode).sdc)
 
 .PHONY: handoff-views-present
 handoff-views-present:
@@ -208,14 +227,16 @@ $(HANDOFF_ARCS_DIR)/$(1)_$(2)_$(3).tsv: $(HANDOFF_ARCS_DIR)/$(1)_$(2)_$(3).input
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_arc_session,flat,$(mode),$(corner)))\
-  $(eval $(call handoff_arc_session,view,$(mode),$(corner),$(handoff_name)_$(corner).lib))))
+  $(eval $(call handoff_arc_session,view,$(mode),$(corner),$(call handoff_view_of,$(mode),$(corner))))))
 
 handoff_arc_cases := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  --case $(mode) $(corner) $(handoff_name)_$(corner).lib $(HANDOFF_ARCS_DIR)/flat_$(mode)_$(corner).tsv \
+  --case $(mode) $(corner) $(call handoff_view_of,$(mode),$(corner)) $(HANDOFF_ARCS_DIR)/flat_$(mode)_$(corner).tsv \
   $(HANDOFF_ARCS_DIR)/view_$(mode)_$(corner).tsv))
 
-# A mode that the views were not written in is compared and reported, but
-# only the modes of HANDOFF_VIEW_MODES can fail the check.
+# Every mode of HANDOFF_VIEW_MODES is compared against its own views and can
+# fail the check. Another mode is compared against the first mode's views and
+# only reported, as for the views of release 1.1, which had none for shift:
+#   make -j2 handoff-views-check HANDOFF_VIEW_MODES=func HANDOFF_DIR=... HANDOFF_ARCS_DIR=...
 .PHONY: handoff-views-check
 handoff-views-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_ARCS_DIR)/flat_$(mode)_$(corner).tsv $(HANDOFF_ARCS_DIR)/view_$(mode)_$(corner).tsv))
@@ -225,43 +246,46 @@ handoff-views-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 	  status=$$?; cat $(HANDOFF_ARCS_DIR)/compare.log; exit $$status
 
 # The check on a bad view
-# A copy of the slow view has the rising clock-to-output tables of one output
-# lowered by 0.1 ns. Against the faults of the view itself, the comparison of
-# func at slow must then find exactly one more, on that output's rising max
-# arc. Its rising min arc is lowered too, which can only take a fault away.
+# A copy of each mode's slow view has the rising clock-to-output tables of one
+# output lowered by 0.1 ns. Against the faults of the view itself, the
+# comparison of that mode at slow must then find exactly one more, on that
+# output's rising max arc. Its rising min arc is lowered too, which can only
+# take a fault away.
 HANDOFF_SHORTENED_PIN ?= tx_data[9]
-handoff_shortened_dir := $(HANDOFF_ARCS_DIR)/shortened
-handoff_shortened := $(handoff_shortened_dir)/$(LAYOUT_TOP)_slow.lib
 
-$(handoff_shortened): $(HANDOFF_ARCS_DIR)/view_func_slow.inputs scripts/handoff_compare.py
-	@mkdir -p $(@D)
-	@$(HANDOFF_PYTHON) scripts/handoff_compare.py shorten --view $(handoff_name)_slow.lib \
-	  --pin '$(HANDOFF_SHORTENED_PIN)' --table cell_rise --by 0.1 --out $@
+# Test rule: $(1) mode, $(2) its folder
+define handoff_views_test
+$(2)/$(LAYOUT_TOP)_slow.lib: $(HANDOFF_ARCS_DIR)/view_$(1)_slow.inputs scripts/handoff_compare.py
+	@mkdir -p $$(@D)
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py shorten --view $(call handoff_view_of,$(1),slow) \
+	  --pin '$(HANDOFF_SHORTENED_PIN)' --table cell_rise --by 0.1 --out $$@
 
-$(eval $(call handoff_arc_session,shortened,func,slow,$(handoff_shortened),$(handoff_shortened)))
+$$(eval $$(call handoff_arc_session,shortened,$(1),slow,$(2)/$(LAYOUT_TOP)_slow.lib,$(2)/$(LAYOUT_TOP)_slow.lib))
+
+.PHONY: handoff-views-check-test-$(1)
+handoff-views-check-test-$(1): $(HANDOFF_ARCS_DIR)/flat_$(1)_slow.tsv $(HANDOFF_ARCS_DIR)/view_$(1)_slow.tsv \
+  $(HANDOFF_ARCS_DIR)/shortened_$(1)_slow.tsv
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered $(1) --case $(1) slow \
+	  $(call handoff_view_of,$(1),slow) $(HANDOFF_ARCS_DIR)/flat_$(1)_slow.tsv $(HANDOFF_ARCS_DIR)/view_$(1)_slow.tsv \
+	  --faults $(2)/faults_view.tsv > $(2)/compare_view.log 2>&1; \
+	  test $$$$? -le 1 || { cat $(2)/compare_view.log; exit 1; }
+	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered $(1) --case $(1) slow \
+	  $(2)/$(LAYOUT_TOP)_slow.lib $(HANDOFF_ARCS_DIR)/flat_$(1)_slow.tsv $(HANDOFF_ARCS_DIR)/shortened_$(1)_slow.tsv \
+	  --faults $(2)/faults_shortened.tsv > $(2)/compare_shortened.log 2>&1; \
+	  test $$$$? -eq 1 || { cat $(2)/compare_shortened.log; echo "handoff: the shortened $(1) view passed"; exit 1; }
+	@LC_ALL=C comm -13 $(2)/faults_view.tsv $(2)/faults_shortened.tsv > $(2)/faults_added.tsv
+	@LC_ALL=C comm -23 $(2)/faults_view.tsv $(2)/faults_shortened.tsv > $(2)/faults_lost.tsv
+	@printf '$(1)\tslow\toptimistic\t%s max rise (clk)\n' '$(HANDOFF_SHORTENED_PIN)' | cmp -s - $(2)/faults_added.tsv \
+	  && ! grep -v -F '$(HANDOFF_SHORTENED_PIN) min rise' $(2)/faults_lost.tsv \
+	  || { echo "handoff: the shortened $(1) view did not fail on exactly $(HANDOFF_SHORTENED_PIN) max rise"; \
+	  cat $(2)/faults_added.tsv $(2)/faults_lost.tsv; exit 1; }
+	@cat $(2)/faults_added.tsv
+	@echo "handoff: the comparison of $(1) failed on exactly $(HANDOFF_SHORTENED_PIN) max rise, as it should"
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_views_test,$(mode),$(HANDOFF_ARCS_DIR)/shortened/$(mode))))
 
 .PHONY: handoff-views-check-test
-handoff-views-check-test: $(HANDOFF_ARCS_DIR)/flat_func_slow.tsv $(HANDOFF_ARCS_DIR)/view_func_slow.tsv \
-  $(HANDOFF_ARCS_DIR)/shortened_func_slow.tsv
-	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered func --case func slow \
-	  $(handoff_name)_slow.lib $(word 1,$^) $(word 2,$^) --faults $(handoff_shortened_dir)/faults_view.tsv \
-	  > $(handoff_shortened_dir)/compare_view.log 2>&1; \
-	  test $$? -le 1 || { cat $(handoff_shortened_dir)/compare_view.log; exit 1; }
-	@$(HANDOFF_PYTHON) scripts/handoff_compare.py compare --covered func --case func slow \
-	  $(handoff_shortened) $(word 1,$^) $(word 3,$^) --faults $(handoff_shortened_dir)/faults_shortened.tsv \
-	  > $(handoff_shortened_dir)/compare_shortened.log 2>&1; \
-	  test $$? -eq 1 || { cat $(handoff_shortened_dir)/compare_shortened.log; echo "handoff: the shortened view passed"; exit 1; }
-	@LC_ALL=C comm -13 $(handoff_shortened_dir)/faults_view.tsv $(handoff_shortened_dir)/faults_shortened.tsv \
-	  > $(handoff_shortened_dir)/faults_added.tsv
-	@LC_ALL=C comm -23 $(handoff_shortened_dir)/faults_view.tsv $(handoff_shortened_dir)/faults_shortened.tsv \
-	  > $(handoff_shortened_dir)/faults_lost.tsv
-	@printf 'func\tslow\toptimistic\t%s max rise (clk)\n' '$(HANDOFF_SHORTENED_PIN)' \
-	  | cmp -s - $(handoff_shortened_dir)/faults_added.tsv \
-	  && ! grep -v -F '$(HANDOFF_SHORTENED_PIN) min rise' $(handoff_shortened_dir)/faults_lost.tsv \
-	  || { echo "handoff: the shortened view did not fail on exactly $(HANDOFF_SHORTENED_PIN) max rise"; \
-	  cat $(handoff_shortened_dir)/faults_added.tsv $(handoff_shortened_dir)/faults_lost.tsv; exit 1; }
-	@cat $(handoff_shortened_dir)/faults_added.tsv
-	@echo "handoff: the comparison failed on exactly $(HANDOFF_SHORTENED_PIN) max rise, as it should"
+handoff-views-check-test: $(foreach mode,$(HANDOFF_VIEW_MODES),handoff-views-check-test-$(mode))
 
 # Placed cells by unit, from the final DEF
 # The viewer writes each unit's cells, the macros and the pins to a list, and

@@ -355,15 +355,352 @@ on release 2.0's views, and the integration notes ask for 2.5 ps of extra
 margin at slow on those arcs. The test target still sees exactly the
 shortened arc.
 
+Release 2.1
+===========
+
+Release 2.1 hands off a view of each mode at each corner. ``make handoff``
+writes the ``shift`` views (``tarawera_ecr_shift_slow.lib``, ``_typ``,
+``_fast``) beside the ``func`` views, which keep their names. Every view is
+written by the router in a session of its own with one corner loaded, from a
+copy of the mode's constraints without the driving cell. The check compares
+each mode with its own views, and both modes can fail it.
+
+All runs below read release 2.0's layout, SPEF and netlist from its build
+folder (commit ``7a01fac``, run signoff-10) and wrote the views again into
+``build/views-dev``. The SPEF files and the hand-off SDC came out identical to
+the release's apart from their date lines. In views-02 the ``func`` views
+were byte for byte release 2.0's, and ``make handoff-check`` passed with all
+six sessions within 5 ps of sign-off, as in the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - folder under ``build/views-dev``
+   * - views-01
+     - ``make handoff``, then ``make -k -j2 handoff-views-check
+       handoff-views-check-test``, with the model writer's joint inputs off
+       (below), four threads a session
+     - ``r20``
+   * - views-02
+     - the same with every default and no settings file, and ``make
+       handoff-check`` against signoff-10
+     - ``r20-default``
+   * - views-03
+     - views-01's views and flat timing with both clock ports driven by the
+       same 0.08 ns ramp in place of the driving cell
+     - ``trial/ramp``
+
+Shift views
+-----------
+
+The shift views come from ``constraints/shift.sdc``, so they hold
+``test_mode``, ``scan_en`` and both resets at 1. Each carries the same 558
+timing groups as its ``func`` view, with other values where the case values of
+shift cut a path. The fast views carry fast delays: ``clk``'s minimum clock
+tree path at zero slew is 1.353 ns at slow, 0.869 ns at typ and 0.598 ns at
+fast in both modes.
+
+Read against its own views, shift no longer shows the 362 ps of pessimism on
+``apb_pready`` and ``apb_pslverr`` that the ``func`` views gave it in release
+2.0. Its largest differences are those of ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults
+     - largest optimistic
+     - largest pessimistic
+   * - func
+     - slow
+     - 14
+     - +2.4 ``tx_data[9]`` min fall
+     - -7.6 ``tx_data[25]`` max fall
+   * - func
+     - typ
+     - 1
+     - +2.1 ``tx_data[55]`` min fall
+     - -3.0 ``tx_data[55]`` max fall
+   * - func
+     - fast
+     - 0
+     - +1.7 ``tx_data[55]`` min fall
+     - -2.4 ``tx_data[55]`` max fall
+   * - shift
+     - slow
+     - 16
+     - +2.6 ``apb_psel`` setup fall
+     - -7.6 ``tx_data[25]`` max fall
+   * - shift
+     - typ
+     - 1
+     - +2.1 ``tx_data[55]`` min fall
+     - -3.0 ``tx_data[55]`` max fall
+   * - shift
+     - fast
+     - 0
+     - +1.6 ``tx_data[55]`` min fall
+     - -2.4 ``tx_data[55]`` max fall
+
+.. code-block:: text
+
+   handoff_compare: shift slow: 1100 arcs compared, 16 faults; not compared: 2 max_clock_tree_path, ...
+     largest optimistic: +2.6 ps at apb_psel setup fall (apb_clk), flat 1.1995 ns, view 1.1969 ns
+     largest pessimistic: -7.6 ps at tx_data[25] max fall (clk), flat 4.7679 ns, view 4.7754 ns
+   handoff_compare: FAIL at a tolerance of 2.0 ps, 32 faults in func and shift
+
+The check therefore fails on release 2.0's layout in both modes, with 15
+faults in ``func`` and 17 in ``shift`` (views-01). Every fault is optimism of
+2.1 to 2.6 ps, on ``rx_data`` setup, on the minimum clock to output of
+``tx_data``, ``scan_out[15]`` and ``apb_prdata[24]``, and in shift also on
+``apb_psel`` and ``apb_penable`` setup.
+
+Cause of the optimism
+---------------------
+
+We traced ``tx_data[9]`` min fall in ``func`` at slow, 2.39 ps optimistic.
+Both sides drive ``clk`` by the SDC's ``sg13g2_buf_2``. Flat timing, from the
+check's own session:
+
+.. code-block:: text
+
+      Cap       Slew      Delay       Time   Description
+   0.02293    0.08660    0.05206    0.05206 ^ clk (in)
+              0.08660    0.00000    0.05206 ^ clkbuf_0_clk/A (sg13g2_inv_8)
+   0.06355    0.06214    0.06613    0.11819 v clkbuf_0_clk/Y (sg13g2_inv_8)
+   ...
+              0.07300    0.00083    1.72079 ^ u_rx_path.g_part[0].output_value[9]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   0.01832    0.12074    0.37678    2.09757 v u_rx_path.g_part[0].output_value[9]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+   0.26337    0.68906    0.49262    2.74573 v rebuffer739/X (sg13g2_buf_2)
+   0.01187    0.09120    0.29260    3.17862 v output26097/X (sg13g2_buf_1)
+              0.09121    0.00070    3.17932 v tx_data[9] (out)
+
+The same arc through the view:
+
+.. code-block:: text
+
+      Cap       Slew      Delay       Time   Description
+   0.02293    0.08864    0.05186    0.05186 ^ clk (in)
+              0.08864    0.00000    0.05186 ^ u_view/clk (tarawera_ecr)
+   0.01187    0.09240    3.12986    3.18171 v u_view/tx_data[9] (tarawera_ecr)
+              0.09240    0.00000    3.18171 v tx_data[9] (out)
+
+The view's early ``cell_fall`` table of ``tx_data[9]`` spans clock slews of 0
+and 0.0966 ns and loads of 0.0019 and 0.0234 pF. We timed the flat netlist at
+those four points with a ramp at ``clk``, setting each load before the SPEF
+is read. The table lies 1.2 to 1.4 ps above the timer's figures, 0.96 ps of
+it at ``rebuffer739``, which drives 0.263 pF with a 0.69 ns slew. The router's
+own timing of the flat netlist, at both slews and the real load, gives the
+table's value within 0.13 ps. Linear interpolation between the points costs
+0.14 ps in slew and 0.14 ps in load, both to the pessimistic side. The 2.39 ps add up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - table against the timer at the same ramp and load: the router's
+       delay calculation (+1.2) less interpolation (-0.3)
+     - +0.94
+   * - slew at ``clk``: the driving cell gives 0.08864 ns into the view's
+       lumped 22.9 fF and 0.08660 ns into the routed net
+     - +0.94
+   * - the driving cell's waveform against a ramp of the same slew, which
+       the table assumes: behind a ramp the timer also gives the 26 ohm
+       between the pin and ``clkbuf_0_clk`` a delay
+     - +0.72
+   * - the driving cell's own delay, 0.05186 ns against 0.05206 ns
+     - -0.20
+   * - sum (the check: +2.39)
+     - +2.40
+
+The table points are therefore not the cause. The other 1.46 ps come from
+the driving cell that the hand-off SDC puts on the clock port, which the
+timer models one way in front of the routed ``clk`` net and another in front
+of a Liberty pin, and which moves every arc of a clock alike. Views-03 takes
+it out by driving both clock ports with the same 0.08 ns ramp. The clock ports' share
+of each arc, views-01 less views-03, in ps, with the sign it has on setup and
+minimum clock to output (hold and maximum clock to output have the other):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - +1.5
+     - +1.0
+     - +0.8
+   * - ``apb_clk``
+     - +2.0 to +2.1
+     - +1.6 to +1.8
+     - +1.0 to +1.1
+
+With it taken out, what is left is the router's delay calculation against
+the timer's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults
+     - largest optimistic
+     - largest pessimistic
+   * - func
+     - slow
+     - 0
+     - +1.6 ``fw_in[26]`` hold rise
+     - -6.0 ``tx_data[25]`` max fall
+   * - func
+     - typ
+     - 0
+     - +1.5 ``apb_pslverr`` max fall
+     - -1.9 ``tx_data[55]`` max fall
+   * - func
+     - fast
+     - 0
+     - +0.9 ``rx_valid`` hold fall
+     - -1.6 ``tx_data[55]`` max fall
+   * - shift
+     - slow
+     - 2
+     - +3.6 ``apb_pready`` max fall
+     - -5.9 ``tx_data[25]`` max fall
+
+The two shift faults are ``apb_pready`` and ``apb_pslverr`` max fall from
+``u_apb_bridge.u_core_alive_sync.q``. There the timer is the pessimistic
+side. At the ``sg13g2_nand2_1`` ``_085046_`` it keeps the worst slew of both
+inputs, 0.1797 ns, and times the next ``sg13g2_nor2_1`` ``_085047_`` 3.4 ps
+slower than the router, which keeps the 0.1694 ns of the input on the path.
+In views-01 the clock ports' -2.2 ps hides this, so these arcs pass.
+
+Neither part is a fault of the views' tables, and neither can be mended in
+the files that write them. The router offers no other delay calculation. The
+timer's own model writer, which we tried at slow, writes each arc as a table
+of load alone at the session's clock slew, and ``tx_data[9]`` moves by 40 ps
+between a clock slew of 0 and 0.0866 ns. The clock ports' share would go only
+if the constraints drove the clock ports by a slew in place of a cell, which
+changes the project's constraints and sign-off's timing, and we left it to
+their owners. So the optimism stays, listed with its cause, and the tolerance
+stays 2 ps. A top that times with the views should keep 2.6 ps of extra
+margin at slow, 2.1 ps at typ and 1.7 ps at fast on input setup and on the
+minimum clock to output.
+
+Hold pessimism
+--------------
+
+The hold of ``rx_valid``, ``fw_in_valid``, ``apb_psel`` and ``apb_penable``
+was 31 to 41 ps larger in the views than in flat timing at slow. The router
+times the inputs of a gate that carry one signal as switching together,
+unless told otherwise, and the timer times them one by one. ``rx_valid``
+reaches the load multiplexer of ``u_rx_path.sample[34]``, a
+``sg13g2_a22oi_1`` (``_098982_``), as the load enable on ``B2`` and as its
+complement on ``A1``, both from ``rebuffer23434``. The router's own timing of
+that path at slow, with joint inputs and then without:
+
+.. code-block:: text
+
+      Cap       Slew      Delay       Time   Description
+   0.00340    0.07839    0.08026    2.53949 ^ _098982_/Y (sg13g2_a22oi_1)
+   0.00451    0.04218    0.06111    2.60084 v _098983_/Y (sg13g2_inv_1)
+                                    2.60110   data arrival time
+
+   0.00340    0.09618    0.11338    2.57261 ^ _098982_/Y (sg13g2_a22oi_1)
+   0.00451    0.04558    0.06775    2.64059 v _098983_/Y (sg13g2_inv_1)
+                                    2.64085   data arrival time
+
+The earliest data came 40 ps sooner with joint inputs, and the view wrote
+that into its hold tables. The other three ports end at load multiplexers of
+the same kind (``u_freq_loop.last_fw_in``, ``u_apb_bridge.write_data``),
+which we did not trace gate by gate. The command that turns joint inputs off
+is the router's own, so ``flow/handoff.tcl`` sources it from the file that
+``HANDOFF_MODEL_SETUP`` names, by default ``tools/handoff_model.tcl`` where
+that file exists. Views-01 named a file with that one command, and the hold
+arcs of these ports came within 2.1 ps of flat timing. Views-02, without the
+file, kept release 2.0's figures in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port, largest pessimism in ps
+     - release 2.0 and views-02 slow
+     - typ
+     - fast
+     - views-01 slow
+     - typ
+     - fast
+   * - ``rx_valid`` hold
+     - -41.4
+     - -20.5
+     - -12.8
+     - -0.8
+     - -0.8
+     - -0.1
+   * - ``fw_in_valid`` hold
+     - -37.0
+     - -23.0
+     - -15.5
+     - -1.1
+     - -0.8
+     - -0.6
+   * - ``apb_psel`` hold
+     - -34.1
+     - -21.4
+     - -14.8
+     - -2.0
+     - -1.6
+     - -1.2
+
+Shift gives the same figures. Setting the joint inputs off changed no fault,
+and views-01 and views-02 list the same 32. Whether switching together is
+closer to silicon for a multiplexer's enable and its complement was not
+checked. Sign-off times them one by one, and the views now agree with it.
+
+Seen failing
+------------
+
+``make handoff-views-check-test`` now runs the shortened view of each mode.
+On views-01 both comparisons exited 1 and found exactly one more fault:
+
+.. code-block:: text
+
+   func	slow	optimistic	tx_data[9] max rise (clk)
+   handoff: the comparison of func failed on exactly tx_data[9] max rise, as it should
+   shift	slow	optimistic	tx_data[9] max rise (clk)
+   handoff: the comparison of shift failed on exactly tx_data[9] max rise, as it should
+
+A ``func`` view that was written with several corners loaded would differ
+from flat timing at fast by the whole gap between the corners, so the check
+also covers the rule of one corner a session. We did not write such a view to
+see it fail.
+
+Not checked
+-----------
+
+- The views of a release 2.1 layout, since none is routed yet. Every figure
+  here is release 2.0's layout.
+- The clock tree path, minimum period and pulse width groups of the shift
+  views, as for ``func``.
+- Which of the two delay calculations, and which model of the clock port, is
+  closer to silicon.
+
 Rerunning
 =========
 
-On release 1.1's views, from the main checkout, with the results in a folder
-of their own:
+On the views of release 1.1 or 2.0, which have none for ``shift``, from the
+main checkout, with the results in a folder of their own (release 1.1's
+folder shown):
 
 .. code-block:: sh
 
    make -k -j2 handoff-views-check handoff-views-check-test HANDOFF_THREADS=2 \
+     HANDOFF_VIEW_MODES=func \
      HANDOFF_DIR=/var/cache/tarawera-ecr/release11-build/eco1/handoff \
      HANDOFF_ARCS_DIR=build/handoff-arcs/release-1.1
 
@@ -373,6 +710,17 @@ On a new release's views, after ``make handoff``, the defaults point at
 .. code-block:: sh
 
    make -k -j2 handoff-views-check handoff-views-check-test HANDOFF_THREADS=2
+
+Views written again from another layout go to a folder of their own, as for
+views-01 (the check needs the views in place, so it runs after ``make
+handoff`` has finished):
+
+.. code-block:: sh
+
+   make -j2 handoff HANDOFF_LAYOUT=/var/cache/tarawera-ecr/release20-build/tarawera_ecr/layout \
+     HANDOFF_DIR=build/views-dev/r20 HANDOFF_THREADS=4
+   make -k -j2 handoff-views-check handoff-views-check-test \
+     HANDOFF_DIR=build/views-dev/r20 HANDOFF_THREADS=4
 
 ``largest.tsv``, ``differences.tsv`` and ``faults.tsv`` in the results folder
 hold the table above, every arc's difference and every fault.
