@@ -106,9 +106,11 @@ mutants:
 early: layout-place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
 
+EQUIVALENCE_DIR ?= build/$(TOP)/equivalence
+
 equivalence: layout-final
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) \
-	  $(EQUIVALENCE) build/$(TOP)/equivalence $(ROUTED_DEF) $(SYNTH_DIR)/stages $(RTL_FILES)
+	  $(EQUIVALENCE) $(EQUIVALENCE_DIR) $(ROUTED_DEF) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # Macros, supplies, routing and slack of the routed layout
 layout-signoff: layout-final
@@ -146,7 +148,7 @@ ci:
 	test $$failed -eq 0
 
 # The whole sign-off and the project's own checks, outside CI
-SIGNOFF_SCRIPTS ?= layout-check sim-xcheck sim-inside scan-check latency
+SIGNOFF_SCRIPTS ?= layout-check layout-check-test layout-spare-list sim-xcheck sim-inside scan-check latency
 
 signoff: synth layout-final $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -154,3 +156,27 @@ signoff: synth layout-final $(SIGNOFF_SCRIPTS)
 clean:
 	rm -rf build/$(TOP) build/ci build/signoff build/signoff-bench build/signoff-mutants \
 	  build/signoff-early build/signoff-layout build/signoff-front build/latency build/proofs
+
+# Extra and density rules of the kit
+# They take over an hour on this die, so they run apart from the main
+# sign-off, on the layout folder's GDS and in a folder of their own. The
+# densities by layer and window follow from our own script.
+DRC_EXTRA_OUT ?= build/drc-extra
+
+.PHONY: drc-extra
+drc-extra:
+	@status=0; \
+	signoff run signoff/$(TOP)_drc.toml --only drc -j $(THREADS) -D synth=$(SYNTH_DIR) \
+	  -D layout=$(LAYOUT_DIR) --out $(DRC_EXTRA_OUT) || status=$$?; \
+	$(LAYOUT_PYTHON) scripts/fill_density.py $(ROUTED_GDS) --exempt TopMetal2 || status=$$?; \
+	exit $$status
+
+# Fill density of the layer with the lowest 800 um window (Metal4 on route-10)
+DENSITY_LAYER ?= Metal4
+
+.PHONY: fill-picture
+fill-picture: doc/fill_density.png
+doc/fill_density.png: $(ROUTED_GDS) scripts/density_picture.py
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_KLAYOUT) -zz -r scripts/density_picture.py -rd gds=$< \
+	  -rd layer_name=$(DENSITY_LAYER) -rd tile_size=25 -rd threads=$(THREADS) -rd picture=$@ \
+	  -rd picture_width=900

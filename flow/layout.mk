@@ -93,7 +93,7 @@ $(eval $(call layout_stage,9_eco,$(LAYOUT_DIR)/9_route.odb,flow/eco.tcl,\
   LAYOUT_PARASITICS=$(LAYOUT_DIR)/9_route.parasitics))
 $(eval $(call layout_extraction,9_eco,9_route))
 $(foreach mode,$(LAYOUT_MODES),$(eval $(call layout_timing,$(mode))))
-$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_eco.odb,flow/fill.tcl))
+$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_eco.odb,flow/fill.tcl,flow/fill_rules.json))
 
 # Hand-off layout
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_fill.odb
