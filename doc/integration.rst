@@ -7,6 +7,44 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 2.1
+===========
+
+Release 2.1 has release 2.0's RTL, function and register map, with spare
+cells, fill that meets the kit's density rules, and timing views of both
+modes. What changes for the chip:
+
+- No port, pin, outline, supply pin or clock changes. The abstract keeps its
+  size, its obstructions and every pin's shape and place. Only the antenna
+  figures of the signal pins change, since every port net is routed again.
+- The layout is new. It carries 96 groups of spare cells for metal-only ECOs
+  (1,392 spare cells, 168 of them scan flops, and 528 tie cells), named
+  ``spare_*`` (specification, "Spare cells"). Every spare input is tied low,
+  every output is open, and the spare flops take no clock and are held in
+  reset. The new hand-off file ``tarawera_ecr_spares.csv`` gives each spare
+  cell's group, kind, name, cell, place and orientation. Exclude ``spare_*``
+  from any frozen-cell comparison of a later metal-only ECO.
+- The fill is new: metal fill of several sizes down to 1 um, 0.42 um from
+  signal wires on Metal2 and Metal3 and 0.5 um further from clock wires, and
+  Activ fill between the core and the die edge and in the macro halos. Every
+  density rule of the kit's deck is met on the block's GDS except TopMetal2's,
+  which is left to the chip's grid and fill. Neither the block's extraction
+  nor sign-off reads fill, so the SPEF files and the views leave it out. With
+  the fill drawn as grounded metal, an upper bound, release 2.0's setup slack
+  at slow fell by 83 ps and no hold slack fell below 0.05 ns (run record
+  "Metal and front-end fill"). Extract the block with its fill if the chip's
+  timing reads fill.
+- Timing views of ``shift`` are new hand-off files beside those of ``func``
+  (``tarawera_ecr_shift_slow.lib``, ``_typ``, ``_fast``). Time each mode with
+  its own views. The hold arcs of ``rx_valid``, ``fw_in_valid``, ``apb_psel``
+  and ``apb_penable`` no longer carry up to 41 ps of pessimism.
+- The scan chains hold the same 12,395 flops in chains of the same lengths
+  as in release 2.0, with the same first and last flop on every chain. The
+  spare flops are on no chain. Test patterns must be generated again for the
+  new netlist.
+- Workload power is 93.5 mW at the typical corner (release 2.0: 93.0 mW),
+  with 0.12% of static IR drop.
+
 Release 2.0
 ===========
 
