@@ -37,7 +37,16 @@ modes. What changes for the chip:
 - Timing views of ``shift`` are new hand-off files beside those of ``func``
   (``tarawera_ecr_shift_slow.lib``, ``_typ``, ``_fast``). Time each mode with
   its own views. The hold arcs of ``rx_valid``, ``fw_in_valid``, ``apb_psel``
-  and ``apb_penable`` no longer carry up to 41 ps of pessimism.
+  and ``apb_penable`` no longer carry up to 41 ps of pessimism. Against flat
+  timing of the routed netlist (``make handoff-views-check``), 43 of the
+  3,300 arcs of ``func`` and 46 of ``shift`` are optimistic by 2.1 to 2.8 ps
+  at slow and typical, past the check's 2 ps tolerance, and none at fast.
+  All are clock-to-output arcs but the setup of ``apb_psel`` and
+  ``apb_penable`` in ``shift``. The cause is the clock port's drive into the
+  view's lumped clock load (record "Hand-off timing views against flat
+  timing"). Keep 3 ps of extra
+  margin at slow and typical on input setup and on the minimum clock to
+  output when timing the top with the views.
 - The scan chains hold the same 12,395 flops in chains of the same lengths
   as in release 2.0, with the same first and last flop on every chain. The
   spare flops are on no chain. Test patterns must be generated again for the

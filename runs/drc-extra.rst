@@ -29,6 +29,11 @@ check alone, each time with a folder of its own:
        ``8ce3311`` wrote the same DEF)
      - 88 minutes
      - FAIL, 3 of 14 items passed
+   * - drc-extra-fill1
+     - release 2.0's routed database ``9_eco.odb`` with the release 2.1 fill
+       stage and GDS merge (layout fill-r20)
+     - 106 minutes
+     - FAIL, 3 of 4 items passed, on ``TM2.c`` alone
 
 Both GDS files matched their databases (no shape or cell missing), and each
 run's deck ran 862 rules and the density table.
@@ -152,3 +157,81 @@ own fill generator can add Activ and GatPoly fill.
 These are listed as open in the README. The chip's own fill over the whole
 die, which the chip needs anyway for TopMetal2, can meet the global rules,
 but the window rules inside the block's outline can only be met by the block.
+
+Release 2.1 fill
+================
+
+The fill of release 2.1 puts shapes of several sizes closer to the signal
+wires, 0.42 um on Metal2 and Metal3, and adds Activ fill outside the cells
+and macros at the GDS merge. It keeps 0.5 um more from clock wires than from
+other wires. Its rules, densities and coupling are in the run record "Metal
+and front-end fill". ``make drc-extra`` now runs the drc check alone on the
+layout folder's GDS, into ``DRC_EXTRA_OUT``, and then prints the densities by
+layer and worst window with ``scripts/fill_density.py``. Run drc-extra-fill1
+was
+
+.. code-block:: sh
+
+   make drc-extra THREADS=4 LAYOUT_DIR=build/fill-dev/fill-r20 \
+     SYNTH_DIR=RELEASE_20_SYNTH_FOLDER DRC_EXTRA_OUT=build/fill-dev/drc-extra-fill1
+
+on release 2.0's routed database with the new fill, because the main layout
+was being rebuilt at the time. The GDS matched its database, and the deck
+ran the same 862 rules and the density table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - release 2.0 (drc-extra-r20)
+     - release 2.1 fill (drc-extra-fill1)
+   * - extra rules (all but density)
+     - none
+     - none
+   * - ``AFil.g`` global Activ
+     - 1 (34.41%)
+     - none (37.87%, worst window 36.69%)
+   * - ``M1.j`` global Metal1
+     - 1 (30.81%)
+     - none (37.84%, worst window 35.82%)
+   * - ``M2.j``, ``M2Fil.h``
+     - 1 (18.51%), 15 windows
+     - none (37.21%, worst window 34.31%)
+   * - ``M3.j``, ``M3Fil.h``
+     - 1 (23.37%), 12 windows
+     - none (37.23%, worst window 32.99%)
+   * - ``M4.j``, ``M4Fil.h``
+     - 1 (24.05%), 12 windows
+     - none (39.04%, worst window 30.49%)
+   * - ``M5.j``, ``M5Fil.h``
+     - 1 (29.56%), 2 windows
+     - none (41.55%, worst window 31.67%)
+   * - ``TM2.c`` global TopMetal2
+     - 1 (0%)
+     - 1 (0%)
+
+The global figures are the deck's and the worst windows our script's, which
+gave the deck's global figures exactly. GatPoly (21.09%) and TopMetal1
+(44.94%) pass as before. No upper limit comes near, and the densest window is
+46.80% on Metal5, against 75%.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6354 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1195.20, 752.22) in tarawera_ecr
+
+``TM2.c`` is the one marker left, and it stays because TopMetal2 is left to
+the chip, as above. The pending list now carries it with that reason. The run
+drc-extra-fill1 was made before that row was added, so it ended in FAIL.
+Sign-off's LVS also passed on the same GDS (12 of 12 items, run
+so-lvs-fill1, ``--only lvs``).
+
+The main layout, route-10 with the spare cells, went through the same fill
+stage. Our script gives it 36.93% on Metal2 and 36.92% on Metal3, the lowest
+global figures, and 30.58% in the worst Metal4 window. It meets every density
+rule but ``TM2.c``. A sign-off run on route-10 with the fill stage's timed
+keep-out (drc-extra-fill2) was stopped after 36 minutes, before its density
+table, and was not repeated. That keep-out only takes fill away near a few
+hundred nets, and our script's figures for it are in the run record "Metal
+and front-end fill".
+

@@ -680,11 +680,65 @@ from flat timing at fast by the whole gap between the corners, so the check
 also covers the rule of one corner a session. We did not write such a view to
 see it fail.
 
+Release 2.1's views
+-------------------
+
+In the fresh clone of ``cefa75b`` that built release 2.1 (layout route-10),
+``make handoff`` wrote the views of both modes with the joint inputs off, and
+``make -k -j2 handoff-views-check handoff-views-check-test`` (run views-21)
+compared them with flat timing. The check failed, and its test passed in
+both modes (exactly ``tx_data[9]`` max rise added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults
+     - largest optimistic (ps)
+     - largest pessimistic (ps)
+   * - func
+     - slow
+     - 25
+     - +2.8 ``tx_data[36]`` min fall
+     - -6.9 ``tx_data[38]`` max rise
+   * - func
+     - typ
+     - 18
+     - +2.8 ``tx_data[13]`` min rise
+     - -3.9 ``tx_data[7]`` max rise
+   * - func
+     - fast
+     - 0
+     - +1.7 ``scan_out[13]`` min fall
+     - -2.4 ``tx_data[32]`` max rise
+   * - shift
+     - slow
+     - 27
+     - +2.8 ``tx_data[36]`` min fall
+     - -6.9 ``tx_data[38]`` max rise
+   * - shift
+     - typ
+     - 19
+     - +2.8 ``tx_data[13]`` min rise
+     - -3.9 ``tx_data[7]`` max rise
+   * - shift
+     - fast
+     - 0
+     - +1.7 ``scan_out[13]`` min fall
+     - -2.4 ``tx_data[32]`` max rise
+
+Every fault but two is a minimum clock-to-output arc of ``tx_data``,
+``tx_valid`` or ``scan_out``, the kind traced above. The other two are the
+setup of ``apb_psel`` and ``apb_penable`` in ``shift`` at slow, where flat
+timing keeps the worse input slew at a NAND gate, as on release 2.0. The new
+layout's ``clk`` tree is 0.12 ns deeper at slow than release 2.0's, and 89
+arcs now cross the tolerance against 15. The tolerance stays 2 ps, and the
+integration notes ask for 3 ps of margin.
+
 Not checked
 -----------
 
-- The views of a release 2.1 layout, since none is routed yet. Every figure
-  here is release 2.0's layout.
 - The clock tree path, minimum period and pulse width groups of the shift
   views, as for ``func``.
 - Which of the two delay calculations, and which model of the clock port, is
