@@ -235,3 +235,56 @@ table, and was not repeated. That keep-out only takes fill away near a few
 hundred nets, and our script's figures for it are in the run record "Metal
 and front-end fill".
 
+Release 2.1
+===========
+
+Run drc-extra-r21 is ``make drc-extra THREADS=4
+DRC_EXTRA_OUT=build/drc-extra-r21`` in the fresh clone of ``cefa75b`` that
+built release 2.1 (layout route-10, spare cells and the new fill), 106
+minutes. The deck ran the same 862 rules and the density table. Every rule
+passed but ``TM2.c``, which the pending list carries, so the drc check ended
+open:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 6050 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: TopMetal2 is left to the chip by design ...]
+   SIGNOFF PARTIAL tarawera_ecr_drc (not signed off): 0 passed; open: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 2.0 (drc-extra-r20), global / worst window (%)
+     - release 2.1 (drc-extra-r21), global / worst window (%)
+   * - Activ
+     - 34.41 / 32.73
+     - 38.07 / 36.87
+   * - GatPoly
+     - 21.09
+     - 20.92
+   * - Metal1
+     - 30.81 / 27.77
+     - 37.92 / 35.88
+   * - Metal2
+     - 18.51 / 13.09
+     - 36.93 / 34.16
+   * - Metal3
+     - 23.37 / 18.23
+     - 36.92 / 32.52
+   * - Metal4
+     - 24.05 / 18.08
+     - 38.76 / 30.58
+   * - Metal5
+     - 29.56 / 23.91
+     - 40.99 / 31.41
+   * - TopMetal1
+     - 44.94
+     - 44.94
+   * - TopMetal2
+     - 0
+     - 0, left to the chip
+
+The worst windows come from ``scripts/fill_density.py``, which ``make
+drc-extra`` runs after the deck. The emptiest window is Metal4's at
+(1200, 400), pictured in ``doc/fill_density.png``.
