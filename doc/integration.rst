@@ -53,6 +53,9 @@ modes. What changes for the chip:
   new netlist.
 - Workload power is 93.5 mW at the typical corner (release 2.0: 93.0 mW),
   with 0.12% of static IR drop.
+- The ``clk`` tree is 0.12 ns deeper at slow (1.91 ns), and the word setup
+  window at slow is 4.13 ns (release 2.0: 4.18 ns), see "Frequency word
+  between the instances".
 
 Release 2.0
 ===========

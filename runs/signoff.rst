@@ -546,3 +546,82 @@ the layout with the release bars, in 39 minutes.
    SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Release 2.0 is signed off. Its figures equal signoff-10's.
+
+signoff-int-21: release 2.1's layout in the working build
+=========================================================
+
+``make signoff`` in the working build on route-10 (commit ``06bdfb2``, spare
+cells and the new fill), 58 minutes. Every check passed but record, whose
+figures were still release 2.0's. The project's own checks passed in the
+same run, the spare groups' kinds, ties and reach among them, and the reach
+check failed as it should on the copy with a group moved away.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1230 s
+   PASS  drc          3 of 3 items passed, 2647 s
+   PASS  gatesim      22 of 22 items passed, 3036 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       19 of 20 items passed, 0 s
+         fail cell_area_um2: 1.7265e+06, recorded as 1.6916e+06 (within 3.38e+04)
+   SIGNOFF FAIL tarawera_ecr (not signed off): 29 passed; failed: record
+
+signoff-11: release 2.1 on route-10, recorded
+=============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``cefa75b``
+under /work with an empty build folder. The flow wrote the same DEF as
+route-10 in the working build, byte for byte, and the project's own checks
+passed (floorplan and pin check with the spare groups, four-state reset
+check, the five inside runs, scan shift of 16 chains, latency 6 cycles and
+22, 19 at 8-cycle spacing, the spare list of 1,920 cells). The sign-off
+step of that run was killed by the kernel's out-of-memory killer after 23
+minutes (its rtl check had passed), while a density run of another layout
+shared the machine. That run was stopped, and the sign-off command of
+``make signoff`` was run again alone in the same clone, with the same
+arguments and ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 256 s
+   PASS  slack        36 of 36 items passed, 676 s
+   PASS  rtl          7 of 7 items passed, 1496 s
+   PASS  power        4 of 4 items passed, 1835 s
+   PASS  drc          3 of 3 items passed, 2338 s
+   PASS  lvs          12 of 12 items passed, 2361 s
+   PASS  gatesim      22 of 22 items passed, 2819 s
+   PASS  ir           2 of 2 items passed, 2819 s
+   PASS  mutants      2 of 2 items passed, 2956 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of signoff-int-21 on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-10 (release 2.0)
+     - signoff-11 (release 2.1)
+   * - setup at slow (``func``, ``shift``), hold at fast
+     - +0.252 ns, +0.813 ns, +0.092 ns
+     - +0.302 ns, +0.968 ns, +0.089 ns
+   * - workload power (goal at most 105 mW), IR drop
+     - 92.97 mW, 0.11% (1.32 mV)
+     - 93.49 mW, 0.12% (1.39 mV)
+   * - ``clk`` insertion at slow
+     - 1.78 ns
+     - 1.91 ns
+   * - utilisation at the end
+     - 64.1%
+     - 65.1%
+   * - synthesised cells, placed cells, cell area
+     - 96,539, 111,082, 1.692 mm2
+     - 96,539, 112,479, 1.726 mm2
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 93.3% and 95%
+     - the same
