@@ -4,19 +4,19 @@ tarawera_ecr,bench_latency_cycles,6
 tarawera_ecr,bench_ref_to_cancel_cycles,22
 tarawera_ecr,bench_sustained_end_ns,204516
 tarawera_ecr,bench_sustained_start_ns,12532
-tarawera_ecr,cell_area_um2,1.69164e+06
+tarawera_ecr,cell_area_um2,1.72647e+06
 tarawera_ecr,core_area_um2,3.51213e+06
 tarawera_ecr,die_area_um2,3.59621e+06
 tarawera_ecr,excepted_endpoints,1084
 tarawera_ecr,exceptions,15
-tarawera_ecr,hold_slack_ns,0.091979
+tarawera_ecr,hold_slack_ns,0.088909
 tarawera_ecr,max_delays_ns,8
 tarawera_ecr,period_ns,8
-tarawera_ecr,power_mw,92.9707
-tarawera_ecr,setup_slack_ns,0.251692
+tarawera_ecr,power_mw,93.4856
+tarawera_ecr,setup_slack_ns,0.302278
 tarawera_ecr,synth_cells,96539
 tarawera_ecr,timed_endpoints,62892
-tarawera_ecr,wire_length_um,5.76592e+06
+tarawera_ecr,wire_length_um,5.79029e+06
 tarawera_ecr_eco1,bench_cycles_per_sample,8
 tarawera_ecr_eco1,bench_latency_cycles,6
 tarawera_ecr_eco1,bench_ref_to_cancel_cycles,22
