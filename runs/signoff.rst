@@ -625,3 +625,28 @@ Its figures equal those of signoff-int-21 on the same layout.
    * - coverage, mutants
      - lines 100%, branches 99.7%; 93.3% and 95%
      - the same
+
+release-05: release 2.1 on route-10
+===================================
+
+In the same clone, after ``make handoff handoff-check handoff-doc
+HANDOFF_RUN=signoff-11``, the density run drc-extra-r21, the views check of
+both modes (views-21, ``runs/handoff-views.rst``) and the commit of the
+record (``edfd61a``), ``signoff run signoff/tarawera_ecr.toml -j 8 --release
+--out build/signoff-release`` judged the layout with the release bars, in 45
+minutes, beside a dry run of CI.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1088 s
+   PASS  power        4 of 4 items passed, 1314 s
+   PASS  lvs          12 of 12 items passed, 1981 s
+   PASS  drc          3 of 3 items passed, 2275 s
+   PASS  gatesim      22 of 22 items passed, 2546 s
+   PASS  mutants      2 of 2 items passed, 2692 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.1 is signed off. Its figures equal signoff-11's.
