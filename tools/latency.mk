@@ -52,6 +52,6 @@ $(addprefix latency-,$(LATENCY_DESIGNS)): latency-%:
 	printf -- '-v %s\n' $(SIM_CELLS) >> $(LATENCY_DIR)/$*/files.f
 	printf '%s\n' $(SIM_BENCH) >> $(LATENCY_DIR)/$*/files.f
 	poppy sim -f $(LATENCY_DIR)/$*/files.f --top $(SIM_TOP) --seed 1 $(LATENCY_FLAGS) \
-		+test=$(LATENCY_RUN) +period_ns=8 > $(LATENCY_DIR)/$*/$(LATENCY_RUN).log 2>&1 || true
+		+test=$(LATENCY_RUN) +period_ns=8 $(sim_cases) > $(LATENCY_DIR)/$*/$(LATENCY_RUN).log 2>&1 || true
 	@grep -h '^FIGURE latency\|^FIGURE ref\|^latency at\|^impulse section' $(LATENCY_DIR)/$*/$(LATENCY_RUN).log
 	@$(call sim_verdict,$(LATENCY_DIR)/$*/$(LATENCY_RUN).log)

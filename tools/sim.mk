@@ -13,6 +13,10 @@ SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 
 SIM_THREADS ?= 2
 
+# A patched copy of the design brings its own cases.
+SIM_CASES ?=
+sim_cases = $(if $(SIM_CASES),+cases=$(SIM_CASES))
+
 # The runs have no delays, so the hold checks in the macro models would fire at every
 # clock edge. They are switched off.
 POPPY_FLAGS := --timescale 1ns/1ps -nospecify --cache $(SIM_DIR)/cache \
@@ -37,7 +41,7 @@ $(SIM_DIR)/files.f: | $(SIM_DIR)
 	printf '%s\n' $(SIM_BENCH) >> $@
 
 $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/files.f
-	poppy sim -f $< --top $(SIM_TOP) --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
+	poppy sim -f $< --top $(SIM_TOP) --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 $(sim_cases) \
 		> $(SIM_DIR)/$*.log 2>&1 || true
 	@$(call sim_verdict,$(SIM_DIR)/$*.log)
 
@@ -84,7 +88,7 @@ $(INSIDE_DIR)/files.f:
 	printf '%s\n' $(INSIDE_BENCH) >> $@
 
 $(addprefix sim-inside-,$(INSIDE_RUNS)): sim-inside-%: $(INSIDE_DIR)/files.f
-	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 \
+	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 $(sim_cases) \
 		> $(INSIDE_DIR)/$*.log 2>&1 || true
 	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority\|^register decode' \
 		$(INSIDE_DIR)/$*.log
