@@ -235,8 +235,9 @@ ignore writes, with an OKAY response. Bits not listed read zero.
    * - 0x000
      - ``ID``
      - RO
-     - 0x45435201
-     - block identifier
+     - 0x45435202
+     - block identifier, 7:0 the revision (0x01 in release 2.1, 0x02 from
+       release 2.2)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -283,7 +284,9 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      - mixed
      - 0
      - 0 ``OVERRUN`` (W1C), 1 ``TAP_SAT`` (W1C), 2 ``CAP_BUSY``, 3 ``CAP_DONE``,
-       4 ``LOOP_HOLD`` (last symbol held), 5 ``SRC`` (effective source)
+       4 ``LOOP_HOLD`` (last symbol held), 5 ``SRC`` (effective source),
+       6 ``HOLD_SEEN`` (W1C, a symbol held since the last clear, from release
+       2.2)
    * - 0x028
      - ``FREQ``
      - RO
@@ -393,6 +396,29 @@ counted at the edge that ends the cycle in which its ``tx_valid`` is on the
 port. A read returns the clips counted before the core cycle in which the
 register bank performs it, and a write clears the counters in that same cycle.
 
+Held-symbol flag
+----------------
+
+Release 2.2 is release 2.1 with ECO 2, made in metal only, and the two differ
+at their ports and registers in ``ID`` and in bit 6 of ``STATUS`` alone.
+Release 2.1 reads ``ID`` as 0x45435201 and bit 6 of ``STATUS`` as zero, so
+software tells the two apart by the low byte of ``ID``.
+
+``HOLD_SEEN`` is set at every update point ``U`` whose symbol is held, which
+is the decision that ``LOOP_HOLD`` shows, whether the own loop or ``fw_in`` is
+selected (specification, "PI filter and word"). It stays set through later
+update points, held or not, until the host writes 1 to bit 6 of ``STATUS``. A
+write of 0 to bit 6 leaves it as it is, whatever the other bits of the write.
+For example, a host that reads ``STATUS`` once a second and then writes
+0x00000040 learns each time whether the loop held any symbol in that second,
+while ``LOOP_HOLD`` tells it only about the last one.
+
+The flag is set at the edge that ends the cycle of ``U``, the edge that also
+loads ``LOOP_HOLD``. A read returns the flag as it stood before the core
+cycle in which the register bank performs the read, and a write clears it in
+that same cycle. It is a core register, so the core reset clears it and the
+APB reset alone leaves it set.
+
 Where requests meet
 ===================
 
@@ -414,6 +440,13 @@ Where requests meet
      - the ``fw_in`` word is applied last
    * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
      - the bit stays set
+   * - held symbol at an update point ``U`` in the cycle of a ``STATUS`` write
+       of 1 to bit 6 (release 2.2)
+     - ``HOLD_SEEN`` stays set, as ``OVERRUN`` and ``TAP_SAT`` do, so no held
+       symbol is lost between the host's read and its clear
+   * - ``STATUS`` read in the cycle of an update point ``U`` (release 2.2)
+     - the read returns ``HOLD_SEEN`` and ``LOOP_HOLD`` as they were before
+       ``U``, and the next read shows the decision of ``U``
    * - clipped transmit sample in the cycle of a ``TX_CLIP`` write
      - the clear goes first and the sample is counted after it, so the
        counter of that branch reads 1 and no clip is lost

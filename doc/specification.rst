@@ -352,6 +352,18 @@ and the integrator at once and sends the word on ``fw_out``, so a later switch
 back to the own loop starts from the word in use. The last ``fw_in`` word is kept
 in either mode.
 
+From release 2.2 (ECO 2) the register bank also keeps a sticky record of the
+hold decisions, ``HOLD_SEEN``. It is set at every update point whose symbol is
+held, with either source selected, and it stays set until the host clears it.
+The host reads ``STATUS`` far less often than once a symbol (548 samples take
+about 36 us), and ``LOOP_HOLD`` shows only the last update point, so without
+the flag the host cannot tell whether the loop held any symbol since its last
+look. The frequency loop gives the register bank a pulse in the cycle of every
+update point whose symbol is held (``hold_point``), and the flag is loaded at
+the edge that ends that cycle, the same edge that loads ``LOOP_HOLD``. The
+interface specification gives the register bit, its clear, and the outcome of a
+clear that meets a held symbol.
+
 Capture
 =======
 
@@ -629,15 +641,20 @@ example ``spare_r3_c07_nand2_1``.
 Every input of a spare cell is tied low through one of its group's
 ``sg13g2_tielo`` cells, each of which drives at most eight inputs, the kit's
 fanout limit, and every output is left open. A lane group has 37 inputs and
-five tie-low cells, a north group 24 inputs and three. Each group also has
-one ``sg13g2_tiehi``. A spare flop takes no clock from the tree: its ``CLK``, ``D``,
-``SCD`` and ``SCE`` are tied low, and its ``RESET_B`` too, so it is held in
-reset, reads 0 in simulation and in test, and never toggles. The
+five tie-low cells, a north group 24 inputs and three. Each group also has one
+``sg13g2_tiehi``. A spare flop takes no clock from the tree: its ``CLK``,
+``D``, ``SCD`` and ``SCE`` are tied low, and its ``RESET_B`` too, so it is held
+in reset, reads 0 in simulation and in test, and never toggles. The
 ``sg13g2_tiehi`` serves a fix that needs a constant 1. Spare flops are not on
 the scan chains; the scan check names them as its one exception, since a flop
-without a clock cannot shift. The chains stay at 821 and 822 flops. A fix
-that uses a spare flop connects its clock to a leaf of the tree and its reset
-to ``rst_n``, and regenerates the scan patterns if it stitches the flop in.
+without a clock cannot shift. The chains stay at 821 and 822 flops. A fix that
+uses a spare flop connects its reset to the synchronised core reset, never to
+the ``rst_n`` port, because a flop reset straight from the port would leave
+reset without the synchroniser's release. It takes its clock from a leaf of the
+ungated ``clk`` tree. The kit's fanout limit of 8 holds on clock nets too, and
+the tree builder gives its leaves 8 sinks, so the flop needs a leaf with at
+most 7, or a spare buffer between the leaf and its clock pin. A fix that
+stitches the flop into a chain regenerates the scan patterns.
 
 Spare cells are kept out of timing repair and resizing. Their dynamic power
 is nil, and their leakage is a fraction of a milliwatt.
@@ -715,6 +732,45 @@ of them 168 flops, and 528 tie cells: 1,920 cells, 1.7% of the 111,082 cells
 that release 2.0 placed. The flow's spare script writes the list of every
 spare cell with its kind, name and place, which is a hand-off file, and the
 layout check holds every register and SRAM pin within 150 um of a group.
+
+ECO 2 in metal
+==============
+
+Release 2.2 is release 2.1's routed layout with ECO 2, the ``HOLD_SEEN`` flag
+and the revision 0x02 in ``ID``, made in metal and vias alone on release 2.1's
+spare cells. No cell is added, removed, moved or resized, so every layer below
+Metal1 stays as released, and the chip takes the change as new metal and via
+masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 2.1 (RTL in ``rtl/``)
+     - release 2.2 (ECO 2)
+   * - ``ID``
+     - 0x45435201
+     - 0x45435202
+   * - ``STATUS`` bit 6
+     - reads 0
+     - ``HOLD_SEEN``, W1C, reset 0
+
+The RTL in ``rtl/``, the testbench and the model stay those of release 2.1, so
+that make still rebuilds release 2.1's layout, which is the ECO's start. ECO
+2's RTL, model, testbench and cases are patches in ``eco/eco2`` that make
+applies to a copy in the build folder. The RTL patch brings ``hold_point`` from
+the frequency loop to the register bank, adds the flag, its bit in the read
+multiplexer and its clear, and changes the constant of ``ID``. Synthesis of the
+patched RTL gives the reference netlist against which the patched layout is
+proved equivalent.
+
+In gates the change is one register and a few gates around the decode that the
+netlist already has: the flag's next state from ``hold_point``, the ``STATUS``
+write decode and write data bit 6, the flag's term in bit 6 of the read
+multiplexer, and the constants of read data bits 0 and 1 at address 0x000. The
+flag is a spare scan flop of the group nearest the register bank, clocked and
+reset as the section "Spare cells" requires. Logic of release 2.1 that the
+change leaves without a load stays in place.
 
 Floorplan
 =========
