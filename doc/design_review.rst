@@ -8,7 +8,8 @@ case, the fix now in the specification, and the test or run that covers it.
 Rows R1 to R11 come from the first review of the plan, S1 to S3 from a second
 reading of the plan. Rows P1 to P3 come from the project's own work. Rows G1
 to G20 come from a review of the release 2.0 plan for clock gating, made
-against the specification and that plan alone.
+against the specification and that plan alone. Rows E1 to E5 come from a
+review of the plan of ECO 2, the metal-only change of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,50 @@ against the specification and that plan alone.
        new gate.
      - count of clock gate instances in the synthesised netlist (8 lane, 64
        tap and 69 new)
+   * - E1
+     - A timed keep-out written into the shared fill stage changes main's
+       fill, so main no longer rebuilds release 2.1's layout, which is the
+       start of ECO 2 and the reference of the mask check.
+     - high
+     - The keep-out enters through ECO 2's own fill stage and settings
+       (``flow/eco2_fill.tcl``, ``flow/eco2_settings.tcl``). Main's fill
+       stage, settings and fill rules stay as released.
+     - ``make eco2-start-check``: main's rebuilt ``final.def`` has release
+       2.1's checksum. ``make mask-check`` compares ECO 2's GDS with that
+       build.
+   * - E2
+     - The new terms join the APB address to ``read_data`` path, and only
+       drive-1 spares 100 to 150 um away can serve, with no resizing.
+     - high
+     - The patch reuses the netlist's own ID and STATUS decode and request
+       nets, puts one gate ahead of each ``read_data`` pin, and is timed on
+       placement estimates before routing.
+     - ``make eco2-paths``: slack of every net that the patch taps, leaves
+       or creates, before and after, in both modes, without fill and under
+       the grounded fill bound (``make eco2-fill-ground``).
+   * - E3
+     - The clock ports' drive is bound to ``sg13g2_buf_2`` in the
+       configuration shared by the release and its ECOs, whose modes name the
+       released constraints, so a new drive would never be timed.
+     - high
+     - ECO 2 has its own modes, port entries and constraints. Sign-off's
+       constraint check takes a driving cell on every input, so sign-off keeps
+       ``sg13g2_buf_2`` on the clock ports, and the hand-off sessions drive
+       them by a 0.15 ns transition.
+     - Early ``--only timing`` runs of ECO 2's configuration on release
+       2.1's layout, and ECO 2's views check in both modes.
+   * - E4
+     - The kit's fanout limit of 8 holds on clock nets, whose leaves have 8
+       sinks, and the raw reset port would fail the crossings check.
+     - medium
+     - The spare flop takes ``clknet_leaf_341_clk`` (5 sinks) and a branch of
+       the synchronised core reset with 6 loads.
+     - Sign-off's electrical, clocks and crossings checks, and the table of
+       tapped nets in the ECO stage's report.
+   * - E5
+     - A GDS written again carries a new date in its header, so a byte
+       comparison with the release build cannot pass.
+     - low
+     - The DEF is compared by checksum and the GDS layer by layer.
+     - ``make mask-check`` with ``--identical`` on the rebuilt start against
+       the release build, and ``make mask-check-test``.

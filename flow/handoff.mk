@@ -114,19 +114,26 @@ $(handoff_name).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/database.input
 	  --abstract $< --out $@ --table $(HANDOFF_WORK)/antenna.tsv
 
 # Constraints
+# Each mode's constraints are HANDOFF_SDC_PREFIX followed by the mode's name.
+# An ECO with constraints of its own gives its prefix, for example
+# HANDOFF_SDC_PREFIX=constraints/eco2_.
+HANDOFF_SDC_PREFIX ?= constraints/
+handoff_sdc_of = $(HANDOFF_SDC_PREFIX)$(1).sdc
+
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the timing views are written from copies without it.
-$(HANDOFF_WORK)/%_views.sdc: constraints/%.sdc
+$(HANDOFF_WORK)/%_views.sdc: $(HANDOFF_SDC_PREFIX)%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # Each mode's file is read by any timer: the port references are resolved on
 # the routed layout, with the clock arrivals of all three corners.
 define handoff_mode
-$(handoff_name).$(1).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl $(handoff_scripts) $(handoff_name).v $(handoff_spefs)
+$(handoff_name).$(1).sdc: $(call handoff_sdc_of,$(1)) scripts/handoff_sdc.tcl $(handoff_scripts) $(handoff_name).v \
+  $(handoff_spefs)
 	@echo "handoff: constraints of $(1)"
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(LAYOUT_TOP) HANDOFF_MODE=$(1) \
-	  HANDOFF_MODE_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@.new \
+	  HANDOFF_MODE_SDC=$(call handoff_sdc_of,$(1)) HANDOFF_OUT=$$@.new \
 	  $$(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/sdc_$(1).log; rm -f $$@.new; exit 1; }
 	@$$(call handoff_clean_log,$(HANDOFF_WORK)/sdc_$(1).log) || { rm -f $$@.new; exit 1; }

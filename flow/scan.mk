@@ -9,6 +9,7 @@ SCAN_CHAINS ?= 16
 SCAN_THREADS ?= 8
 SCAN_SEED ?= 1
 SCAN_SPARES ?= spare_*
+SCAN_UNSCANNED ?=
 SCAN_SIM := $(SCAN_DIR)/obj/Vscan_shift_tb
 SCAN_BENCH := tests/scan/scan_shift_tb.sv tests/scan/sg13g2_slgcp_1.sv
 
@@ -38,7 +39,7 @@ $(SCAN_NETLIST): $(SCAN_DEF) flow/scan_netlist.tcl flow/settings.tcl flow/stage.
 $(SCAN_TRACED): $(SCAN_NETLIST) scripts/scan_chains.py
 	@echo "scan: tracing the chains"
 	@python3 scripts/scan_chains.py --netlist $< --top $(TOP) --chains $(SCAN_CHAINS) \
-	  --spares '$(SCAN_SPARES)' $(addprefix --lef ,$(scan_lefs)) --out $@.new > $(SCAN_DIR)/chains.log 2>&1 \
+	  --spares '$(SCAN_SPARES)' $(SCAN_UNSCANNED) $(addprefix --lef ,$(scan_lefs)) --out $@.new > $(SCAN_DIR)/chains.log 2>&1 \
 	  || { cat $(SCAN_DIR)/chains.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^scan chains:' $(SCAN_DIR)/chains.log

@@ -424,7 +424,7 @@ def check_pins(report, layout, order, boxes):
                      (" (%s)" % outside[0] if outside else ""))
 
 
-def check_scan(report, layout, cells, settings):
+def check_scan(report, layout, cells, settings, used=frozenset()):
     components = layout["components"]
     nets = layout["nets"]
     pins = layout["pins"]
@@ -480,9 +480,15 @@ def check_scan(report, layout, cells, settings):
         owner = driver.get(pin_net.get((name, "CLK")), (None, None))[0]
         return components[owner]["master"] if owner in components else None
 
-    clocked = sorted(name for name in spare_flops if clock_driver(name) != settings["spare_tie_low"])
-    report.check(not clocked, "%d spare flops off the chains, each with its clock tied low" % len(spare_flops) +
+    idle_flops = spare_flops - used
+    clocked = sorted(name for name in idle_flops if clock_driver(name) != settings["spare_tie_low"])
+    report.check(not clocked, "%d spare flops off the chains, each with its clock tied low" % len(idle_flops) +
                  (" (%s has a clock)" % clocked[0] if clocked else ""))
+
+    # A spare flop that an ECO uses takes a clock but stays off the chains.
+    for name in sorted(spare_flops & used):
+        clock = clock_port(pin_net.get((name, "CLK")))
+        report.check(clock in clocks, "spare flop %s used by the ECO, clocked from %s" % (name, clock or "no port"))
     on_chains = set()
     scan_flops -= spare_flops
     domain = {name: clock_port(pin_net.get((name, "CLK"))) for name in scan_flops}
@@ -556,7 +562,7 @@ def spare_table(settings):
             for index in range(0, len(words), 4)]
 
 
-def check_spares(report, layout, cells, settings):
+def check_spares(report, layout, cells, settings, used=frozenset()):
     units = layout["units"]
     components = layout["components"]
     prefix = settings["spare_prefix"]
@@ -627,6 +633,30 @@ def check_spares(report, layout, cells, settings):
                  (" (%d faults, such as %s)" % (len(wrong), wrong[0]) if wrong else ""))
     print("     spare cells: " + ", ".join("%d %s" % (count, master) for master, count in sorted(counts.items())))
 
+    # Spares that an ECO uses
+    if used:
+        logic = {name: re.sub(r"_\d+$", "", suffix) for members in groups.values() for suffix, name in members
+                 if not re.match(r"^tie(lo_\d+|hi)$", suffix)}
+        idle = []
+        for name in sorted(used):
+            outputs = [pin_net.get((name, pin)) for pin, direction in
+                       cells[components[name]["master"]]["pins"].items()
+                       if direction == "OUTPUT"] if name in logic else []
+            if not any(net and len(layout["nets"][net]) > 1 for net in outputs):
+                idle.append(name)
+        report.check(not idle, "%d spares used by the ECO, each a logic spare whose output drives a net" % len(used) +
+                     (" (%s %s)" % (idle[0], "drives nothing" if idle[0] in logic else "is no logic spare")
+                      if idle else ""))
+        taken = {}
+        left = {}
+        for name, kind in logic.items():
+            tally = taken if name in used else left
+            tally[kind] = tally.get(kind, 0) + 1
+        print("     spares used: %d (%s)" % (sum(taken.values()), ", ".join(
+            "%d %s" % (taken[kind], kind) for kind, _master, _lane, _north in kinds if kind in taken)))
+        print("     spares left: %d (%s)" % (sum(left.values()), ", ".join(
+            "%d %s" % (left.get(kind, 0), kind) for kind, _master, _lane, _north in kinds)))
+
     # Ties and open outputs
     loose = []
     for group, members in sorted(groups.items()):
@@ -647,7 +677,7 @@ def check_spares(report, layout, cells, settings):
             if len(layout["nets"][net]) - 1 > tie_loads:
                 loose.append("%s drives %d inputs" % (net, len(layout["nets"][net]) - 1))
         for suffix, name in members:
-            if re.match(r"^tie(lo_\d+|hi)$", suffix):
+            if re.match(r"^tie(lo_\d+|hi)$", suffix) or name in used:
                 continue
             for pin, direction in cells[components[name]["master"]]["pins"].items():
                 if cells[components[name]["master"]].get("use", {}).get(pin) in ("POWER", "GROUND"):
@@ -657,13 +687,18 @@ def check_spares(report, layout, cells, settings):
                     loose.append("%s/%s on %s" % (name, pin, net))
                 elif direction == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
                     loose.append("%s/%s drives %s" % (name, pin, net))
-    report.check(not loose, "every spare input on one of its group's tie-low nets, at most %d on each, "
-                 "every output open" % tie_loads +
+    report.check(not loose, "every %sspare input on one of its group's tie-low nets, at most %d on each, "
+                 "every output open" % ("unused " if used else "", tie_loads) +
                  (" (%d faults, such as %s)" % (len(loose), loose[0]) if loose else ""))
 
     # Reach of every register and SRAM pin
+    # A group counts with its unused cells alone, and not at all once its
+    # logic spares are used up.
     centres = {}
     for group, members in groups.items():
+        members = [(suffix, name) for suffix, name in members if name not in used]
+        if all(re.match(r"^tie(lo_\d+|hi)$", suffix) for suffix, _name in members):
+            continue
         points = []
         for _suffix, name in members:
             box = box_of(components[name], cells, units)
@@ -692,9 +727,25 @@ def check_spares(report, layout, cells, settings):
     for label, points in (("registers", registers), ("SRAM pins", srams)):
         worst = max(((nearest(x, y), name) for name, x, y in points), default=None)
         far = [name for name, x, y in points if nearest(x, y)[0] > reach]
-        report.check(points and not far, "%d %s within %.0f um of a spare group, farthest %s" % (
-            len(points), label, reach, "%.1f um (%s to %s)" % (worst[0][0], worst[1], worst[0][1]) if worst else "none") +
+        report.check(points and not far, "%d %s within %.0f um of a spare group%s, farthest %s" % (
+            len(points), label, reach, "'s unused spares" if used else "",
+            "%.1f um (%s to %s)" % (worst[0][0], worst[1], worst[0][1]) if worst else "none") +
             (" (%d beyond)" % len(far) if far else ""))
+
+
+def used_spares(path, prefix):
+    """Spare instances of a connection list of instance, pin and net, and the lines not read."""
+    used = set()
+    unread = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            unread.append((number, line.strip()))
+        elif words[0].startswith(prefix + "_"):
+            used.add(words[0])
+    return frozenset(used), unread
 
 
 def main():
@@ -704,10 +755,17 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "tarawera_ecr.toml"))
+    parser.add_argument("--used-spares", metavar="CONNECTIONS",
+                        help="connection list of an ECO, whose spare instances are taken as used")
     arguments = parser.parse_args()
 
     report = Report()
     settings = tcl_settings(arguments.settings)
+    used = frozenset()
+    if arguments.used_spares:
+        used, unread = used_spares(arguments.used_spares, settings["spare_prefix"])
+        report.check(used and not unread, "%d spares named in %s" % (len(used), arguments.used_spares) +
+                     (" (line %d not read: %s)" % unread[0] if unread else ""))
     cells = read_lef(lef_files())
     layout = read_def(arguments.placed)
     check_settings(report, settings)
@@ -718,8 +776,12 @@ def main():
         check_utilisation(report, read_def(arguments.start), cells, settings)
     boxes = check_macros(report, layout, cells, settings)
     check_pins(report, layout, pin_table(arguments.interface), boxes)
-    check_scan(report, layout, cells, settings)
-    check_spares(report, layout, cells, settings)
+    if used:
+        missing = sorted(used - set(layout["components"]))
+        report.check(not missing, "every used spare is in the layout" + (" (%s)" % missing[0] if missing else ""))
+        used &= set(layout["components"])
+    check_scan(report, layout, cells, settings, used)
+    check_spares(report, layout, cells, settings, used)
     print("%d failed" % report.failures)
     return 1 if report.failures else 0
 

@@ -234,6 +234,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--spares", default="spare_*", help="names of the spare flops, which stay off the chains")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="NAME=REASON",
+                        help="a register that stays off the chains with a clock, and why")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -275,15 +277,31 @@ def trace(arguments):
     if unscanned:
         raise ChainError(f"{len(unscanned)} flops without scan input, such as {unscanned[0]}")
 
-    # Spare flops are the one exception to full scan. Their clocks are tied,
-    # so they cannot shift, and each must stay so until an ECO stitches it in.
-    spares = [inst for inst in scan_flops if fnmatch.fnmatchcase(inst, arguments.spares)]
+    # Registers that an ECO leaves off the chains
+    # Each keeps its scan enable tied, so it loads its D input in shift too.
+    exceptions = {}
+    for entry in arguments.unscanned:
+        name, _, reason = entry.partition("=")
+        if not reason.strip():
+            raise ChainError(f"--unscanned {entry}: no reason given")
+        if name not in scan_flops:
+            raise ChainError(f"--unscanned {name}: no such scan flop")
+        enable = netlist.driver(netlist.cells[name][1].get("SCE"))
+        master = netlist.cells[enable[0]][0] if enable and enable[0] else None
+        if master is None or any(direction == "input" for direction in directions[master].values()):
+            raise ChainError(f"unscanned register {name} has its scan enable on a signal")
+        exceptions[name] = reason.strip()
+
+    # Unused spare flops stay off the chains as well. Their clocks are tied,
+    # so they cannot shift, and each must stay so until an ECO stitches it in
+    # or names it above.
+    spares = [inst for inst in scan_flops if fnmatch.fnmatchcase(inst, arguments.spares) and inst not in exceptions]
     for inst in spares:
         driver = netlist.driver(netlist.cells[inst][1].get("CLK"))
         master = netlist.cells[driver[0]][0] if driver and driver[0] else None
         if master is None or any(direction == "input" for direction in directions[master].values()):
             raise ChainError(f"spare flop {inst} has a clock, so it belongs on a chain")
-    scan_flops = [inst for inst in scan_flops if inst not in set(spares)]
+    scan_flops = [inst for inst in scan_flops if inst not in set(spares) and inst not in exceptions]
     print(f"scan chains: {len(spares)} spare flops ({arguments.spares}) off the chains, "
           f"since their clocks are tied and they cannot shift")
     scan_set = set(scan_flops)
@@ -316,6 +334,10 @@ def trace(arguments):
         result = clock if inversions % 2 == 0 else f"~{clock}"
         clock_of_net[start] = result
         return result
+
+    for name, reason in sorted(exceptions.items()):
+        clock = clock_source(netlist.cells[name][1]["CLK"])
+        print(f"scan chains: {name} on {clock} off the chains: {reason}")
 
     # Predecessor of every scan input and scan output
     def flop_output(inst, pin):
