@@ -13,7 +13,8 @@ ECO2_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco2
 ECO2_HANDOFF_FIGURES ?= doc/eco2_handoff_figures.rst
 
 eco2_handoff_vars = HANDOFF_LAYOUT=$(ECO2_HANDOFF_LAYOUT) HANDOFF_DATABASE=$(ECO2_HANDOFF_DATABASE) \
-  HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_SIGNOFF=$(ECO2_HANDOFF_SIGNOFF) HANDOFF_SDC_PREFIX=constraints/eco2_
+  HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_SIGNOFF=$(ECO2_HANDOFF_SIGNOFF) HANDOFF_SDC_PREFIX=constraints/eco2_ \
+  HANDOFF_SPARE_FLAGS="--connections $(ECO2_CONNECTIONS)"
 
 .PHONY: eco2-handoff eco2-handoff-check eco2-handoff-doc eco2-handoff-views-check eco2-handoff-views-check-test
 

@@ -127,3 +127,11 @@ eco2-fill-ground: $(foreach run,release-nofill release-ground eco2-nofill eco2-g
 	$(LAYOUT_PYTHON) scripts/fill_slack_table.py release-nofill=$(ECO2_GROUND)/slack-release-nofill \
 	  release-ground=$(ECO2_GROUND)/slack-release-ground eco2-nofill=$(ECO2_GROUND)/slack-eco2-nofill \
 	  eco2-ground=$(ECO2_GROUND)/slack-eco2-ground | tee $(ECO2_GROUND)/slack-table.txt
+
+# Picture of the used spares and the wires of the nets that the patch touches
+.PHONY: eco2-picture
+
+eco2-picture: runs/eco2_area.png
+runs/eco2_area.png: $(ECO2_LAYOUT)/final.def $(ECO2_CONNECTIONS) scripts/eco2_picture.py
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_KLAYOUT) -zz -r scripts/eco2_picture.py -rd def_file=$< \
+	  -rd connections=$(ECO2_CONNECTIONS) -rd picture=$@ -rd picture_width=900

@@ -142,9 +142,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
 # Spare cells, for the chip's metal-only ECOs
+# An ECO's list marks the spares that it uses (HANDOFF_SPARE_FLAGS=--connections FILE).
+HANDOFF_SPARE_FLAGS ?=
+
 $(handoff_name)_spares.csv: handoff-layout scripts/spare_list.py
 	@mkdir -p $(@D)
-	@$(HANDOFF_PYTHON) scripts/spare_list.py $(HANDOFF_DEF) --out $@.new || { rm -f $@.new; exit 1; }
+	@$(HANDOFF_PYTHON) scripts/spare_list.py $(HANDOFF_DEF) $(HANDOFF_SPARE_FLAGS) --out $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 .PHONY: handoff handoff-layout
