@@ -7,6 +7,63 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with ECO 2, made in metal only on release 2.1's
+layout with its own spare cells (specification, "ECO 2 in metal"). What
+changes for the chip:
+
+- Two register changes. ``ID`` reads 0x45435202, and bit 6 of ``STATUS`` is
+  the new flag ``HOLD_SEEN`` (W1C), set at every update point whose symbol is
+  held (interface specification, "Held-symbol flag"). Software tells release
+  2.2 from 2.1 by the low byte of ``ID``.
+- Only metal and via masks change: Metal1 to Metal5 and Via1 to Via4, with
+  their fill. No layer below Metal1 changes, Activ fill and ``Cont``
+  included, and TopVia1, TopMetal1 and their fill are unchanged
+  (``make mask-check``). Every cell stays in its place at its size, and no
+  cell is added or removed. Ports, pins, outline, supply pins and clocks are
+  release 2.1's, and the abstract keeps its size, obstructions and pin
+  shapes.
+- Eleven spare cells are used (2 NAND2, 1 NOR2, 1 AND-OR, 1 AND-OR-invert, 1
+  inverter, 2 multiplexers, 2 XOR and 1 scan flop). The hand-off spare list
+  marks them in its ``used`` column, and 1,381 spares are left for later
+  ECOs. Exclude ``spare_*`` from any frozen-cell comparison.
+- The scan chains are release 2.1's, flop for flop. The ``HOLD_SEEN``
+  register (``spare_r6_c06_sdfrbpq_1``) is on no chain, and the capture logic
+  of ``read_data`` bits 0, 1 and 6 changed, so the test patterns must be
+  simulated again on release 2.2's netlist and generated again where their
+  expected values change.
+- To take the change, the chip's flow replaces the block's GDS, netlist,
+  SPEF and timing views with release 2.2's, runs its LVS and DRC on the new
+  GDS, and times the top with the new views. None of the 30 nets that the
+  patch routes again is a port net, so the abstract's pins and their antenna
+  figures stay as release 2.1's. Nothing in the chip's floorplan, grid or
+  pins changes.
+- The fill now keeps the clock nets' spacing around the nets of the setup
+  paths with less than 0.66 ns of slack, in both modes, so with the fill drawn
+  as grounded metal the worst setup path at slow keeps +0.185 ns (release
+  2.1: +0.056 ns) (run record "ECO 2").
+- The hand-off sessions drive ``clk`` and ``apb_clk`` by a 0.15 ns input
+  transition, which stands for the chip's clock tree: it is the kit's clock
+  slew bar at typical, which the chip's tree must meet at every clock pin
+  that it drives. Every other input keeps the ``sg13g2_buf_2`` driver.
+  Sign-off's constraint check takes a driving cell on every switching input,
+  so sign-off times the block with ``sg13g2_buf_2`` on the clock ports as in
+  release 2.1. Against flat timing of the routed netlist
+  (``make eco2-handoff-views-check``), all 6,600 arcs of both modes but three
+  are within 2 ps. The three are the maximum clock to output of
+  ``apb_pready`` and ``apb_pslverr`` (2.7 ps at typical in ``func``, 2.4 ps
+  at slow in ``shift``), where flat timing takes the slower slew of the reset
+  side input of a reset bypass gate and the views the path's own. The 3 ps of
+  extra margin of release 2.1 is dropped, except on the maximum clock to
+  output of these two ports.
+- The hand-off figures of ECO 2's layout (reference pins, sign-off against
+  the hand-off sessions, word window) are in ``doc/eco2_handoff_figures.rst``,
+  from sign-off run signoff-eco2-01. The ``clk`` tree reaches its reference
+  pin at 1.938 ns at slow with the 0.15 ns transition (1.91 ns with the
+  driving cell), and the word setup window at slow stays 4.13 ns.
+
 Release 2.1
 ===========
 

@@ -1007,3 +1007,41 @@ simulator: after reset no control output (``tx_valid``, ``fw_out_valid``,
 It was seen failing on a copy of the RTL whose ``tx_valid`` register resets to
 an unknown value: three failures, the first ``tx_valid x ... unknown at cycle
 25``, and the closing line ``BENCH FAIL xcheck: 3 failures``.
+
+Held-symbol flag (ECO 2)
+------------------------
+
+ECO 2's bench is the locked bench, patched in ``eco/eco2/bench.patch``,
+with one more run, ``hold_seen``. Nothing of the eleven runs is removed or
+loosened. The expected ``ID`` moves from 0x45435201 to 0x45435202, and the
+bench's comments say so where it does. The ``STATUS`` reads of the case runs
+mask bit 6, so none of their compares moves.
+
+The ``hold_seen`` run checks the flag's reset value and a read while it is
+clear, then sets it by held symbols with the own loop and with ``fw_in`` as
+the source, and checks that it stays set through update points whose symbol
+is not held. A write of 1 to bit 6 clears it, and a write of the other bits
+alone does not. It measures the bridge's access delay as ``clip_meet`` does,
+and then writes the clear one edge before, at, and one edge after an update
+point of a held symbol. The flag must read set after the first two, since a
+set wins over a clear in the same cycle, and clear after the third. Last,
+the APB reset alone leaves the flag set and the core reset clears it, and the
+run reads the new ``ID``. Its log from ``make eco2-bench``:
+
+.. code-block:: text
+
+   access 7 edges after a setup phase in half 0 of the clk period
+   access 6 edges after a setup phase in half 1 of the clk period
+   clear of HOLD_SEEN at edge 8921, -1 after the update point: STATUS read 00000050
+   clear of HOLD_SEEN at edge 11994, 0 after the update point: STATUS read 00000050
+   clear of HOLD_SEEN at edge 13531, 1 after the update point: STATUS read 00000010
+   BENCH PASS
+
+All twelve runs passed on ECO 2's RTL, with lines 100% and branches 99.7%
+covered. On release 2.1's RTL, with only the bench, model and case patches
+applied, six runs failed (``taps``, ``resets``, ``host_slots``,
+``clip_meet``, ``clip_stop`` and ``hold_seen``), for example ``read of 000
+expected 45435202 ... got 45435201`` and ``clear 0 edges after the update
+point of a held symbol: HOLD_SEEN 0, expected 1``. Two copies of the RTL with
+a deliberate fault, one where the clear wins and one that sets the flag a
+cycle late, each failed ``hold_seen``.

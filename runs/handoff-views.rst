@@ -778,3 +778,72 @@ handoff`` has finished):
 
 ``largest.tsv``, ``differences.tsv`` and ``faults.tsv`` in the results folder
 hold the table above, every arc's difference and every fault.
+
+Release 2.2: ECO 2's views (views-22)
+=====================================
+
+ECO 2's constraints drive ``clk`` and ``apb_clk`` by a 0.15 ns input
+transition in the hand-off sessions, in place of the ``sg13g2_buf_2``
+driving cell, which release 2.1's views check traced its faults to. The
+value is the kit's clock slew bar at typical, which the chip's clock tree
+must meet at every clock pin that it drives. Every other input keeps the
+driving cell. ``make eco2-handoff eco2-handoff-views-check
+eco2-handoff-views-check-test`` ran in the fresh clone of ``cd25e3e`` on ECO
+2's layout (views-22). A trial of the same constraints on release 2.1's
+layout gave the same three faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - faults, release 2.1 (views-21)
+     - faults, release 2.2 (views-22)
+     - largest optimistic, release 2.2
+   * - func
+     - slow
+     - 25
+     - 0
+     - +1.6 ps (``rx_data[1]`` hold)
+   * - func
+     - typ
+     - 18
+     - 2
+     - +2.7 ps (``apb_pslverr`` and ``apb_pready`` max)
+   * - func
+     - fast
+     - 0
+     - 0
+     - +0.9 ps
+   * - shift
+     - slow
+     - 27
+     - 1
+     - +2.4 ps (``apb_pready`` max)
+   * - shift
+     - typ
+     - 19
+     - 0
+     - +1.7 ps
+   * - shift
+     - fast
+     - 0
+     - 0
+     - +1.4 ps
+
+.. code-block:: text
+
+   FAIL: optimistic: apb_pslverr max fall (apb_clk): by 2.7 ps: view 1.2341 ns, flat 1.2368 ns through u_apb_reset_sync.u_release_sync.q$_DFF_PN0_/Q
+   FAIL: optimistic: apb_pready max fall (apb_clk): by 2.7 ps: view 1.3850 ns, flat 1.3877 ns through u_apb_reset_sync.u_release_sync.q$_DFF_PN0_/Q
+   FAIL: optimistic: apb_pready max fall (apb_clk): by 2.4 ps: view 1.8585 ns, flat 1.8609 ns through u_apb_bridge.u_core_alive_sync.q$_DFF_PP1_/Q
+   handoff_compare: FAIL at a tolerance of 2.0 ps, 3 faults in func and shift
+
+The three arcs pass a reset bypass gate (the multiplexer ``_085045_`` in
+``func``, the NAND ``_085046_`` in ``shift``). Flat timing carries the slower
+slew of the gate's ``apb_rst_n`` side input, 0.0379 ns against the path's own
+0.0324 ns, and the router that writes the views carries the path's own, so
+the views are 2.4 to 2.7 ps shorter. In the trial on release 2.1's layout, the
+router's own flat timing agreed with the views within 0.5 ps there. The
+tolerance stays 2 ps and the check stays
+failing on these three arcs. The test of the check failed, as it should, on
+exactly the shortened ``tx_data[9]`` arc in each mode.

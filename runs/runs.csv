@@ -35,3 +35,4 @@ route-08,2026-12-25,fd83df2,final,8,110240,2241817,0.272,0.00,0.061,359,,registe
 route-09,2026-12-25,f83526f,final,8,111082,2250261,0.251,0.00,0.094,,,root buffers of clk and apb_clk at their pins; views check 15 faults of 2.1 to 2.4 ps (958 on release 1.1's views)
 spares-01,2026-12-25,851fbd9+,final,8,111990,2286335,0.072,0.00,0.093,371,0,spare groups with one tie-low each; ECO stage aimed at zero setup slack and left lane 0's tap read gate enable at +0.072 ns; apb_clk root buffer inserted by the clock stage
 route-10,2026-12-25,06bdfb2,final,8,112479,2285087,0.303,0.00,0.089,,0,spare groups with a tie-low for every eight inputs; ECO stage aims at 0.25 ns setup: 792 cells added on extraction
+eco2-01,2026-12-25,152aacb,eco,8,112479,2285087,0.303,0.00,0.089,,0,ECO 2 on route-10 in metal only: 11 spare cells connected, 0 cells added removed moved or resized; fill with the timed keep-out (1122 nets); grounded fill bound +0.185 ns; equivalent to ECO 2's RTL

@@ -35,3 +35,21 @@ tarawera_ecr_eco1,setup_slack_ns,0.058857
 tarawera_ecr_eco1,synth_cells,105501
 tarawera_ecr_eco1,timed_endpoints,62962
 tarawera_ecr_eco1,wire_length_um,6.0356e+06
+tarawera_ecr_eco2,bench_cycles_per_sample,8
+tarawera_ecr_eco2,bench_latency_cycles,6
+tarawera_ecr_eco2,bench_ref_to_cancel_cycles,22
+tarawera_ecr_eco2,bench_sustained_end_ns,204516
+tarawera_ecr_eco2,bench_sustained_start_ns,12532
+tarawera_ecr_eco2,cell_area_um2,1.72647e+06
+tarawera_ecr_eco2,core_area_um2,3.51213e+06
+tarawera_ecr_eco2,die_area_um2,3.59621e+06
+tarawera_ecr_eco2,excepted_endpoints,1088
+tarawera_ecr_eco2,exceptions,15
+tarawera_ecr_eco2,hold_slack_ns,0.088909
+tarawera_ecr_eco2,max_delays_ns,8
+tarawera_ecr_eco2,period_ns,8
+tarawera_ecr_eco2,power_mw,93.4917
+tarawera_ecr_eco2,setup_slack_ns,0.302278
+tarawera_ecr_eco2,synth_cells,96220
+tarawera_ecr_eco2,timed_endpoints,62895
+tarawera_ecr_eco2,wire_length_um,5.79201e+06

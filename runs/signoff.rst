@@ -650,3 +650,87 @@ minutes, beside a dry run of CI.
    SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Release 2.1 is signed off. Its figures equal signoff-11's.
+
+signoff-eco2-timing-start: ECO 2's constraints on release 2.1's layout
+======================================================================
+
+Before the patch, ``signoff run signoff/tarawera_ecr_eco2.toml --only
+timing`` timed release 2.1's layout with ECO 2's modes and port entries,
+with ``clk`` and ``apb_clk`` driven by a 0.15 ns transition and no driver
+entry, as ECO 2's plan asked. Every timing check passed but one item of the
+constraint check, in both modes:
+
+.. code-block:: text
+
+   driver/func: apb_clk, clk: no set_driving_cell for both edges, min and max
+
+Sign-off takes a driving cell on every switching input, so ECO 2's
+constraints keep ``sg13g2_buf_2`` on the clock ports for sign-off and drive
+them by the transition in the hand-off sessions only. Two more ``--only
+timing`` runs with those constraints (signoff-eco2-timing-start2 and
+-start3) passed every timing check with release 2.1's figures to the
+femtosecond.
+
+signoff-eco2-int1: ECO 2 in the working build
+=============================================
+
+``signoff run signoff/tarawera_ecr_eco2.toml`` on the working build of
+commit ``152aacb`` (layout eco2-01), without ``--record``, beside the density
+run of ECO 2's GDS, took 78 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 2091 s
+   PASS  bench        16 of 16 items passed, 2361 s
+   PASS  electrical   19 of 19 items passed, 2831 s
+   PASS  slack        36 of 36 items passed, 2841 s
+   PASS  rtl          7 of 7 items passed, 3346 s
+   PASS  power        4 of 4 items passed, 3454 s
+   PASS  equiv        6 of 6 items passed, 3596 s
+   PASS  lvs          12 of 12 items passed, 3981 s
+   PASS  gatesim      24 of 24 items passed, 4358 s
+   PASS  mutants      2 of 2 items passed, 4666 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tarawera_ecr_eco2: run once with --record, and commit it
+   SIGNOFF FAIL tarawera_ecr_eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passed, the metal-only goals among them
+(``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` all
+0, 30 nets rerouted). The record needs a first run with ``--record``, which
+the fresh clone below made.
+
+signoff-12: release 2.1's layout rebuilt in a fresh clone for release 2.2
+=========================================================================
+
+In a fresh clone of ``cd25e3e`` under /work with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 2.1's layout, ran the
+project's checks and the whole sign-off in 58 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its ``final.def`` has release 2.1's checksum (``make eco2-start-check``, run
+by the mask check of ``make signoff-eco2`` in the same clone), and the
+recorded figures left ``runs/signoff.csv`` unchanged: setup +0.302 ns at
+slow, hold +0.089 ns at fast, 93.49 mW, as signoff-11. Main still builds
+release 2.1.
+
+signoff-eco2-01: release 2.2 (ECO 2) in the fresh clone
+=======================================================
+
+In the same clone of ``cd25e3e``, after signoff-12, ``make signoff-eco2
+SIGNOFF_FLAGS=--record`` ran the project's checks on ECO 2's layout and
+``signoff run signoff/tarawera_ecr_eco2.toml --record``: **SIGNOFF PASS**,
+30 checks passed, the metal-only goals among them, in 79 minutes. It added
+ECO 2's 18 figures to ``runs/signoff.csv``. The checks and figures are in
+``runs/eco2.rst`` under "Sign-off".
