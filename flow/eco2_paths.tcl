@@ -34,7 +34,7 @@ foreach connection $connections {
   }
 }
 set output [open [report_file eco2_paths_${label}_$mode.txt] w]
-puts $output "# net setup_slow_ns hold_fast_ns (worst path through the net; - where none is timed)"
+puts $output "# net setup_slow_ns hold_fast_ns slew_ns (worst path through the net, worst slew at its loads; - where none is timed)"
 foreach name $names {
   set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
   if {$net eq ""} {
@@ -46,6 +46,11 @@ foreach name $names {
     set ends [find_timing_paths -through $net -path_delay $check -corner $corner]
     lappend slacks [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "-"}]
   }
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  lappend slacks [format %.4f $slew]
   puts $output "$name [join $slacks]"
 }
 puts $output [format "worst setup_slow_ns %.4f hold_fast_ns %.4f" \

@@ -93,7 +93,23 @@ Loads of every net that the patch taps, from the stage's report
    _051957_ (LOOP_HOLD next)    1 -> 2     u_apb_bridge.request         4 -> 5
    _030293_ (STATUS write)      2 -> 3     u_apb_bridge.write_data[6]   5 -> 6
 
-Slews of these nets stay within sign-off's electrical check (see Sign-off).
+Worst slew at the loads of each tapped net at slow, on extraction, before
+and after (``make eco2-paths``, ns):
+
+.. code-block:: text
+
+   clknet_leaf_341_clk          0.084 -> 0.095     _029962_ (ID decode)         0.353 -> 0.627
+   net18950 (core reset)        0.272 -> 0.336     _029911_ (STATUS decode)     0.158 -> 0.242
+   _033053_ (update point)      0.166 -> 0.279     _000551_ (request)           0.284 -> 0.419
+   _051957_ (LOOP_HOLD next)    0.066 -> 0.175     u_apb_bridge.request         0.337 -> 0.402
+   _030293_ (STATUS write)      0.177 -> 0.346     u_apb_bridge.write_data[6]   0.373 -> 0.534
+   _044460_ (old read_data[0])  0.103 -> 0.344     _059443_ (old read_data[6])  0.135 -> 0.285
+   _044462_ (old read_data[1])  0.108 -> 0.271
+
+The new nets reach at most 0.475 ns (``eco2_read_data_0``). Sign-off's
+electrical check, which holds every pin to the kit's slew and capacitance
+limits, passed (see Sign-off). The slew columns were added to the report
+after the release run, on the same layout.
 
 Clock arrival at slow (fast), from ``make eco2-paths``: the new register
 2.061 ns (0.908), the 266 registers of the register bank 1.968 to 2.063 ns
