@@ -734,3 +734,26 @@ SIGNOFF_FLAGS=--record`` ran the project's checks on ECO 2's layout and
 30 checks passed, the metal-only goals among them, in 79 minutes. It added
 ECO 2's 18 figures to ``runs/signoff.csv``. The checks and figures are in
 ``runs/eco2.rst`` under "Sign-off".
+
+release-06: release 2.2 on eco2-01
+==================================
+
+In the same clone, after the hand-off of ECO 2's views and the commit of the
+records (``03c4d59``), ``signoff run signoff/tarawera_ecr_eco2.toml -j 8
+--release --out build/signoff-release-eco2`` judged ECO 2's layout with the
+release bars, in 57 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 1012 s
+   PASS  drc          3 of 3 items passed, 2265 s
+   PASS  lvs          12 of 12 items passed, 2383 s
+   PASS  slack        36 of 36 items passed, 2506 s
+   PASS  gatesim      24 of 24 items passed, 3177 s
+   PASS  mutants      2 of 2 items passed, 3332 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 2.2 is signed off. Its figures equal signoff-eco2-01's.
