@@ -43,7 +43,8 @@
       "+test=host_slots",
       "+test=clip_count",
       "+test=clip_meet",
-      "+test=clip_stop"
+      "+test=clip_stop",
+      "+test=hold_seen"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ import numpy as np
 MASK32 = (1 << 32) - 1
 TAP_LIMIT = (1 << 23) - 1
 
-ID_VALUE = 0x45435201
+ID_VALUE = 0x45435202
 
 # register addresses
 ID = 0x000
@@ -44,6 +44,7 @@ CAP_BUSY = 1 << 2
 CAP_DONE = 1 << 3
 LOOP_HOLD = 1 << 4
 SRC = 1 << 5
+HOLD_SEEN = 1 << 6
 
 CLIP_LIMIT = 0xFFFF
 
@@ -207,6 +208,7 @@ class EcrModel:
         self.integ = 0
         self.source = 0
         self.loop_hold = False
+        self.hold_seen = False
         self.last_fw_in = 0
         self.correlator = [[(0, 0)] * CORRELATOR_LAG for _ in range(2)]
         self.correlator_written = 0
@@ -231,23 +233,31 @@ class EcrModel:
     # ------------------------------------------------------------------
     # sample stream
 
-    def receive(self, cycle, rx_data, clip_clear=False):
+    def receive(self, cycle, rx_data, clip_clear=False, hold_clear=False):
         """Accept or drop one receive beat; return tx_data or None.
 
         clip_clear is a TX_CLIP write that the core performs in the cycle in
         which this sample's transmit beat leaves. The clear comes first and the
         sample's clip is counted after it.
+
+        hold_clear is a STATUS write with bit 6 set that the core performs in
+        the cycle of the update point that this sample starts. A held symbol
+        there wins, so HOLD_SEEN stays set.
         """
         if self.last_cycle is not None and cycle - self.last_cycle < MINIMUM_SPACING:
-            if clip_clear:
-                raise ValueError("a dropped beat has no transmit beat for a clear to meet")
+            if clip_clear or hold_clear:
+                raise ValueError("a dropped beat has no transmit beat or update point for a clear to meet")
             self.overrun = True
             return None
         self.last_cycle = cycle
         n = self.sample
         received = unpack_samples(rx_data, 2, 12)
 
+        if hold_clear and self.update_sample != n:
+            raise ValueError(f"sample {n} starts no update point for a HOLD_SEEN clear to meet")
         if self.update_sample == n:
+            if hold_clear:
+                self.hold_seen = False
             self._update_point()
 
         # echo and residual
@@ -428,6 +438,7 @@ class EcrModel:
         self.source = 1 if self.ctrl & LOOP_SRC else 0
         held = not clean or magnitude < self.thresh
         self.loop_hold = held
+        self.hold_seen = self.hold_seen or held
         if self.source == 0:
             if not held:
                 self.integ, self.word = loop_filter(self.integ, angle, self.loop & 0xF, (self.loop >> 8) & 0xF)
@@ -447,6 +458,7 @@ class EcrModel:
             | (CAP_DONE if self.capture_done else 0)
             | (LOOP_HOLD if self.loop_hold else 0)
             | (SRC if self.source else 0)
+            | (HOLD_SEEN if self.hold_seen else 0)
         )
 
     def write(self, address, data):
@@ -471,6 +483,8 @@ class EcrModel:
                 self.overrun = False
             if data & TAP_SAT:
                 self.tap_sat = False
+            if data & HOLD_SEEN:
+                self.hold_seen = False
         elif address == TAP_INDEX:
             self.tap_index = data & 0xFF
         elif address == TAP_WI:

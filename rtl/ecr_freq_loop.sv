@@ -24,6 +24,7 @@ module ecr_freq_loop (
   output logic [31:0] fw_out,
   output logic [22:0] integ,
   output logic        loop_hold,
+  output logic        hold_point,
   output logic        src_eff
 );
 
@@ -451,5 +452,9 @@ module ecr_freq_loop (
       end
     end
   end
+
+  // Held symbol at the update point, the decision that loop_hold takes, for
+  // the register bank's sticky HOLD_SEEN flag
+  assign hold_point = update_point && result_held;
 
 endmodule

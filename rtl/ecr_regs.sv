@@ -37,6 +37,7 @@ module ecr_regs #(
   input  logic        tap_sat,
   input  logic [1:0]  tx_clip,
   input  logic        loop_hold,
+  input  logic        hold_point,
   input  logic        src_eff,
   input  logic [31:0] frequency_word,
   input  logic [22:0] integ,
@@ -82,7 +83,7 @@ module ecr_regs #(
   localparam logic [11:0] CAP_HI_ADDRESS    = 12'h054;
   localparam logic [11:0] TX_CLIP_ADDRESS   = 12'h058;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4543_5201;
+  localparam logic [31:0] BLOCK_ID = 32'h4543_5202;
   localparam logic [9:0]  SYMLEN_MINIMUM = 10'd64;
   localparam logic [8:0]  TAP_COUNT = 9'(8 * LANES);
 
@@ -115,6 +116,7 @@ module ecr_regs #(
   // Sticky status
   logic overrun_flag;
   logic tap_sat_flag;
+  logic hold_seen_flag;
   logic status_clear;
 
   assign status_clear = write_strobe && register_address == STATUS_ADDRESS;
@@ -158,7 +160,8 @@ module ecr_regs #(
       SYMLEN_ADDRESS:    read_value[9:0] = symlen;
       LOOP_ADDRESS:      read_value[11:0] = {ki, 4'b0000, kp};
       THRESH_ADDRESS:    read_value[23:0] = thresh;
-      STATUS_ADDRESS:    read_value[5:0] = {src_eff, loop_hold, capture_done, capture_busy, tap_sat_flag, overrun_flag};
+      STATUS_ADDRESS:    read_value[6:0] = {hold_seen_flag, src_eff, loop_hold, capture_done, capture_busy, tap_sat_flag,
+                                            overrun_flag};
       FREQ_ADDRESS:      read_value = frequency_word;
       INTEG_ADDRESS:     read_value = {{9{integ[22]}}, integ};
       TAP_INDEX_ADDRESS: read_value[7:0] = tap_index;
@@ -237,9 +240,11 @@ module ecr_regs #(
     if (!rst_n) begin
       overrun_flag <= 1'b0;
       tap_sat_flag <= 1'b0;
+      hold_seen_flag <= 1'b0;
     end else begin
       overrun_flag <= overrun || (overrun_flag && !(status_clear && write_data[0]));
       tap_sat_flag <= tap_sat || (tap_sat_flag && !(status_clear && write_data[1]));
+      hold_seen_flag <= hold_point || (hold_seen_flag && !(status_clear && write_data[6]));
     end
   end
 

@@ -160,6 +160,7 @@ module tarawera_ecr #(
   logic        loop_src;
   logic [22:0] integ;
   logic        loop_hold;
+  logic        hold_point;
   logic        src_eff;
 
   ecr_freq_loop u_freq_loop (
@@ -180,6 +181,7 @@ module tarawera_ecr #(
     .fw_out(fw_out),
     .integ(integ),
     .loop_hold(loop_hold),
+    .hold_point(hold_point),
     .src_eff(src_eff)
   );
 
@@ -240,6 +242,7 @@ module tarawera_ecr #(
     .tap_sat(tap_sat),
     .tx_clip(tx_clip),
     .loop_hold(loop_hold),
+    .hold_point(hold_point),
     .src_eff(src_eff),
     .frequency_word(word),
     .integ(integ),

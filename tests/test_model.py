@@ -10,9 +10,9 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
 
 from ecr_model import (  # noqa: E402
-    ADAPT, CLIP_LIMIT, CTRL, DELAY, FREEZE, GAIN, OVERRUN, QUARTER_TABLE, STATUS, STEP,
-    TAP_CMD, TAP_INDEX, TAP_WI, TAP_WQ, THRESH, TX_CLIP, EcrModel, cordic, loop_filter,
-    nco_lookup, pack_samples, rnd, sat, unpack_samples, wrap,
+    ADAPT, CLIP_LIMIT, CTRL, DELAY, FREEZE, GAIN, HOLD_SEEN, ID, LOOP_HOLD, LOOP_SRC, OVERRUN,
+    QUARTER_TABLE, SRC, STATUS, STEP, SYMLEN, TAP_CMD, TAP_INDEX, TAP_WI, TAP_WQ, THRESH,
+    TX_CLIP, EcrModel, cordic, loop_filter, nco_lookup, pack_samples, rnd, sat, unpack_samples, wrap,
 )
 
 
@@ -216,3 +216,82 @@ def test_bench_clip_stream():
         model.phase = generator.getrandbits(32)
         model.receive(8 * n, pack_samples([(1500, -1200), (0, 0)], 12))
         assert model.last_clip == (True, False)
+
+
+def test_revision_in_id():
+    assert EcrModel(10).read(ID) == 0x45435202
+
+
+def hold_model(thresh):
+    model = EcrModel(10)
+    model.write(CTRL, ADAPT | FREEZE)
+    model.write(SYMLEN, 64)
+    model.write(THRESH, thresh)
+    return model
+
+
+def run_to_update(model, generator, count=1):
+    """Stream random samples up to and including the count-th next update point."""
+    for _ in range(count):
+        while True:
+            update = model.update_sample == model.sample
+            rx = pack_samples([(generator.randint(-900, 900), generator.randint(-900, 900)) for _ in range(2)], 12)
+            model.receive(8 * model.sample, rx)
+            if update:
+                break
+
+
+def test_hold_seen_follows_held_symbols():
+    generator = random.Random(11)
+    model = hold_model(0)
+    assert model.read(STATUS) == 0
+
+    # the first symbols are not clean, so they are held
+    run_to_update(model, generator)
+    assert model.read(STATUS) & (HOLD_SEEN | LOOP_HOLD | SRC) == HOLD_SEEN | LOOP_HOLD
+
+    # clean symbols with THRESH at zero are not held, and the flag stays
+    while model.sample < 640:
+        run_to_update(model, generator)
+    assert model.read(STATUS) & (HOLD_SEEN | LOOP_HOLD) == HOLD_SEEN
+
+    # only bit 6 clears it
+    model.write(STATUS, 0xFFFFFFBF)
+    assert model.read(STATUS) & HOLD_SEEN
+    model.write(STATUS, HOLD_SEEN)
+    assert not model.read(STATUS) & HOLD_SEEN
+    run_to_update(model, generator, 2)
+    assert model.read(STATUS) & (HOLD_SEEN | LOOP_HOLD) == 0
+
+    # a held symbol with fw_in selected sets it too
+    model.write(CTRL, ADAPT | FREEZE | LOOP_SRC)
+    run_to_update(model, generator)
+    assert model.read(STATUS) & (HOLD_SEEN | LOOP_HOLD | SRC) == SRC
+    model.write(THRESH, 0xFFFFFF)
+    run_to_update(model, generator)
+    assert model.read(STATUS) & (HOLD_SEEN | LOOP_HOLD | SRC) == HOLD_SEEN | LOOP_HOLD | SRC
+
+    # a core reset clears it
+    model.reset()
+    assert model.read(STATUS) == 0
+
+
+def test_hold_seen_set_wins_over_clear():
+    generator = random.Random(12)
+    model = hold_model(0xFFFFFF)
+    run_to_update(model, generator)
+    assert model.read(STATUS) & HOLD_SEEN
+
+    # the clear in the cycle of a held update point leaves the flag set
+    while model.update_sample != model.sample:
+        model.receive(8 * model.sample, 0)
+    model.receive(8 * model.sample, 0, hold_clear=True)
+    assert model.read(STATUS) & HOLD_SEEN
+
+    # a clear one sample later takes effect
+    model.receive(8 * model.sample, 0)
+    model.write(STATUS, HOLD_SEEN)
+    assert not model.read(STATUS) & HOLD_SEEN
+
+    with pytest.raises(ValueError):
+        model.receive(8 * model.sample, 0, hold_clear=True)

@@ -498,7 +498,8 @@ module inside_tb;
   localparam logic [11:0] CAP_LO_ADDRESS = 12'h050;
   localparam logic [11:0] CAP_HI_ADDRESS = 12'h054;
   localparam logic [11:0] TX_CLIP_ADDRESS = 12'h058;
-  localparam logic [31:0] BLOCK_ID = 32'h4543_5201;
+  // ECO 2 raises the revision byte of ID to 0x02 (release 2.1 reads 0x45435201)
+  localparam logic [31:0] BLOCK_ID = 32'h4543_5202;
   localparam logic [9:0] SYMLEN_MINIMUM = 10'd64;
 
   // writable registers and the bits that read back
@@ -532,6 +533,7 @@ module inside_tb;
   logic decode_tap_sat = 1'b0;
   logic [1:0] decode_tx_clip = '0;
   logic decode_loop_hold = 1'b0;
+  logic decode_hold_point = 1'b0;
   logic decode_src_eff = 1'b0;
   logic [31:0] decode_frequency_word = '0;
   logic [22:0] decode_integ = '0;
@@ -567,6 +569,7 @@ module inside_tb;
     .tap_sat(decode_tap_sat),
     .tx_clip(decode_tx_clip),
     .loop_hold(decode_loop_hold),
+    .hold_point(decode_hold_point),
     .src_eff(decode_src_eff),
     .frequency_word(decode_frequency_word),
     .integ(decode_integ),
@@ -669,12 +672,12 @@ module inside_tb;
     decode_expected[INTEG_ADDRESS[11:2]] = {{9{word[54]}}, word[54:32]};
 
     // sticky flags, cleared and then set from the pattern
-    decode_access(1'b1, STATUS_ADDRESS, 32'h3, value);
+    decode_access(1'b1, STATUS_ADDRESS, 32'h43, value);
     @(negedge decode_clk);
-    {decode_tap_sat, decode_overrun} = word[61:60];
+    {decode_hold_point, decode_tap_sat, decode_overrun} = word[62:60];
     @(negedge decode_clk);
-    {decode_tap_sat, decode_overrun} = 2'b00;
-    decode_expected[STATUS_ADDRESS[11:2]] = {26'd0, word[59:56], word[61:60]};
+    {decode_hold_point, decode_tap_sat, decode_overrun} = 3'b000;
+    decode_expected[STATUS_ADDRESS[11:2]] = {25'd0, word[62], word[59:56], word[61:60]};
 
     // snapshots for TAP_RQ and CAP_HI
     tap = tap_index < 8'(8 * LANES) ? tap_word[47:0] : '0;
