@@ -64,11 +64,6 @@ include tests/proofs.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/handoff.mk
-include flow/eco2.mk
-include flow/eco2_layout.mk
-include flow/masks.mk
-include flow/eco2_handoff.mk
-include flow/eco2_checks.mk
 
 # Sign-off judges the netlist and layout of the folders above. SIGNOFF_FLAGS
 # takes --record or --release.
