@@ -36,15 +36,32 @@ SRAM_MODELS = \
 
 include tools/tools.mk
 
+# Speed grade of the flow
+# The layout is built at 7.0 ns and signed off at both grades. Synthesis and
+# the layout read one file a mode: the grade's constraints followed by the
+# mode's own, and in func the multicycle paths, joined in the build folder.
+FLOW_GRADE ?= 143
+FLOW_SDC_DIR := build/constraints/$(FLOW_GRADE)
+MODE_SDC_FILES := $(foreach mode,func shift,$(FLOW_SDC_DIR)/$(mode).sdc)
+
+$(FLOW_SDC_DIR)/func.sdc: constraints/grade_$(FLOW_GRADE).sdc constraints/func.sdc constraints/multicycle.sdc
+$(FLOW_SDC_DIR)/shift.sdc: constraints/grade_$(FLOW_GRADE).sdc constraints/shift.sdc
+$(MODE_SDC_FILES):
+	@mkdir -p $(@D)
+	@{ echo "# Joined by make from $^"; cat $^; } > $@.new
+	@mv $@.new $@
+
 # Synthesis
 # build/ may be a link to a cache that outlives the checkout, so the stage is
 # keyed on the content of its inputs rather than on file dates. A fresh
 # checkout then redoes nothing that is still valid.
 SYNTH_DIR ?= build/$(TOP)/synth
 SYNTH_HIERARCHY ?= 0
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := $(FLOW_SDC_DIR)/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-synth_inputs := $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
+# The key takes the constraints' sources, which exist before make joins them.
+synth_inputs := $(RTL_FILES) tools/synth.tcl constraints/grade_$(FLOW_GRADE).sdc constraints/func.sdc \
+  constraints/multicycle.sdc
 synth_key := $(shell { sha256sum $(synth_inputs) 2>&1; \
   echo '$(LANES) $(SYNTH_HIERARCHY) $(SYNTH_VERSION) $(PDK_ROOT)'; } | sha256sum | cut -c1-16)
 SYNTH_STAMP := $(SYNTH_DIR)/done.$(synth_key)
@@ -52,7 +69,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/done.$(synth_key)
 # Layout
 LAYOUT_DIR ?= build/$(TOP)/layout
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
-LAYOUT_SDC := constraints/func.sdc
+LAYOUT_SDC := $(FLOW_SDC_DIR)/func.sdc
 LAYOUT_THREADS := $(THREADS)
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 ROUTED_DEF := $(LAYOUT_DIR)/final.def
@@ -79,7 +96,7 @@ synth: $(SYNTH_STAMP)
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP) ;
 
-$(SYNTH_STAMP):
+$(SYNTH_STAMP): | $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $(SYNTH_DIR)/done.*
 	@echo "synthesis: $(TOP), LANES=$(LANES), in $(SYNTH_DIR)"

@@ -57,7 +57,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": ["constraints/grade_125.sdc", "constraints/func.sdc", "constraints/multicycle.sdc"]
   },
   "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -1,11 +1,15 @@
 # Functional mode of tarawera_ecr
+# The speed grade's constraints come first and set the core period.
 
 source /opt/signoff/sdc.tcl
+if {![info exists ::core_period]} {
+  error "read a speed grade's constraints (constraints/grade_*.sdc) first"
+}
 
 # Clocks
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
-set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -setup $::core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks apb_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -79,7 +83,7 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[15]}]
 # through the clear of its synchroniser, because the slave answers every access
 # at once while in reset, and that change is asynchronous to apb_clk by
 # design, so the port's 9 ns budget does not apply to it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] -to [all_registers -async_pins]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB bridge
@@ -87,7 +91,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # reset-state levels enter two-flop synchronisers, and the held transfer and
 # read data stay still while the other side samples them. We bound every path
 # between the clocks to one core period and drop its hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

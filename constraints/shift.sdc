@@ -1,6 +1,10 @@
 # Scan shift mode of tarawera_ecr
+# The speed grade's constraints come first and set the bound on crossings.
 
 source /opt/signoff/sdc.tcl
+if {![info exists ::core_bound]} {
+  error "read a speed grade's constraints (constraints/grade_*.sdc) first"
+}
 
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -68,7 +72,7 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # Chains never mix clocks, but the bridge's functional paths between the
 # clocks remain in the netlist. We bound them as in functional mode and drop
 # their hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

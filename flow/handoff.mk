@@ -114,10 +114,9 @@ $(handoff_name).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/database.input
 	  --abstract $< --out $@ --table $(HANDOFF_WORK)/antenna.tsv
 
 # Constraints
-# Each mode's constraints are HANDOFF_SDC_PREFIX followed by the mode's name.
-# An ECO with constraints of its own gives its prefix, for example
-# HANDOFF_SDC_PREFIX=constraints/eco2_.
-HANDOFF_SDC_PREFIX ?= constraints/
+# Each mode's constraints are HANDOFF_SDC_PREFIX followed by the mode's name:
+# by default the flow's own, joined with its speed grade.
+HANDOFF_SDC_PREFIX ?= $(dir $(LAYOUT_SDC))
 handoff_sdc_of = $(HANDOFF_SDC_PREFIX)$(1).sdc
 
 # write_timing_model counts the driving cell of the clock port into every

@@ -2,7 +2,7 @@
 
 LAYOUT_TOP ?= tarawera_ecr
 LAYOUT_NETLIST ?= build/$(LAYOUT_TOP)/synth/$(LAYOUT_TOP).v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= build/constraints/143/func.sdc
 LAYOUT_DIR ?= build/$(LAYOUT_TOP)/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_PYTHON ?= python3
@@ -63,7 +63,7 @@ endef
 # Timing rule: $(1) mode
 define layout_timing
 $(LAYOUT_DIR)/reports/timing_$(1).inputs: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/9_eco.parasitics \
-  flow/extract.tcl flow/timing.tcl constraints/$(1).sdc $(layout_common) layout-always
+  flow/extract.tcl flow/timing.tcl $(dir $(LAYOUT_SDC))$(1).sdc $(layout_common) layout-always
 	@mkdir -p $$(@D)
 	@{ echo '$$(PNR) $$(PNR_ARGS) $$(LAYOUT_THREADS)'; \
 	  sha256sum $$(filter-out layout-always,$$^); } | sha256sum > $$@.new
@@ -93,7 +93,9 @@ $(eval $(call layout_stage,9_eco,$(LAYOUT_DIR)/9_route.odb,flow/eco.tcl,\
   LAYOUT_PARASITICS=$(LAYOUT_DIR)/9_route.parasitics))
 $(eval $(call layout_extraction,9_eco,9_route))
 $(foreach mode,$(LAYOUT_MODES),$(eval $(call layout_timing,$(mode))))
-$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_eco.odb,flow/fill.tcl,flow/fill_rules.json))
+$(eval $(call layout_stage,10_fill,$(LAYOUT_DIR)/9_eco.odb,flow/fill.tcl,\
+  flow/fill_rules.json $(LAYOUT_DIR)/9_eco.parasitics $(foreach mode,$(LAYOUT_MODES),$(dir $(LAYOUT_SDC))$(mode).sdc),\
+  LAYOUT_PARASITICS=$(LAYOUT_DIR)/9_eco.parasitics))
 
 # Hand-off layout
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_fill.odb
@@ -152,6 +154,15 @@ layout-check-test: $(LAYOUT_DIR)/7_detail_place.odb
 	  test $$status -eq 1 && grep -q '^FAIL [0-9]* registers within' $(LAYOUT_DIR)/reports/spares_moved.log \
 	  || { echo "layout: the check passed a spare group moved away"; exit 1; }
 
+# Setup slack at slow by endpoint class, placed and routed, in func
+.PHONY: slack-classes-placed slack-classes-routed
+slack-classes-placed: $(LAYOUT_DIR)/reports/placed.done
+	@$(LAYOUT_PYTHON) scripts/slack_classes.py $(LAYOUT_DIR)/reports/placed_endpoints.txt \
+	  | tee $(LAYOUT_DIR)/reports/placed_classes.txt
+slack-classes-routed: $(LAYOUT_DIR)/reports/final_summary_func.txt
+	@$(LAYOUT_PYTHON) scripts/slack_classes.py $(LAYOUT_DIR)/reports/final_endpoints_func.txt \
+	  | tee $(LAYOUT_DIR)/reports/final_classes.txt
+
 # Spare cells of the routed layout, a hand-off file for metal-only ECOs
 $(LAYOUT_DIR)/spare_cells.csv: $(LAYOUT_DIR)/final.def scripts/spare_list.py
 	@$(LAYOUT_PYTHON) scripts/spare_list.py $< --out $@.new || { rm -f $@.new; exit 1; }
@@ -169,3 +180,39 @@ doc/spares.png: $(LAYOUT_DIR)/final.def scripts/spare_picture.py flow/settings.t
 	$(LAYOUT_KLAYOUT) -zz -r scripts/spare_picture.py -rd def_file=$< -rd settings=flow/settings.tcl \
 	  -rd picture=$@ -rd picture_width=900 > $(LAYOUT_DIR)/logs/picture_spares.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture_spares.log; exit 1; }
+
+# Upper bound of the fill's load
+# The final layout with its fill drawn as grounded wiring is extracted and
+# timed in both modes, against the same layout before fill.
+FILL_GROUND_DIR := $(LAYOUT_DIR)/fill-ground
+layout_mode_sdcs := $(foreach mode,$(LAYOUT_MODES),$(dir $(LAYOUT_SDC))$(mode).sdc)
+
+$(FILL_GROUND_DIR)/ground.parasitics: $(LAYOUT_DIR)/final.def scripts/fill_ground.tcl flow/extract.tcl
+	@mkdir -p $(FILL_GROUND_DIR)
+	@echo "layout: fill drawn as ground"
+	@$(layout_env) LAYOUT_REPORTS=$(FILL_GROUND_DIR) LAYOUT_IN=$< LAYOUT_OUT=$(FILL_GROUND_DIR)/ground.def \
+	  $(PNR) $(PNR_ARGS) scripts/fill_ground.tcl > $(FILL_GROUND_DIR)/ground.log 2>&1 \
+	  || { tail -n 20 $(FILL_GROUND_DIR)/ground.log; exit 1; }
+	@$(layout_env) LAYOUT_REPORTS=$(FILL_GROUND_DIR) LAYOUT_IN=$(FILL_GROUND_DIR)/ground.def LAYOUT_OUT=$@ \
+	  $(LAYOUT_EXTRACTOR) flow/extract.tcl > $(FILL_GROUND_DIR)/extract.log 2>&1 \
+	  || { tail -n 20 $(FILL_GROUND_DIR)/extract.log; rm -f $@; exit 1; }
+
+# $(1) label, $(2) parasitics listing, $(3) mode
+define fill_slack_rule
+$(FILL_GROUND_DIR)/slack-$(1)/fill_ports_$(3).txt: $(LAYOUT_DIR)/9_eco.odb $(2) scripts/fill_slack.tcl flow/timing.tcl \
+  $(layout_mode_sdcs)
+	@mkdir -p $(FILL_GROUND_DIR)/slack-$(1)
+	@echo "layout: slack, $(1), $(3)"
+	@$$(layout_env) LAYOUT_MODE=$(3) LAYOUT_IN=$(LAYOUT_DIR)/9_eco.odb LAYOUT_PARASITICS=$(2) \
+	  LAYOUT_REPORTS=$(FILL_GROUND_DIR)/slack-$(1) $$(PNR) $$(PNR_ARGS) scripts/fill_slack.tcl \
+	  > $(FILL_GROUND_DIR)/slack-$(1)/$(3).log 2>&1 \
+	  || { tail -n 20 $(FILL_GROUND_DIR)/slack-$(1)/$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(LAYOUT_MODES),\
+  $(eval $(call fill_slack_rule,nofill,$(LAYOUT_DIR)/9_eco.parasitics,$(mode)))\
+  $(eval $(call fill_slack_rule,ground,$(FILL_GROUND_DIR)/ground.parasitics,$(mode))))
+
+.PHONY: fill-ground
+fill-ground: $(foreach run,nofill ground,$(foreach mode,$(LAYOUT_MODES),$(FILL_GROUND_DIR)/slack-$(run)/fill_ports_$(mode).txt))
+	$(LAYOUT_PYTHON) scripts/fill_slack_table.py nofill=$(FILL_GROUND_DIR)/slack-nofill \
+	  ground=$(FILL_GROUND_DIR)/slack-ground | tee $(FILL_GROUND_DIR)/slack-table.txt

@@ -84,6 +84,8 @@ report_worst_slack -min >> [report_file placed_timing.txt]
 report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 >> [report_file placed_timing.txt]
 report_failing_paths -format tsv -max_count 200 -file [report_file placed_failing.tsv]
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4 \
+  > [report_file placed_endpoints.txt]
 
 # Congestion
 global_route -allow_congestion -congestion_report_file [report_file placed_congestion.rpt]

@@ -174,8 +174,19 @@ set eco_setup_margin 0.25
 set eco_hold_margin 0.05
 set eco_antenna_rounds 3
 
-# Timing of the final layout, in sign-off's modes
-set timing_modes {func constraints/func.sdc shift constraints/shift.sdc}
+# Timing of the final layout, in sign-off's modes at the flow's speed grade
+# Make joins each mode's constraints into the folder of LAYOUT_SDC.
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set sdc_folder [file dirname $::env(LAYOUT_SDC)]
+  set timing_modes [list func $sdc_folder/func.sdc shift $sdc_folder/shift.sdc]
+}
+
+# Metal fill
+# Fill keeps clock_fill_margin more from clock wires than from other metal.
+# The nets of every setup path under fill_slack_guard at slow, in either mode,
+# get the same spacing on their own layer and on the routing layers next to it.
+set clock_fill_margin 0.5
+set fill_slack_guard 0.66
 
 # Placement reports
 set report_bin 50.0

@@ -1,7 +1,8 @@
 // We store the residual and echo estimate of each branch for the 512 samples
 // that follow an arm pulse, one word per sample in slot 1, then stop and
-// report done. Host reads use any cycle without a capture write, and a read
-// that meets a capture write waits for the next cycle.
+// report done. A host read takes its data two cycles after the macro access.
+// While capture is armed or running, a host read keeps out of slots 0 and 1
+// and waits for slot 2, so no capture write falls inside its read.
 module ecr_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,12 +43,17 @@ module ecr_capture (
   end
 
   // Host read scheduling
+  // A read in slot 0 would have the capture write of slot 1 between its
+  // access and its data, so it is held back as well. The arm pulse counts as
+  // running, because it makes slot 1 of the same period a capture write.
   logic       read_waiting;
   logic [9:0] waiting_address;
+  logic       read_blocked;
   logic       read_issue;
   logic [9:0] issue_address;
 
-  assign read_issue = (read_request || read_waiting) && !capture_write;
+  assign read_blocked = (busy || arm) && ((slot == 4'd0) || (slot == 4'd1));
+  assign read_issue = (read_request || read_waiting) && !read_blocked;
   assign issue_address = read_request ? read_address : waiting_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,7 +61,7 @@ module ecr_capture (
       read_waiting <= 1'b0;
       waiting_address <= '0;
     end else begin
-      read_waiting <= read_request && capture_write;
+      read_waiting <= (read_request || read_waiting) && read_blocked;
       if (read_request) begin
         waiting_address <= read_address;
       end
@@ -88,8 +94,12 @@ module ecr_capture (
   );
 
   // Read data, registered at each macro
+  // The data is taken at the second edge after the access and is timed as a
+  // two-cycle path.
   logic        read_pending0;
   logic        read_pending1;
+  logic        read_due0;
+  logic        read_due1;
   logic        read_branch;
   logic [63:0] captured0;
   logic [63:0] captured1;
@@ -98,6 +108,8 @@ module ecr_capture (
     if (!rst_n) begin
       read_pending0 <= 1'b0;
       read_pending1 <= 1'b0;
+      read_due0 <= 1'b0;
+      read_due1 <= 1'b0;
       read_branch <= 1'b0;
       read_ack <= 1'b0;
       captured0 <= '0;
@@ -105,14 +117,16 @@ module ecr_capture (
     end else begin
       read_pending0 <= read_issue && !issue_address[9];
       read_pending1 <= read_issue && issue_address[9];
-      read_ack <= read_pending0 || read_pending1;
-      if (read_pending0 || read_pending1) begin
-        read_branch <= read_pending1;
+      read_due0 <= read_pending0;
+      read_due1 <= read_pending1;
+      read_ack <= read_due0 || read_due1;
+      if (read_due0 || read_due1) begin
+        read_branch <= read_due1;
       end
-      if (read_pending0) begin
+      if (read_due0) begin
         captured0 <= memory_data0;
       end
-      if (read_pending1) begin
+      if (read_due1) begin
         captured1 <= memory_data1;
       end
     end

@@ -29,11 +29,15 @@ module ecr_freq_loop (
 );
 
   // Slot decode
+  // The delay memories are read in slot 1 and the data is taken at the end
+  // of slot 3 with the write, because a 512-word read takes longer than one
+  // cycle. Slot 2 must stay free of any access, or the macro would launch new
+  // data inside that two-cycle path.
   logic read_slot;
   logic write_slot;
   logic history_full;
 
-  assign read_slot = (slot == 4'd2);
+  assign read_slot = (slot == 4'd1);
   assign write_slot = (slot == 4'd3);
   assign history_full = sample_index[9];
 
@@ -71,14 +75,17 @@ module ecr_freq_loop (
   // Delayed samples, registered at the macros. They are loaded only once
   // 512 samples have been written, so they stay at their reset value of zero
   // until then and no mask is needed after the macro.
+  logic        delayed_load;
   logic [31:0] delayed0;
   logic [31:0] delayed1;
+
+  assign delayed_load = write_slot && history_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delayed0 <= '0;
       delayed1 <= '0;
-    end else if (write_slot && history_full) begin
+    end else if (delayed_load) begin
       delayed0 <= memory_data0;
       delayed1 <= memory_data1;
     end

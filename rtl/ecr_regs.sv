@@ -110,8 +110,10 @@ module ecr_regs #(
   logic [31:0] capture_snapshot_high;
   logic        capture_pending;
   logic        capture_low_read;
+  logic        capture_answer;
 
   assign capture_low_read = read_strobe && register_address == CAP_LO_ADDRESS;
+  assign capture_answer = capture_pending && capture_read_ack;
 
   // Sticky status
   logic overrun_flag;
@@ -293,25 +295,32 @@ module ecr_regs #(
       end else if (capture_read_ack) begin
         capture_pending <= 1'b0;
       end
-      if (capture_pending && capture_read_ack) begin
+      if (capture_answer) begin
         capture_snapshot_high <= capture_read_data[63:32];
       end
     end
   end
 
   // Response
+  // The capture word goes to the bridge in the cycle of its ack, without a
+  // register here. That makes up for the cycle that the two-cycle memory read
+  // adds, so a CAP_LO read keeps the length that it had with one-cycle reads.
+  logic        register_ack;
+  logic [31:0] register_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack <= 1'b0;
-      read_data <= '0;
+      register_ack <= 1'b0;
+      register_data <= '0;
     end else begin
-      ack <= (request && !capture_low_read) || (capture_pending && capture_read_ack);
+      register_ack <= request && !capture_low_read;
       if (request) begin
-        read_data <= read_value;
-      end else if (capture_pending && capture_read_ack) begin
-        read_data <= capture_read_data[31:0];
+        register_data <= read_value;
       end
     end
   end
+
+  assign ack = register_ack || capture_answer;
+  assign read_data = capture_answer ? capture_read_data[31:0] : register_data;
 
 endmodule

@@ -1,6 +1,15 @@
 include = ["signoff/tarawera_ecr.limits.toml", "signoff/tarawera_ecr_common.toml"]
 design = "design.json"
 
+# The 125 MHz grade of the layout that the flow builds at 7.0 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_125.sdc", "constraints/func.sdc", "constraints/multicycle.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_125.sdc", "constraints/shift.sdc"]
+
 # Trial layouts are judged with -D synth=FOLDER -D layout=FOLDER.
 [vars]
 synth = "build/tarawera_ecr/synth"

@@ -1,5 +1,5 @@
-# Macros, modes, ports, exceptions, crossings and supply feed of the block,
-# shared by the release and its ECOs
+# Macros, ports, exceptions, crossings and supply feed of the block, shared
+# by both speed grades
 
 # Memories of the kit
 [[macro]]
@@ -10,15 +10,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Ports that the specification's table leaves out
 [[timing.port]]
