@@ -37,13 +37,15 @@ RESET_CORE = 1
 RESET_APB = 2
 RESET_BOTH = 3
 
-# 15.36 MSps on a 125 MHz clock
+# 15.36 MSps on a 125 MHz clock, and on the 7.0 ns clock of the faster grade
 CONVERTER_SPACING = 125.0 / 15.36
+CONVERTER_SPACING_143 = 1000.0 / 7.0 / 15.36
 
 
 class Case:
-    def __init__(self, name, lanes):
+    def __init__(self, name, lanes, folder=""):
         self.name = name
+        self.folder = folder
         self.model = EcrModel(lanes)
         self.stimulus = []
         self.transmit = []
@@ -132,6 +134,7 @@ class Case:
 
     def save(self, directory):
         self._op(OP_END)
+        directory = directory / self.folder
         directory.mkdir(parents=True, exist_ok=True)
         with open(directory / f"{self.name}.stim.hex", "w") as stream:
             for word in self.stimulus:
@@ -146,17 +149,18 @@ class Case:
             for word in fw_out:
                 stream.write(f"{word:08x}\n")
         sizes = sum((directory / f"{self.name}.{kind}.hex").stat().st_size for kind in ("stim", "tx", "fw"))
-        print(f"{self.name}: {self.samples} samples, {len(self.transmit)} tx, {len(fw_out)} fw_out, {sizes / 1e6:.2f} MB")
+        print(f"{pathlib.Path(self.folder, self.name)}: {self.samples} samples, {len(self.transmit)} tx, {len(fw_out)} fw_out, {sizes / 1e6:.2f} MB")
 
 
 class Converter:
-    """Beat spacing of the converter: 8 or 9 cycles, 8.14 on average."""
+    """Beat spacing of the converter: 8 or 9 cycles at 125 MHz, 8.14 on average."""
 
-    def __init__(self):
+    def __init__(self, spacing=CONVERTER_SPACING):
+        self.spacing = spacing
         self.phase = 0.0
 
     def __call__(self):
-        self.phase += CONVERTER_SPACING
+        self.phase += self.spacing
         spacing = int(self.phase)
         self.phase -= spacing
         return spacing
@@ -239,6 +243,53 @@ def case_workload(lanes):
     first = np.mean(link.residual_echo[:500])
     last = np.mean(link.residual_echo[-500:])
     print(f"workload: residual echo falls by {decibels(first / last):.1f} dB over the sustained section")
+    return case
+
+
+def case_converter_143(lanes):
+    # The bench prints its timing figures for the workload case alone, so this
+    # stream is a workload case in a folder of its own, which +cases selects.
+    case = Case("workload", lanes, folder="converter_143")
+    rng = np.random.default_rng(18)
+    spacing = Converter(CONVERTER_SPACING_143)
+
+    # Impulse timing at gaps of 9 and 10 cycles. The figure is the sum of the
+    # three gaps after the impulse less 5, so the impulse moves one sample
+    # later in each section to meet every part of the pattern. The echo of
+    # each impulse goes round the loop every four samples at half the size,
+    # and a section is long enough for it to die out before the next.
+    case.write(CTRL, ADAPT | FREEZE)
+    case.tap_write(case.tap_number(0, 0, 0), 1 << 22, 0)
+    windows = []
+    for section in range(10):
+        case.mark(MARK_IMPULSE)
+        start = 8 + section
+        gaps = [spacing() for _ in range(80)]
+        outputs = [case.sample(impulse(0, 1000) if index == start else 0, gap) for index, gap in enumerate(gaps)]
+        case.mark(MARK_END)
+        if any(outputs[:start] + outputs[start + 1:start + 4]) or not outputs[start + 4]:
+            raise AssertionError(f"converter_143: section {section} does not show one impulse and its cancellation")
+        windows.append(sum(gaps[start + 1:start + 4]))
+    if set(windows) != {27, 28}:
+        raise AssertionError(f"converter_143: impulse windows {windows}, expected both 27 and 28 cycles")
+    print(f"converter_143: reference to cancellation {max(windows) - 5} cycles expected, "
+          f"{windows.count(27)} of {len(windows)} impulses at {min(windows) - 5}")
+
+    # adaptation from zero taps at the same rate
+    case.tap_write(case.tap_number(0, 0, 0), 0, 0)
+    case.write(CTRL, ADAPT)
+    donor = Donor(rng, 200, 1500.0)
+    path = EchoPath(known_channel(2 * lanes))
+    assert path.loop_gain() < 0.5
+    link = Link(case, donor, path, 1.0, rng)
+    case.mark(MARK_SUSTAINED)
+    link.run(1500, spacing)
+    case.mark(MARK_END)
+    case.read(STATUS, mask=OVERRUN)
+
+    first = np.mean(link.residual_echo[:300])
+    last = np.mean(link.residual_echo[-300:])
+    print(f"converter_143: residual echo falls by {decibels(first / last):.1f} dB over the sustained section")
     return case
 
 
@@ -729,6 +780,7 @@ CASES = {
     "loop": case_loop,
     "taps": case_taps,
     "clip_count": case_clip_count,
+    "converter_143": case_converter_143,
 }
 
 

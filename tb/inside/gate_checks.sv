@@ -443,13 +443,26 @@ module gate_checks;
     end
   end
 
+  // clip_meet and hold_seen run a clip stream with the taps frozen at zero,
+  // so there the taps, the tap read registers and the sums never change and
+  // no tap gate opens. These runs are made only for the APB sweep at 7.0 ns.
+  localparam logic [GROUPS-1:0] FROZEN_GROUPS = GROUPS'((1 << GROUP_CARRY) | (1 << GROUP_SUM) | (1 << GROUP_READ)
+                                                        | (1 << GROUP_TAP));
+
+  function automatic logic frozen_run(input string test);
+    return test == "clip_meet" || test == "hold_seen";
+  endfunction
+
   // A check that saw no opening, or a shadow that never changed, has shown nothing.
   final begin
+    logic frozen;
+
+    frozen = frozen_run(bench.test_name);
     $display("load gate openings: carry %0d, regressor %0d, operand %0d, sum slices %0d, clones %0d, head %0d, tap reads %0d",
              openings[GROUP_CARRY], openings[GROUP_REGRESSOR], openings[GROUP_OPERAND], openings[GROUP_SUM],
              openings[GROUP_CLONE], openings[GROUP_HEAD], openings[GROUP_READ]);
     for (int group = 0; group < GROUP_TAP; group++) begin
-      if (openings[group] == 0) begin
+      if (openings[group] == 0 && !(frozen && group == GROUP_READ)) begin
         $display("BENCH FAIL inside: the %s gates never opened", GROUP_NAMES[group]);
       end
     end
@@ -459,7 +472,7 @@ module gate_checks;
     end
     $display("tap gate selects: %0d openings, %0d for host writes, %0d for updates, %0d writes in an update slot",
              tap_openings, tap_host_writes, tap_updates, host_meets_update);
-    if (tap_openings == 0) begin
+    if (tap_openings == 0 && !frozen) begin
       $display("BENCH FAIL inside: no tap gate was seen open");
     end
     $display("release 1.1 registers: %0d cycles compared, changes carry %0d, regressor %0d, operand %0d, sum slices %0d, clones %0d, head %0d, tap reads %0d, taps %0d",
@@ -467,7 +480,7 @@ module gate_checks;
              changes[GROUP_SUM], changes[GROUP_CLONE], changes[GROUP_HEAD], changes[GROUP_READ],
              changes[GROUP_TAP]);
     for (int group = 0; group < GROUPS; group++) begin
-      if (changes[group] == 0) begin
+      if (changes[group] == 0 && !(frozen && FROZEN_GROUPS[group])) begin
         $display("BENCH FAIL inside: the %s shadows never changed", GROUP_NAMES[group]);
       end
     end

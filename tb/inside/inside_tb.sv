@@ -26,14 +26,20 @@ module inside_tb;
   localparam int CHECK_SYNC_RESET = 3;
   localparam int CHECK_DECODE = 4;
   localparam int CHECK_PRIORITY = 5;
-  localparam int CHECKS = 6;
+  localparam int CHECK_AHEAD = 6;
+  localparam int CHECK_SWEEP = 7;
+  localparam int CHECKS = 8;
   localparam string CHECK_NAMES [CHECKS] = '{"lane gates", "broadcast register", "lane reset",
-                                             "synchroniser reset", "register decode", "tap write priority"};
+                                             "synchroniser reset", "register decode", "tap write priority",
+                                             "tap write ahead of update", "APB sweep reach"};
 
   tarawera_ecr_tb bench ();
 
   // load gates of release 2.0
   gate_checks gates ();
+
+  // two-cycle reads of the 512-word memories
+  multicycle_checks multicycle ();
 
   // Gate enables
   // Outside its periods a lane clock may run only for a host tap write,
@@ -95,6 +101,7 @@ module inside_tb;
   longint cycle;
   longint ready_cycle;
   longint last_accept;
+  real accept_ns;
   logic accepted_any;
   logic [WINDOW-1:0] open_due;
   logic broadcast_known;
@@ -116,6 +123,7 @@ module inside_tb;
     cycle = 0;
     ready_cycle = 0;
     last_accept = 0;
+    accept_ns = 0.0;
     accepted_any = 1'b0;
     open_due = '0;
     broadcast_known = 1'b0;
@@ -162,6 +170,7 @@ module inside_tb;
                  && (!accepted_any || cycle - last_accept >= SPACING)) begin
       accepted_any = 1'b1;
       last_accept = cycle;
+      accept_ns = $realtime;
       for (int i = OPEN_FIRST; i <= OPEN_LAST; i++) begin
         open_due[i] = 1'b1;
       end
@@ -240,6 +249,95 @@ module inside_tb;
         if (!sync_clear[s]) begin
           inside_fail(CHECK_SYNC_RESET, $sformatf("%s not at its reset value in reset at %0.1f ns",
                                                   SYNC_NAMES[s], $realtime));
+        end
+      end
+    end
+  end
+
+  // APB sweep reach
+  // The runs host_slots, clip_meet and hold_seen start one access of a kind at
+  // each of 16 apb_clk phases, counted modulo 16 cycles. These reach all 16
+  // half-slots of the sample period only when the apb_clk period is an odd
+  // number of clk half-periods: 5 at 8.0 ns with the bench's 20 ns, and 7 at
+  // 7.0 ns with 24.5 ns. At 7.0 ns and 20 ns the phase no longer fixes the
+  // half-slot. +apb_period_ns drives apb_clk from here, through a force over
+  // the bench's own clock.
+  localparam real APB_PHASE_NS = 6.7;
+  localparam int HALF_SLOTS = 2 * SPACING;
+  localparam int SWEEP_KINDS = 4;
+  localparam logic [11:0] SWEEP_ADDRESS [SWEEP_KINDS] = '{12'h03C, 12'h050, 12'h058, 12'h058};
+  localparam logic SWEEP_WRITE [SWEEP_KINDS] = '{1'b1, 1'b0, 1'b0, 1'b1};
+  localparam string SWEEP_NAMES [SWEEP_KINDS] = '{"TAP_CMD writes", "CAP_LO reads", "TX_CLIP reads",
+                                                  "TX_CLIP writes"};
+
+  real apb_period_ns;
+  logic sweep_apb_clk = 1'b0;
+
+  initial begin
+    if ($value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
+      force bench.apb_clk = sweep_apb_clk;
+      #(APB_PHASE_NS);
+      forever begin
+        sweep_apb_clk = 1'b1;
+        #(apb_period_ns / 2.0);
+        sweep_apb_clk = 1'b0;
+        #(apb_period_ns / 2.0);
+      end
+    end
+  end
+
+  // The kinds that each sweep run must complete
+  function automatic logic sweep_expected(input string test, input int kind);
+    case (test)
+      "host_slots": return kind == 0 || kind == 1;
+      "clip_meet": return kind == 2 || kind == 3;
+      "hold_seen": return kind == 2;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // The first 16 accesses of each kind made while the stream runs are the
+  // bench's sweep. Each is placed by the apb_clk edge that samples its setup
+  // phase, counted in clk half-periods from the edge that accepted the last
+  // sample. The stream of these runs has 8-cycle spacing, so a gap of 8
+  // cycles or more means that it has stopped.
+  logic [HALF_SLOTS-1:0] sweep_reached [SWEEP_KINDS];
+  int sweep_accesses [SWEEP_KINDS];
+  real apb_edge_ns = -1.0;
+  real apb_measured_ns = 0.0;
+
+  initial begin
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      sweep_reached[kind] = '0;
+      sweep_accesses[kind] = 0;
+    end
+  end
+
+  always @(posedge bench.apb_clk) begin
+    real since;
+    int half;
+    int reach;
+
+    if (apb_edge_ns >= 0.0) begin
+      apb_measured_ns = $realtime - apb_edge_ns;
+    end
+    apb_edge_ns = $realtime;
+
+    since = $realtime - accept_ns;
+    if (bench.apb_psel === 1'b1 && bench.apb_penable === 1'b0 && bench.rst_n === 1'b1 && accepted_any
+        && since < real'(SPACING) * bench.period_ns) begin
+      for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+        if (bench.apb_paddr === SWEEP_ADDRESS[kind] && bench.apb_pwrite === SWEEP_WRITE[kind]
+            && sweep_accesses[kind] < HALF_SLOTS) begin
+          half = $rtoi(since / (bench.period_ns / 2.0));
+          sweep_reached[kind][half] = 1'b1;
+          sweep_accesses[kind] = sweep_accesses[kind] + 1;
+          reach = $countones(sweep_reached[kind]);
+          if (sweep_accesses[kind] == HALF_SLOTS && reach != HALF_SLOTS) begin
+            inside_fail(CHECK_SWEEP, $sformatf("%s of the sweep reached %0d of the %0d half-slots of the sample period (%b), clk %0.2f ns, apb_clk %0.2f ns",
+                                               SWEEP_NAMES[kind], reach, HALF_SLOTS, sweep_reached[kind],
+                                               bench.period_ns, apb_measured_ns));
+          end
         end
       end
     end
@@ -475,6 +573,231 @@ module inside_tb;
     priority_done = 1'b1;
   end
 
+  // Tap write ahead of update
+  // A host write that lands at the edge ending the slot before its tap's
+  // update must be kept, and the update adds its term to the host's value:
+  // tap = clamp(written + term), with tap_sat set by that clamp. A lane that
+  // takes its tap operand one slot ahead without forwarding the write would add
+  // the term to the old value instead. The bench never writes a tap while the
+  // taps adapt, so a third lane on a clock of its own adapts in every slot.
+  // Every other period writes each tap one slot ahead of its update.
+  localparam int AHEAD_PASSES = 64;
+  localparam real AHEAD_HALF_NS = 1.0;
+
+  logic ahead_clk = 1'b0;
+  logic ahead_done = 1'b0;
+  logic ahead_rst_n = 1'b0;
+  logic ahead_active = 1'b0;
+  logic [2:0] ahead_phase = '0;
+  logic ahead_update_enable = 1'b0;
+  logic [3:0] ahead_error_sign = '0;
+  logic [3:0] ahead_step = '0;
+  logic [55:0] ahead_regressor = '0;
+  logic [55:0] ahead_broadcast = '0;
+  logic [103:0] ahead_carry = '0;
+  logic ahead_write = 1'b0;
+  logic [2:0] ahead_index = '0;
+  logic [47:0] ahead_wdata = '0;
+  logic [47:0] ahead_rdata;
+  logic ahead_sat;
+
+  ecr_lane ahead_lane (
+    .clk(ahead_clk),
+    .rst_n(ahead_rst_n),
+    .scan_en(1'b0),
+    .clock_enable(1'b1),
+    .active(ahead_active),
+    .phase(ahead_phase),
+    .broadcast(ahead_broadcast),
+    .error_sign(ahead_error_sign),
+    .update_enable(ahead_update_enable),
+    .step(ahead_step),
+    .regressor_in(ahead_regressor),
+    .regressor_out(),
+    .carry_in(ahead_carry),
+    .head_sum(),
+    .operand(),
+    .tap_write(ahead_write),
+    .tap_index(ahead_index),
+    .tap_wdata(ahead_wdata),
+    .tap_rdata(ahead_rdata),
+    .tap_sat(ahead_sat)
+  );
+
+  initial begin
+    while (!ahead_done) begin
+      #(AHEAD_HALF_NS) ahead_clk = ~ahead_clk;
+    end
+  end
+
+  logic [47:0] ahead_tap [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_ahead_tap
+    assign ahead_tap[k] = ahead_lane.g_tap[k].value;
+  end
+
+  // Expected taps
+  // The term is taken from the lane. A pending write is the host value
+  // written at the previous edge into the tap that updates at this one.
+  logic [47:0] ahead_expected [TAPS];
+  logic ahead_expected_sat;
+  logic ahead_armed;
+  logic ahead_valid;
+  logic ahead_pending;
+  logic [2:0] ahead_pending_index;
+  logic [47:0] ahead_pending_value;
+  logic [47:0] ahead_target;
+  logic [2:0] ahead_target_index;
+  logic ahead_target_valid;
+
+  longint ahead_updates [TAPS];
+  longint ahead_clamped_updates [TAPS];
+  longint ahead_compared = 0;
+  int ahead_passes_done = 0;
+
+  initial begin
+    for (int k = 0; k < TAPS; k++) begin
+      ahead_updates[k] = 0;
+      ahead_clamped_updates[k] = 0;
+    end
+  end
+
+  always @(posedge ahead_clk or negedge ahead_rst_n) begin
+    logic fire;
+    logic clamped_i;
+    logic clamped_q;
+    logic target_clamped_i;
+    logic target_clamped_q;
+    logic [47:0] updated;
+
+    if (!ahead_rst_n) begin
+      for (int k = 0; k < TAPS; k++) begin
+        ahead_expected[k] <= '0;
+      end
+      ahead_expected_sat <= 1'b0;
+      ahead_armed <= 1'b0;
+      ahead_valid <= 1'b0;
+      ahead_pending <= 1'b0;
+      ahead_target_valid <= 1'b0;
+    end else begin
+      fire = ahead_active && ahead_valid;
+      if (ahead_write && fire && ahead_index == ahead_phase) begin
+        inside_fail(CHECK_AHEAD, $sformatf("ahead lane: write to tap %0d in the slot of its update at %0.1f ns",
+                                           ahead_index, $realtime));
+      end
+      updated[23:0] = clamp_half(ahead_expected[ahead_phase][23:0], ahead_lane.term_re, clamped_i);
+      updated[47:24] = clamp_half(ahead_expected[ahead_phase][47:24], ahead_lane.term_im, clamped_q);
+      if (fire) begin
+        ahead_expected[ahead_phase] <= updated;
+      end
+      if (ahead_write) begin
+        ahead_expected[ahead_index] <= ahead_wdata;
+      end
+      ahead_expected_sat <= fire && (clamped_i || clamped_q);
+
+      // the written value plus this update's term, the case under test
+      ahead_target_valid <= 1'b0;
+      if (fire && ahead_pending && ahead_pending_index == ahead_phase) begin
+        ahead_target[23:0] <= clamp_half(ahead_pending_value[23:0], ahead_lane.term_re, target_clamped_i);
+        ahead_target[47:24] <= clamp_half(ahead_pending_value[47:24], ahead_lane.term_im, target_clamped_q);
+        ahead_target_index <= ahead_phase;
+        ahead_target_valid <= 1'b1;
+        ahead_updates[ahead_phase] = ahead_updates[ahead_phase] + 1;
+        if (target_clamped_i || target_clamped_q) begin
+          ahead_clamped_updates[ahead_phase] = ahead_clamped_updates[ahead_phase] + 1;
+        end
+      end
+      ahead_pending <= ahead_write && ahead_active && ahead_index == ahead_phase + 3'd1;
+      ahead_pending_index <= ahead_index;
+      ahead_pending_value <= ahead_wdata;
+
+      // update schedule of the lane
+      if (ahead_active) begin
+        if (ahead_phase == 3'd6) begin
+          ahead_armed <= ahead_update_enable;
+        end
+        ahead_valid <= ahead_armed;
+      end
+    end
+  end
+
+  task automatic ahead_compare();
+    if (ahead_target_valid && ahead_tap[ahead_target_index] !== ahead_target) begin
+      inside_fail(CHECK_AHEAD, $sformatf("tap %0d written one slot before its update holds %012h at %0.1f ns, expected the written value plus the term, %012h",
+                                         ahead_target_index, ahead_tap[ahead_target_index], $realtime,
+                                         ahead_target));
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      if (ahead_tap[k] !== ahead_expected[k]) begin
+        inside_fail(CHECK_AHEAD, $sformatf("ahead lane tap %0d is %012h at %0.1f ns, expected %012h",
+                                           k, ahead_tap[k], $realtime, ahead_expected[k]));
+      end
+    end
+    if (ahead_rdata !== ahead_expected[ahead_index]) begin
+      inside_fail(CHECK_AHEAD, $sformatf("ahead lane tap_rdata of tap %0d is %012h at %0.1f ns",
+                                         ahead_index, ahead_rdata, $realtime));
+    end
+    if (ahead_sat !== ahead_expected_sat) begin
+      inside_fail(CHECK_AHEAD, $sformatf("ahead lane tap_sat is %b at %0.1f ns, expected %b",
+                                         ahead_sat, $realtime, ahead_expected_sat));
+    end
+    ahead_compared = ahead_compared + 1;
+  endtask
+
+  // One cycle of slot s, with a host write to tap index or none
+  task automatic ahead_cycle(input int s, input logic write, input logic [2:0] index, input longint seed);
+    logic [63:0] word;
+    logic [63:0] regressor;
+
+    @(negedge ahead_clk);
+    ahead_compare();
+    word = bench.mix(64'(seed));
+    regressor = bench.mix(word);
+    ahead_phase = 3'(s);
+    ahead_step = word[6] ? {2'b00, word[1:0]} : word[3:0];
+    ahead_error_sign = word[11:8];
+    ahead_regressor = regressor[55:0];
+    ahead_broadcast = word[55:0] ^ 56'hA5A5_A5A5_A5A5_A5;
+    ahead_carry = {word[51:0], word[63:12]};
+    ahead_write = write;
+    ahead_index = index;
+    ahead_wdata = {priority_half(word[63:32]), priority_half(word[31:0])};
+  endtask
+
+  initial begin
+    longint seed;
+
+    seed = 64'hA4EAD_0000;
+    repeat (2) @(negedge ahead_clk);
+    ahead_rst_n = 1'b1;
+    ahead_active = 1'b1;
+    ahead_update_enable = 1'b1;
+
+    // the updater fires from slot 0 of the second period on
+    for (int s = 0; s < TAPS; s++) begin
+      ahead_cycle(s, 1'b0, 3'(s), seed);
+      seed = seed + 1;
+    end
+
+    // In the first period of a pass slot s writes tap s+1, and the last slot
+    // writes tap 0 ahead of slot 0 of the second, which writes nothing.
+    for (int pass = 0; pass < AHEAD_PASSES; pass++) begin
+      for (int s = 0; s < TAPS; s++) begin
+        ahead_cycle(s, 1'b1, 3'(s + 1), seed);
+        seed = seed + 1;
+      end
+      for (int s = 0; s < TAPS; s++) begin
+        ahead_cycle(s, 1'b0, 3'(s), seed);
+        seed = seed + 1;
+      end
+      ahead_passes_done = ahead_passes_done + 1;
+    end
+
+    @(negedge ahead_clk);
+    ahead_compare();
+    ahead_done = 1'b1;
+  end
+
   // Register decode
   // The bench reads FREQ and INTEG at a non-zero value once each, so a decode
   // fault in a single bit of one field passes it wherever that bit is 0. A second
@@ -498,7 +821,7 @@ module inside_tb;
   localparam logic [11:0] CAP_LO_ADDRESS = 12'h050;
   localparam logic [11:0] CAP_HI_ADDRESS = 12'h054;
   localparam logic [11:0] TX_CLIP_ADDRESS = 12'h058;
-  // ECO 2 raises the revision byte of ID to 0x02 (release 2.1 reads 0x45435201)
+  // ID names the function revision 0x02 (releases up to 2.1 read 0x45435201)
   localparam logic [31:0] BLOCK_ID = 32'h4543_5202;
   localparam logic [9:0] SYMLEN_MINIMUM = 10'd64;
 
@@ -778,6 +1101,26 @@ module inside_tb;
              DECODE_PATTERNS);
     if (decode_patterns_done < DECODE_PATTERNS) begin
       $display("BENCH FAIL inside: the register decode check did not finish");
+    end
+    $display("tap write ahead of update: %0d writes one slot before their update, %0d of them under a clamping update, %0d cycles compared in %0d of %0d passes",
+             ahead_updates.sum(), ahead_clamped_updates.sum(), ahead_compared, ahead_passes_done, AHEAD_PASSES);
+    if (ahead_passes_done < AHEAD_PASSES) begin
+      $display("BENCH FAIL inside: the tap write ahead of update check did not finish");
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      if (ahead_clamped_updates[k] == 0 || ahead_clamped_updates[k] == ahead_updates[k]) begin
+        $display("BENCH FAIL inside: tap %0d was not written one slot before an update that clamps and one that does not",
+                 k);
+      end
+    end
+    $display("APB sweep reach: clk %0.2f ns, apb_clk %0.2f ns", bench.period_ns, apb_measured_ns);
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      $display("APB sweep reach: %s %0d of %0d half-slots (%b) in %0d accesses", SWEEP_NAMES[kind],
+               $countones(sweep_reached[kind]), HALF_SLOTS, sweep_reached[kind], sweep_accesses[kind]);
+      if (sweep_expected(bench.test_name, kind) && sweep_accesses[kind] < HALF_SLOTS) begin
+        $display("BENCH FAIL inside: the sweep of %s made %0d accesses while the stream ran, not %0d",
+                 SWEEP_NAMES[kind], sweep_accesses[kind], HALF_SLOTS);
+      end
     end
     for (int check = 0; check < CHECKS; check++) begin
       $display("inside check %s: %0d failures, the last at %0.1f ns", CHECK_NAMES[check],

@@ -202,6 +202,59 @@ GATE_MUTANTS = {
             ("rtl/ecr_canceller.sv", r"\bdrain <= 2'd3;", r"drain <= 2'd2;"),
         ],
     },
+    # Two-cycle reads of the 512-word memories. Each breaks the schedule that
+    # their multicycle paths rest on, while the zero-delay simulation still
+    # reads the right words.
+    "mcp_cor_read_slot2": {
+        "change": "correlator memories read in slot 2, one cycle before the write that takes the data",
+        "edits": [
+            ("rtl/ecr_freq_loop.sv",
+             r"assign read_slot = \(slot == 4'd1\);",
+             r"assign read_slot = (slot == 4'd2);"),
+        ],
+    },
+    "mcp_cap_read_before_write": {
+        "change": "host capture reads allowed in slot 0, the slot before a capture write",
+        "edits": [
+            ("rtl/ecr_capture.sv",
+             r"assign read_blocked = \(busy \|\| arm\) && \(\(slot == 4'd0\) \|\| \(slot == 4'd1\)\);",
+             r"assign read_blocked = (busy || arm) && (slot == 4'd1);"),
+        ],
+    },
+    "mcp_cap_take_early": {
+        "change": "captured0 takes the read data one cycle after the access",
+        "edits": [
+            ("rtl/ecr_capture.sv",
+             r"if \(read_due0\) begin(\s*captured0 <= memory_data0;)",
+             r"if (read_pending0) begin\1"),
+        ],
+    },
+    # The tap operand selected one slot ahead, as the 7.0 ns grade may take it
+    # for the product path, here feeds the updater without forwarding a host
+    # write made in that slot. The bench never writes a tap while the taps
+    # adapt, so only the lanes on their own clocks in the inside checks see it.
+    "tap_ahead_no_forward": {
+        "change": "the updater adds its term to a copy of the tap taken one slot ahead, "
+                  "which misses a host write in that slot",
+        "edits": [
+            ("rtl/ecr_lane.sv",
+             r"(  assign next_tap = phase \+ 3'd1;\n)",
+             r"\1\n  logic [47:0] selected_ahead;\n\n"
+             r"  always_ff @(posedge lane_clk or negedge rst_n) begin\n"
+             r"    if (!rst_n) begin\n"
+             r"      selected_ahead <= '0;\n"
+             r"    end else if (active) begin\n"
+             r"      selected_ahead <= tap[next_tap];\n"
+             r"    end\n"
+             r"  end\n"),
+            ("rtl/ecr_lane.sv",
+             r"sum_i = 27'\(\$signed\(selected\[23:0\]\)\)",
+             r"sum_i = 27'($signed(selected_ahead[23:0]))"),
+            ("rtl/ecr_lane.sv",
+             r"sum_q = 27'\(\$signed\(selected\[47:24\]\)\)",
+             r"sum_q = 27'($signed(selected_ahead[47:24]))"),
+        ],
+    },
 }
 
 # The sign-off list does not name the pair of the drain mutants 30, 92, 94 and
