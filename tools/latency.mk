@@ -1,4 +1,4 @@
-# Latency of the RTL and of both netlists, from Poppy runs of the workload
+# Latency of the RTL and of both netlists, from Poppy runs of the workload and the converter stream
 
 LATENCY_DIR ?= build/latency
 LATENCY_SYNTH ?= $(SYNTH_DIR)
@@ -6,6 +6,14 @@ LATENCY_LAYOUT ?= $(LAYOUT_DIR)
 LATENCY_RUN ?= workload
 LATENCY_THREADS ?= 2
 LATENCY_DESIGNS := rtl synth routed
+
+# The converter's 15.36 MSps on the 7.0 ns clock comes in gaps of 9 and 10
+# cycles, which the workload never uses. The bench prints its timing figures
+# for the workload case alone, so this stream is a workload case in a folder
+# of its own.
+LATENCY_STREAM := converter_143
+LATENCY_STREAM_CASES ?= $(or $(SIM_CASES),tests/cases)/$(LATENCY_STREAM)
+LATENCY_STREAM_PERIOD := 7
 
 latency_netlist.synth := $(LATENCY_SYNTH)/$(TOP).v
 latency_netlist.routed := $(LATENCY_DIR)/routed/$(TOP).v
@@ -24,7 +32,9 @@ LATENCY_FLAGS := --timescale 1ns/1ps -nospecify --cache $(LATENCY_DIR)/cache \
 latency: $(addprefix latency-,$(LATENCY_DESIGNS))
 	python3 tests/latency/latency_table.py \
 		$(foreach design,$(LATENCY_DESIGNS),$(design)=$(LATENCY_DIR)/$(design)/$(LATENCY_RUN).log) \
-		> $(LATENCY_DIR)/latency.txt.new
+		$(foreach design,$(LATENCY_DESIGNS),--stream $(design)=$(LATENCY_DIR)/$(design)/$(LATENCY_STREAM).log) \
+		> $(LATENCY_DIR)/latency.txt.new \
+		|| { cat $(LATENCY_DIR)/latency.txt.new; rm -f $(LATENCY_DIR)/latency.txt.new; exit 1; }
 	mv $(LATENCY_DIR)/latency.txt.new $(LATENCY_DIR)/latency.txt
 	@cat $(LATENCY_DIR)/latency.txt
 
@@ -55,3 +65,11 @@ $(addprefix latency-,$(LATENCY_DESIGNS)): latency-%:
 		+test=$(LATENCY_RUN) +period_ns=8 $(sim_cases) > $(LATENCY_DIR)/$*/$(LATENCY_RUN).log 2>&1 || true
 	@grep -h '^FIGURE latency\|^FIGURE ref\|^latency at\|^impulse section' $(LATENCY_DIR)/$*/$(LATENCY_RUN).log
 	@$(call sim_verdict,$(LATENCY_DIR)/$*/$(LATENCY_RUN).log)
+	@test -f $(LATENCY_STREAM_CASES)/workload.stim.hex \
+	  || { echo "latency: no stream case $(LATENCY_STREAM_CASES)/workload.stim.hex"; exit 1; }
+	poppy sim -f $(LATENCY_DIR)/$*/files.f --top $(SIM_TOP) --seed 1 $(LATENCY_FLAGS) \
+		+test=workload +period_ns=$(LATENCY_STREAM_PERIOD) +cases=$(LATENCY_STREAM_CASES) \
+		> $(LATENCY_DIR)/$*/$(LATENCY_STREAM).log 2>&1 || true
+	@grep -h '^FIGURE latency\|^FIGURE ref\|^FIGURE cycles\|^latency at\|^impulse section' \
+		$(LATENCY_DIR)/$*/$(LATENCY_STREAM).log
+	@$(call sim_verdict,$(LATENCY_DIR)/$*/$(LATENCY_STREAM).log)

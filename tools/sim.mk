@@ -4,7 +4,7 @@ SIM_DIR := build/sim
 SIM_TOP := tarawera_ecr_tb
 SIM_BENCH := $(wildcard tb/*.sv)
 SIM_RUNS := workload impulse_lags converge delay255 loop taps resets host_slots clip_count clip_meet \
-	clip_stop
+	clip_stop hold_seen
 SIM_SEEDS := 1 2 3
 
 # clock-gate cell model, read from the PDK at run time
@@ -62,24 +62,54 @@ sim-xcheck: $(SIM_DIR)/files.f
 
 # Checks inside the design: the slot schedule of the lane clock gates, the load
 # gates and the broadcast register, the gated registers against release 1.1,
-# and the reset values of registers that no port shows.
+# the reset values of registers that no port shows, and the half-slots that
+# the APB phase sweeps reach.
 # The bench reaches inside the design, so it runs here and not in sign-off.
 INSIDE_DIR := $(SIM_DIR)/inside
-INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv tb/inside/gate_checks.sv
+INSIDE_BENCH := $(SIM_BENCH) tb/inside/inside_tb.sv tb/inside/gate_checks.sv tb/inside/multicycle_checks.sv
 INSIDE_RUNS := workload impulse_lags taps resets host_slots
 INSIDE_MUTANTS := 1 5 25 30 92 94 102 109 eco1-31 gate_carry_slot2 gate_operand_no_reset gate_head_slot5 \
 	gate_sum_branch gate_clone_slot2 gate_read_inverted gate_read_low_half gate_tap_slot_only \
-	gate_lane_drain2 gate_tap_priority
+	gate_lane_drain2 gate_tap_priority tap_ahead_no_forward mcp_cor_read_slot2 mcp_cap_read_before_write \
+	mcp_cap_take_early
 INSIDE_MUTANT_RUN := resets
 
 # The resets run never changes only the Q half of a selected tap. In the taps
 # run the I half saturates while Q still adapts.
 INSIDE_MUTANT_RUN_gate_read_low_half := taps
 
+# The two-cycle reads: the correlator reads in every run, and host capture
+# reads meet a running capture only in host_slots.
+INSIDE_MUTANT_RUN_mcp_cor_read_slot2 := workload
+INSIDE_MUTANT_RUN_mcp_cap_read_before_write := host_slots
+INSIDE_MUTANT_RUN_mcp_cap_take_early := host_slots
+
+# The APB phase sweeps at the 7.0 ns grade. The bench's apb_clk of 20 ns
+# leaves half-slots of the sample period unreached there, so these runs drive
+# apb_clk at 24.5 ns from inside_tb (+apb_period_ns), and the same runs at
+# 20 ns must fail the reach check.
+SWEEP_RUNS := host_slots clip_meet hold_seen
+SWEEP_FLAGS := +period_ns=7 +apb_period_ns=24.5
+SWEEP_SLOW_FLAGS := +period_ns=7
+
+# At 7.0 ns the CTRL write near the end of host_slots lands at sample 1261,
+# after the update point at sample 1100, so LOOP_SRC takes effect only at the
+# next one, after the bench has read FREQ and INTEG. At 8.0 ns it lands at
+# sample 1087, just ahead of that update point. Exactly these two failures are
+# allowed there, and the run at 8.0 ns checks both reads.
+SWEEP_ALLOWED_host_slots := FREQ from fw_in: |INTEG from fw_in: |2 failures$$
+
+# passes when the run reached its verdict and printed no other BENCH FAIL line
+sweep_verdict = grep -q '^BENCH PASS$$\|^BENCH FAIL $(2): [0-9]* failures$$' $(1) \
+	&& ! grep 'BENCH FAIL' $(1) $(if $(SWEEP_ALLOWED_$(2)),| grep -Ev '^BENCH FAIL $(2): ($(SWEEP_ALLOWED_$(2)))') \
+	|| { tail -n 20 $(1); echo "$(1): failed"; exit 1; }
+
 .PHONY: sim-inside sim-inside-mutants $(addprefix sim-inside-,$(INSIDE_RUNS))
 .PHONY: $(INSIDE_DIR)/files.f $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
+.PHONY: sim-inside-sweep7 $(addprefix sim-inside-sweep7-,$(SWEEP_RUNS))
+.PHONY: sim-inside-sweep7-apb20 $(addprefix sim-inside-sweep7-apb20-,$(SWEEP_RUNS))
 
-sim-inside: $(addprefix sim-inside-,$(INSIDE_RUNS))
+sim-inside: $(addprefix sim-inside-,$(INSIDE_RUNS)) sim-inside-sweep7
 
 $(INSIDE_DIR)/files.f:
 	mkdir -p $(@D)
@@ -90,14 +120,31 @@ $(INSIDE_DIR)/files.f:
 $(addprefix sim-inside-,$(INSIDE_RUNS)): sim-inside-%: $(INSIDE_DIR)/files.f
 	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* +period_ns=8 $(sim_cases) \
 		> $(INSIDE_DIR)/$*.log 2>&1 || true
-	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority\|^register decode' \
+	@grep -h '^lane 0 gate\|^broadcast register\|^reset values\|^load gate\|^tap gate selects\|^release 1.1 registers\|^tap write priority\|^register decode\|^tap write ahead\|^APB sweep\|^two-cycle' \
 		$(INSIDE_DIR)/$*.log
 	@$(call sim_verdict,$(INSIDE_DIR)/$*.log)
+
+sim-inside-sweep7: $(addprefix sim-inside-sweep7-,$(SWEEP_RUNS))
+
+$(addprefix sim-inside-sweep7-,$(SWEEP_RUNS)): sim-inside-sweep7-%: $(INSIDE_DIR)/files.f
+	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* $(SWEEP_FLAGS) $(sim_cases) \
+		> $(INSIDE_DIR)/sweep7_$*.log 2>&1 || true
+	@grep -h '^APB sweep\|^BENCH' $(INSIDE_DIR)/sweep7_$*.log
+	@$(call sweep_verdict,$(INSIDE_DIR)/sweep7_$*.log,$*)
+
+# passes when the reach check failed
+sim-inside-sweep7-apb20: $(addprefix sim-inside-sweep7-apb20-,$(SWEEP_RUNS))
+
+$(addprefix sim-inside-sweep7-apb20-,$(SWEEP_RUNS)): sim-inside-sweep7-apb20-%: $(INSIDE_DIR)/files.f
+	poppy sim -f $< --top inside_tb --seed 1 $(POPPY_FLAGS) +test=$* $(SWEEP_SLOW_FLAGS) $(sim_cases) \
+		> $(INSIDE_DIR)/sweep7_apb20_$*.log 2>&1 || true
+	@grep '^BENCH FAIL $*: .* of the sweep reached [0-9]* of the 16 half-slots' $(INSIDE_DIR)/sweep7_apb20_$*.log \
+		|| { tail -n 20 $(INSIDE_DIR)/sweep7_apb20_$*.log; echo "sweep of $* at apb_clk 20 ns: reach check passed"; exit 1; }
 
 # Each sign-off survivor that these checks answer must fail them, and so must
 # each mutant of the load gates. Its RTL copy is written from the current RTL
 # into the build folder.
-sim-inside-mutants: $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS))
+sim-inside-mutants: $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)) sim-inside-sweep7-apb20
 
 $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)): sim-inside-mutant-%:
 	python3 tests/mutants/mutate.py $* --out $(INSIDE_DIR)/mutant_$* $(RTL_FILES)
