@@ -86,9 +86,12 @@ include flow/handoff.mk
 # takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(CONFIG) -j $(THREADS) -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR)
+# The same layout at the 7.0 ns grade
+CONFIG_143 := signoff/$(TOP)_143.toml
+SIGNOFF_143 = signoff run $(CONFIG_143) -j $(THREADS) -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR)
 
 
-.PHONY: all synth lint model-test bench mutants early equivalence layout-signoff ci signoff clean
+.PHONY: all synth lint model-test bench bench-143 mutants early equivalence layout-signoff layout-signoff-143 ci signoff clean
 
 all: synth
 
@@ -117,6 +120,9 @@ model-test:
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-bench
 
+bench-143:
+	$(SIGNOFF_143) --only lock,design,bench --out build/signoff-bench-143
+
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
@@ -129,16 +135,20 @@ equivalence: layout-final
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) \
 	  $(EQUIVALENCE) $(EQUIVALENCE_DIR) $(ROUTED_DEF) $(SYNTH_DIR)/stages $(RTL_FILES)
 
-# Macros, supplies, routing and slack of the routed layout
+# Macros, supplies, routing and slack of the routed layout, and its slack at
+# the 7.0 ns grade
 layout-signoff: layout-final
 	$(SIGNOFF) --only lock,macros,grid,routing,slack --out build/signoff-layout
+
+layout-signoff-143: layout-final
+	$(SIGNOFF_143) --only lock,slack --out build/signoff-layout-143
 
 # CI: every step runs, and the summary line counts them. The mutants need
 # only the RTL and the testbench, so they run beside the flow. A step whose
 # miss tb/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench sim-inside sim-inside-mutants synth layout-place layout-check \
-  early layout-final equivalence layout-signoff
+CI_STEPS ?= lint model-test bench bench-143 sim-inside sim-inside-mutants synth layout-place layout-check \
+  early layout-final equivalence layout-signoff layout-signoff-143
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
 
@@ -165,9 +175,23 @@ ci:
 	test $$failed -eq 0
 
 # The whole sign-off and the project's own checks, outside CI
-SIGNOFF_SCRIPTS ?= layout-check layout-check-test layout-spare-list sim-xcheck sim-inside scan-check latency
+# Both grades are signed off, one after the other, and each gives its verdict
+# even where the other fails.
+SIGNOFF_SCRIPTS ?= layout-check layout-check-test layout-spare-list sim-xcheck sim-inside scan-check latency \
+  equivalence
+
+.PHONY: signoff-125 signoff-143
 
 signoff: synth layout-final $(SIGNOFF_SCRIPTS)
+	@status=0; \
+	$(SIGNOFF_143) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff-143: synth layout-final
+	$(SIGNOFF_143) $(SIGNOFF_FLAGS)
+
+signoff-125: synth layout-final
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 clean:
