@@ -9,7 +9,9 @@ Rows R1 to R11 come from the first review of the plan, S1 to S3 from a second
 reading of the plan. Rows P1 to P3 come from the project's own work. Rows G1
 to G20 come from a review of the release 2.0 plan for clock gating, made
 against the specification and that plan alone. Rows E1 to E5 come from a
-review of the plan of ECO 2, the metal-only change of release 2.2.
+review of the plan of ECO 2, the metal-only change of release 2.2. The review
+of the 7.0 ns speed grade of release 3.0 has a table of its own at the end,
+whose rows S1 to S5 are not those of the second reading above.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +447,101 @@ review of the plan of ECO 2, the metal-only change of release 2.2.
      - The DEF is compared by checksum and the GDS layer by layer.
      - ``make mask-check`` with ``--identical`` on the rebuilt start against
        the release build, and ``make mask-check-test``.
+
+Review of the speed-grade plan (release 3.0)
+============================================
+
+The plan of the 7.0 ns grade was read against the released RTL, the locked
+bench and the endpoint slacks of route-10, looking for faults in normal
+operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ``host_slots``, ``clip_meet`` and ``hold_seen`` runs start
+       transfers at 16 consecutive ``apb_clk`` edges. These fall in all 16
+       half-slots of the sample period only because 16 APB cycles of 20 ns
+       span exactly five periods of eight 8.0 ns cycles. At 7.0 ns the phases
+       repeat after 14 edges, so two half-slots are missed and two are hit
+       twice. ``clip_meet`` expects one matching access delay and one meeting
+       clear in each half of the ``clk`` period and can fail for that alone,
+       and ``host_slots`` loses coverage of its tap writes and capture reads
+       (measured later at 7.0 ns: 2 and 14 of 16 half-slots).
+     - high
+     - In the 7.0 ns configuration (``tarawera_ecr_143``) the three runs carry
+       ``+period_ns=8.0`` ahead of the period that sign-off adds, and the
+       first match binds. Every other run, the workload among them, runs at
+       7.0 ns. The checks inside the design add the sweep at 7.0 ns with a
+       24.5 ns APB period, at which 16 edges span seven sample periods.
+     - Sign-off's bench check of ``tarawera_ecr_143`` passed 16 of 16 items
+       with the three runs at 8.0 ns. ``make sim-inside-sweep7`` reached all
+       16 half-slots in each sweep at 7.0 ns with a 24.5 ns ``apb_clk``, and
+       its twin ``make sim-inside-sweep7-apb20`` with the bench's 20 ns
+       fails the reach check as it must (14 or 2 of 16). The two ``fw_in``
+       reads of ``host_slots`` are checked at 8.0 ns only (verification,
+       "Checks of the 7.0 ns grade").
+   * - S2
+     - A two-cycle read of a 512-word SRAM whose data is taken two cycles
+       later collides with the macro's next access. The correlator writes the
+       same macro one slot after its read, and a host read of a capture
+       memory can come one slot before a capture write. The macro's
+       clock-to-``A_DOUT`` arc is unconditional, so the second access
+       launches new data that the multicycle exception hides.
+     - high
+     - The data is taken no later than the edge of the macro's next access.
+       The correlator reads in slot 1 and takes the data with its write at
+       the slot 3 edge. Host reads of a capture memory keep out of the slots
+       just before a capture write. Each multicycle path has its reason in the
+       constraints.
+     - The checks "two-cycle read schedule" and "two-cycle read data" in
+       ``make sim-inside``, passed in all five runs. Mutants
+       ``mcp_cor_read_slot2`` (slot 2 read), ``mcp_cap_read_before_write``
+       (host read in slot 0) and ``mcp_cap_take_early`` (data taken one edge
+       after the read) are each caught, and no port shows them.
+   * - S3
+     - Rounding each tap to 14 bits at its update needs a second register per
+       tap, about 1,800 scan flops or 114,000 um2. The frozen outline leaves
+       about 74,000 um2 below 63% starting utilisation (60.9% now), and the
+       rounding would sit behind the update adder, in the class with the most
+       endpoints under 1.1 ns of slack.
+     - high
+     - No rounded copy is stored. The narrowing stays in the product path,
+       behind a tap operand selected one slot ahead (about 384 flops).
+     - Starting utilisation in the floorplan check (``make layout-check``)
+       at 63% or less, and placed setup slack of the tap update class at
+       7.0 ns. Open.
+   * - S4
+     - A tap register selected one slot ahead that also feeds the updater
+       loses a host write made one slot before that tap's update. The update
+       writes the old value plus its term over the host's value, where the
+       update must apply on top of the written value (specification, "Tap
+       update"). The bench never makes that case, and the check "tap write
+       priority" inside the design aims at writes in the slot of the update.
+     - medium
+     - The early select feeds the product path only, and the updater keeps
+       reading the tap itself. Otherwise a host write to the selected tap is
+       forwarded.
+     - The check "tap write ahead of update" in ``make sim-inside``: a third
+       lane adapting in every slot, each tap written one slot before its
+       update over 64 passes. Mutant ``tap_ahead_no_forward``, whose updater
+       reads an early select without the write, fails it 8,997 times, and the
+       check "tap write priority" 132 times.
+   * - S5
+     - At 142.9 MHz the converter's 15.36 MSps arrives every 9.3 cycles, in
+       gaps of 9 and 10, which no bench stream uses. The reference to
+       cancellation figure rises with the gap, to 22 at a steady 9, 23 at the
+       converter's rate and 25 at a steady 10.
+     - medium
+     - The latency table adds a 15.36 MSps stream on the 7.0 ns clock and
+       holds the figure there to the limit of 24.
+     - ``make latency`` with the 15.36 MSps stream at 7.0 ns (case
+       ``converter_143``). The RTL gives 23 cycles, as expected. The table
+       fails above 24, as seen on a steady 10-cycle stream (25). The
+       netlists of the 7.0 ns layout are open.

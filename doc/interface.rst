@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 125 MHz
+     - core clock, 142.9 MHz (7.0 ns) or 125 MHz (8.0 ns)
    * - ``rst_n``
      - in
      - 1
@@ -205,8 +205,10 @@ gives one accepted beat every eight cycles.
 
 The transmit beat of receive sample ``n`` leaves exactly 6 cycles after it was
 accepted, with ``tx_valid`` high for one cycle. The converter may therefore send
-beats 8 or 9 cycles apart, or with any longer gap, and the output follows with
-the same spacing.
+beats 8 or more cycles apart, and the output follows with the same spacing.
+At 15.36 MSps its beats come 8 or 9 cycles apart on a 125 MHz ``clk`` and 9 or
+10 cycles apart on a 142.9 MHz ``clk``. Every latency is fixed in ``clk``
+cycles and is the same at both clocks.
 
 Frequency word
 ==============
@@ -236,8 +238,7 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      - ``ID``
      - RO
      - 0x45435202
-     - block identifier, 7:0 the revision (0x01 in release 2.1, 0x02 from
-       release 2.2)
+     - 31:8 ``ECR`` in ASCII, 7:0 the function revision
    * - 0x004
      - ``CONFIG``
      - RO
@@ -285,8 +286,7 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      - 0
      - 0 ``OVERRUN`` (W1C), 1 ``TAP_SAT`` (W1C), 2 ``CAP_BUSY``, 3 ``CAP_DONE``,
        4 ``LOOP_HOLD`` (last symbol held), 5 ``SRC`` (effective source),
-       6 ``HOLD_SEEN`` (W1C, a symbol held since the last clear, from release
-       2.2)
+       6 ``HOLD_SEEN`` (W1C, a symbol held since the last clear)
    * - 0x028
      - ``FREQ``
      - RO
@@ -356,6 +356,12 @@ ignore writes, with an OKAY response. Bits not listed read zero.
      - clipped transmit samples, 15:0 branch 0 and 31:16 branch 1, cleared
        by any write
 
+The low byte of ``ID`` is the revision of the function that the ports and
+registers show, and a release that changes only the layout or the timing keeps
+it. Release 2.2 brought revision 0x02 and ``HOLD_SEEN`` as a metal-only change
+on release 2.1's layout. Earlier releases read 0x45435201 and bit 6 of
+``STATUS`` as zero, so software can tell from ``ID`` whether the flag is there.
+
 A ``TAP_INDEX`` of ``8*LANES`` or more reads zero and ignores writes. Tap
 values are stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
 
@@ -399,11 +405,6 @@ register bank performs it, and a write clears the counters in that same cycle.
 Held-symbol flag
 ----------------
 
-Release 2.2 is release 2.1 with ECO 2, made in metal only, and the two differ
-at their ports and registers in ``ID`` and in bit 6 of ``STATUS`` alone.
-Release 2.1 reads ``ID`` as 0x45435201 and bit 6 of ``STATUS`` as zero, so
-software tells the two apart by the low byte of ``ID``.
-
 ``HOLD_SEEN`` is set at every update point ``U`` whose symbol is held, which
 is the decision that ``LOOP_HOLD`` shows, whether the own loop or ``fw_in`` is
 selected (specification, "PI filter and word"). It stays set through later
@@ -416,8 +417,9 @@ while ``LOOP_HOLD`` tells it only about the last one.
 The flag is set at the edge that ends the cycle of ``U``, the edge that also
 loads ``LOOP_HOLD``. A read returns the flag as it stood before the core
 cycle in which the register bank performs the read, and a write clears it in
-that same cycle. It is a core register, so the core reset clears it and the
-APB reset alone leaves it set.
+that same cycle. It is a core register with a reset value of 0, so the core
+reset clears it and the APB reset alone leaves it set. Like every other
+register of the bank it is a scan flop on one of the ``clk`` chains.
 
 Where requests meet
 ===================
@@ -431,9 +433,11 @@ Where requests meet
      - the host value is kept; the next update adds to it
    * - tap snapshot during adaptation
      - I and Q come from the same cycle
-   * - host capture read and capture write in one cycle
-     - the capture write goes first; the read is made in the next free cycle
-       and the APB transfer waits for it
+   * - ``CAP_LO`` read that reaches the capture unit in slot 0 or 1 of a
+       period (specification, "Samples and periods") while capture is armed
+       or running
+     - the capture write of slot 1 goes first; the read is made in slot 2,
+       and the APB transfer waits one or two core cycles longer for it
    * - ``CAP_CTRL`` arm while capture runs
      - capture restarts at word 0 with the next sample
    * - ``fw_in_valid`` at the update point ``U``
@@ -441,10 +445,10 @@ Where requests meet
    * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
      - the bit stays set
    * - held symbol at an update point ``U`` in the cycle of a ``STATUS`` write
-       of 1 to bit 6 (release 2.2)
+       of 1 to bit 6
      - ``HOLD_SEEN`` stays set, as ``OVERRUN`` and ``TAP_SAT`` do, so no held
        symbol is lost between the host's read and its clear
-   * - ``STATUS`` read in the cycle of an update point ``U`` (release 2.2)
+   * - ``STATUS`` read in the cycle of an update point ``U``
      - the read returns ``HOLD_SEEN`` and ``LOOP_HOLD`` as they were before
        ``U``, and the next read shows the decision of ``U``
    * - clipped transmit sample in the cycle of a ``TX_CLIP`` write

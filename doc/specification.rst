@@ -9,7 +9,10 @@ transmit signal, removes the Doppler offset of the donor link, applies gain and
 returns one complex sample of each of two transmit branches to the same block.
 A cyclic-prefix frequency loop steers the de-rotator and sends its frequency
 word to the uplink instance. The block is hardened flat in IHP SG13G2 as one
-level, ``tarawera_ecr``, with the core clock ``clk`` at 125 MHz.
+level, ``tarawera_ecr``. Release 3.0 is a speed grade of release 2.2 with the
+same function, registers, ports, pins, outline and cycle latencies. Its layout
+is built for the core clock ``clk`` at 7.0 ns (142.9 MHz), and the chip may
+run it at that clock or at 8.0 ns (125 MHz).
 
 What is seen at the ports and registers is in the interface specification
 (``doc/interface.rst``). This document describes the data path, its number
@@ -51,7 +54,9 @@ in cycle ``T`` (its beat is on the port in that cycle), the input register holds
 it from cycle ``T+1``, and slot ``k`` of period ``n`` is cycle ``T+1+k`` for
 ``k`` from 0 to 7. After slot 7 the counter idles until the next acceptance. A
 beat is accepted in slot 7 or while idle, so the spacing is 8 cycles at full
-rate (15.625 MSps) and 8 or 9 cycles for the converter's 15.36 MSps.
+rate (15.625 MSps). The converter's 15.36 MSps comes every 8.14 cycles on
+average at 8.0 ns, in gaps of 8 and 9 cycles, and every 9.3 cycles at 7.0 ns,
+in gaps of 9 and 10.
 
 Everything in the data path is scheduled by slot and sample number, never by a
 free-running cycle count. The results are therefore the same for any spacing of
@@ -352,17 +357,20 @@ and the integrator at once and sends the word on ``fw_out``, so a later switch
 back to the own loop starts from the word in use. The last ``fw_in`` word is kept
 in either mode.
 
-From release 2.2 (ECO 2) the register bank also keeps a sticky record of the
-hold decisions, ``HOLD_SEEN``. It is set at every update point whose symbol is
-held, with either source selected, and it stays set until the host clears it.
-The host reads ``STATUS`` far less often than once a symbol (548 samples take
-about 36 us), and ``LOOP_HOLD`` shows only the last update point, so without
-the flag the host cannot tell whether the loop held any symbol since its last
-look. The frequency loop gives the register bank a pulse in the cycle of every
-update point whose symbol is held (``hold_point``), and the flag is loaded at
-the edge that ends that cycle, the same edge that loads ``LOOP_HOLD``. The
-interface specification gives the register bit, its clear, and the outcome of a
-clear that meets a held symbol.
+The register bank also keeps a sticky record of the hold decisions,
+``HOLD_SEEN`` in bit 6 of ``STATUS``. It is set at every update point whose
+symbol is held, with either source selected, and it stays set until the host
+clears it. The host reads ``STATUS`` far less often than once a symbol (548
+samples take about 36 us), and ``LOOP_HOLD`` shows only the last update point,
+so without the flag the host cannot tell whether the loop held any symbol since
+its last look. The frequency loop gives the register bank a pulse in the cycle
+of every update point whose symbol is held (``hold_point``), and the flag is
+loaded at the edge that ends that cycle, the same edge that loads
+``LOOP_HOLD``. The flag is an ordinary register of the bank, cleared by the
+core reset and stitched into a ``clk`` scan chain like the others. Release 2.2
+added it, with the revision 0x02 in ``ID``, as a metal-only change on release
+2.1's layout. The interface specification gives the register bit, its clear,
+and the outcome of a clear that meets a held symbol.
 
 Capture
 =======
@@ -376,7 +384,8 @@ Memories and schedule
 =====================
 
 Every memory is single-port and does at most one access per cycle. The
-accesses of a period are at fixed slots:
+accesses of a period are at fixed slots. An access in slot ``k`` is clocked
+into the macro at the edge that ends slot ``k``.
 
 .. list-table::
    :header-rows: 1
@@ -384,24 +393,62 @@ accesses of a period are at fixed slots:
    * - memory
      - slot
      - access
+     - read data taken
    * - reference (256x32, one per transmit branch)
      - 0
      - read ``x(q-1-D)``
+     - end of slot 1
    * - reference
      - 5
      - write ``x(q)``
+     -
    * - correlator (512x32, one per receive branch)
-     - 2
+     - 1
      - read ``y(n-512)``
+     - end of slot 3, into ``delayed0`` and ``delayed1``
+   * - correlator
+     - 2
+     - none
+     -
    * - correlator
      - 3
      - write ``y(n)``
+     -
    * - capture (512x64, one per receive branch)
      - 1
      - write residual and echo, while armed
+     -
    * - capture
-     - any other cycle
+     - 2 to 7 and idle cycles while armed or running, any cycle otherwise
      - host read
+     - two edges after the read, into ``captured0`` or ``captured1``
+
+The 512-word memories give their read data 6.4 to 6.8 ns after the clock at
+the slow corner, which leaves too little of a 7.0 ns cycle for setup,
+uncertainty and OCV. Their reads are therefore
+two-cycle reads: the word is taken at the second edge after the access, and
+the constraints time it as a two-cycle path. A macro launches new data on
+``A_DOUT`` at every access, read or write, so the schedule must keep the edge
+between the read and the capture free of any access to that macro. The
+exception would otherwise hide the second access.
+
+The correlator reads in slot 1, makes no access in slot 2 and takes the word
+with its write at the end of slot 3. The data that the write launches at that
+edge must then arrive after the registers' hold time, which is an ordinary
+hold check and is timed as one (section "Speed grades").
+
+The capture memories are written in slot 1 while capture runs. A host read in
+slot 0 would have that write between its access and its data, and a read in
+slot 1 would meet it, so while capture is armed or running a host read that
+comes in slot 0 or 1 waits and is made in slot 2. The arm pulse counts as
+running, because it makes slot 1 of the same period a capture write. With
+capture idle a host read is made in the cycle it arrives. The register bank
+passes the capture word to the bridge in the cycle of its acknowledge without
+a register of its own, so the extra cycle of the read does not lengthen a
+``CAP_LO`` read. Only a read that waits for slot 2 takes one or two core
+cycles longer.
+
+The reference memories keep one-cycle reads.
 
 The lane schedule runs one register stage behind the central slot counter.
 In lane time, tap ``k`` is selected in slot ``k`` and its product passes the
@@ -472,13 +519,37 @@ limit of 8. The echo of transmit sample ``m`` is first cancelled in receive
 sample ``m+4``. At 8-cycle spacing that sample arrives 26 cycles after
 ``x(m)`` left and sample ``m+3``, which does not use it, arrives 18 cycles after,
 so the smallest ``N`` for which every receive sample arriving ``N`` or more cycles
-after a transmit sample left is cancelled with it is 19. At 9-cycle spacing it
-is 22. Both are within the limit of 24. The testbench reports the larger as
-``ref_to_cancel_cycles``.
+after a transmit sample left is cancelled with it is 19. The testbench reports
+this figure as ``ref_to_cancel_cycles``.
+
+In general ``N`` is the sum of the three gaps that follow sample ``m``, less 5,
+because sample ``m`` leaves 6 cycles after it arrived. The schedule is the same
+at both clocks, so the figure depends only on the gaps in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - gaps in cycles
+     - ``N``
+   * - full rate
+     - 8
+     - 19
+   * - 9-cycle spacing, the bench's slowest stream
+     - 9
+     - 22
+   * - 15.36 MSps at 7.0 ns
+     - 9 and 10, at most one 10 in any three
+     - 23
+
+All are within the limit of 24, which holds for any stream whose three
+consecutive gaps add up to 29 cycles or less. A steady 10-cycle stream
+(14.3 MSps at 7.0 ns), slower than the converter, would give 25.
 
 Both latencies are measured on the RTL and on the synthesised and routed
-netlists, at 8-cycle and 9-cycle spacing. The table is in the verification
-document, section "Latency measurements".
+netlists, at 8-cycle and 9-cycle spacing at 8.0 ns and with the 15.36 MSps
+stream at 7.0 ns. The table is in the verification document, section
+"Latency measurements".
 
 Size
 ====
@@ -502,9 +573,9 @@ Clocks, resets and modes
      - setup uncertainty
      - domain
    * - ``clk``
-     - 8 ns
+     - 7.0 ns or 8.0 ns
      - 40 ns
-     - 0.24 ns, 1.2 ns in shift
+     - 0.21 ns or 0.24 ns, 1.2 ns in shift
      - everything but the APB side of the bridge
    * - ``apb_clk``
      - 20 ns
@@ -518,33 +589,39 @@ fast corner (1.32 V, -40 C). The two clocks are asynchronous. The only signals
 that cross are the bridge's request and acknowledge levels, the two reset-state
 copies, which each pass a two-flop synchroniser, and the held address, data,
 direction and read data, which are stable while the level that qualifies them
-is high. The constraints bound each crossing path by one ``clk`` period with
-the clock latencies ignored, and do not check hold on it.
+is high. The constraints bound each crossing path, and the release of each
+reset, by one functional ``clk`` period of the grade (7.0 or 8.0 ns) in both
+modes, with the clock latencies ignored, and do not check hold on them.
 
-Port budgets leave the following for the logic inside the block, at 8 ns with
-0.24 ns of uncertainty:
+Port budgets leave the following for the logic inside the block, after the
+setup uncertainty:
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - outside
-     - inside
+     - inside at 7.0 ns
+     - inside at 8.0 ns
      - first or last register
    * - receive samples
      - 3.2 ns
+     - 3.59 ns
      - 4.56 ns
      - input register, acceptance logic on ``rx_valid``
    * - transmit samples
      - 3.2 ns
+     - 3.59 ns
      - 4.56 ns
      - output register
    * - frequency word
      - 4.0 ns
+     - 2.79 ns
      - 3.76 ns
      - ``fw_in`` capture, ``fw_out`` register
    * - APB
      - 9.0 ns
+     - 10.4 ns at 20 ns
      - 10.4 ns at 20 ns
      - held APB registers, ``apb_prdata`` register
 
@@ -556,6 +633,52 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 reset synchronisers are bypassed. Sixteen scan chains run from ``scan_in`` to
 ``scan_out``: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``, so no chain
 mixes clocks.
+
+Speed grades
+------------
+
+One layout, built with the 7.0 ns constraints, is signed off at both clocks.
+The constraints of each mode are read after a small file of the grade
+(``constraints/grade_143.sdc`` or ``constraints/grade_125.sdc``), which sets
+the core period, its setup uncertainty and the bound on crossings. In ``func``
+the two-cycle reads (``constraints/multicycle.sdc``) are read last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off configuration
+     - ``clk`` period
+     - setup uncertainty
+     - crossings and reset release
+     - limits
+   * - ``tarawera_ecr_143``
+     - 7.0 ns (142.9 MHz)
+     - 0.21 ns
+     - 7.0 ns
+     - the grade's own targets
+   * - ``tarawera_ecr``
+     - 8.0 ns (125 MHz)
+     - 0.24 ns
+     - 8.0 ns
+     - the statement of work's targets
+
+Both grades have the same latencies in cycles, 6 from receive to transmit and
+at most 24 from reference to cancellation, and both take one sample every 8
+cycles at full rate. ``apb_clk`` stays at 20 ns and the shift clocks
+at 40 ns. Slack and power at each grade come from the sign-off runs and are
+given in the README.
+
+The 512-word memories' reads are the only multicycle paths. Their exceptions
+are given through the ``A_DOUT`` pins of the four macros, since every bit of
+``A_DOUT`` ends at its unit's read data registers and nowhere else. Setup is
+checked at the second edge after the access (``set_multicycle_path 2
+-setup``). Hold is moved back to the access edge itself (``set_multicycle_path
+1 -hold``), as for a one-cycle path, because the registers must not take data
+that the access launches at that same edge. The exceptions are sound only
+while the schedule of the section "Memories and schedule" keeps the edge
+between each read and its capture free of any access to that macro. The checks
+inside the design hold the schedule to that (verification document, "Checks
+inside the design").
 
 Clock gating
 ------------
@@ -647,13 +770,13 @@ five tie-low cells, a north group 24 inputs and three. Each group also has one
 in reset, reads 0 in simulation and in test, and never toggles. The
 ``sg13g2_tiehi`` serves a fix that needs a constant 1. Spare flops are not on
 the scan chains; the scan check names them as its one exception, since a flop
-without a clock cannot shift. The chains stay at 821 and 822 flops. A fix that
-uses a spare flop connects its reset to the synchronised core reset, never to
-the ``rst_n`` port, because a flop reset straight from the port would leave
-reset without the synchroniser's release. It takes its clock from a leaf of the
-ungated ``clk`` tree. The kit's fanout limit of 8 holds on clock nets too, and
-the tree builder gives its leaves 8 sinks, so the flop needs a leaf with at
-most 7, or a spare buffer between the leaf and its clock pin. A fix that
+without a clock cannot shift. A fix that uses a spare flop connects its reset
+to the synchronised core reset, never to the ``rst_n`` port, because a flop
+reset straight from the port would leave reset without the synchroniser's
+release. It takes its clock from a leaf of the ungated ``clk`` tree. The
+kit's fanout limit of 8 holds on clock nets too, and the tree builder gives
+its leaves 8 sinks, so the flop needs a leaf with at most 7, or a spare buffer
+between the leaf and its clock pin. A fix that
 stitches the flop into a chain regenerates the scan patterns.
 
 Spare cells are kept out of timing repair and resizing. Their dynamic power
@@ -733,45 +856,6 @@ that release 2.0 placed. The flow's spare script writes the list of every
 spare cell with its kind, name and place, which is a hand-off file, and the
 layout check holds every register and SRAM pin within 150 um of a group.
 
-ECO 2 in metal
-==============
-
-Release 2.2 is release 2.1's routed layout with ECO 2, the ``HOLD_SEEN`` flag
-and the revision 0x02 in ``ID``, made in metal and vias alone on release 2.1's
-spare cells. No cell is added, removed, moved or resized, so every layer below
-Metal1 stays as released, and the chip takes the change as new metal and via
-masks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - release 2.1 (RTL in ``rtl/``)
-     - release 2.2 (ECO 2)
-   * - ``ID``
-     - 0x45435201
-     - 0x45435202
-   * - ``STATUS`` bit 6
-     - reads 0
-     - ``HOLD_SEEN``, W1C, reset 0
-
-The RTL in ``rtl/``, the testbench and the model stay those of release 2.1, so
-that make still rebuilds release 2.1's layout, which is the ECO's start. ECO
-2's RTL, model, testbench and cases are patches in ``eco/eco2`` that make
-applies to a copy in the build folder. The RTL patch brings ``hold_point`` from
-the frequency loop to the register bank, adds the flag, its bit in the read
-multiplexer and its clear, and changes the constant of ``ID``. Synthesis of the
-patched RTL gives the reference netlist against which the patched layout is
-proved equivalent.
-
-In gates the change is one register and a few gates around the decode that the
-netlist already has: the flag's next state from ``hold_point``, the ``STATUS``
-write decode and write data bit 6, the flag's term in bit 6 of the read
-multiplexer, and the constants of read data bits 0 and 1 at address 0x000. The
-flag is a spare scan flop of the group nearest the register bank, clocked and
-reset as the section "Spare cells" requires. Logic of release 2.1 that the
-change leaves without a load stays in place.
-
 Floorplan
 =========
 
@@ -825,13 +909,12 @@ The ``clk`` tree starts at the south-centre pin and reaches about 12,400
 flops, the 141 clock gates and the six memories. The root buffer of each tree
 is placed in the row next to its pin, so the wire from the pin is short and a
 timer of the hand-off views, which drives the pin with a ramp, sees the same
-clock as flat timing. The kit's fanout
-limit of 8 binds the tree too. Each SRAM's clock pin is driven from two
-buffer levels higher in the tree than the tree builder put it, so the SRAMs
-are clocked about 0.4 ns ahead of the registers that take their read data.
-The read takes 6.4 to 6.8 ns at the slow corner, and the paths into the SRAMs
-keep more than 0.8 ns. The ``apb_clk`` tree is small and stays in the north
-centre.
+clock as flat timing. The kit's fanout limit of 8 binds the tree too. Each
+SRAM's clock pin is driven from two buffer levels higher in the tree than the
+tree builder put it, so the SRAMs are clocked about 0.4 ns ahead of the
+registers that take their read data. On the 8.0 ns layouts of the earlier
+releases the paths into the SRAMs kept more than 0.8 ns. The ``apb_clk`` tree
+is small and stays in the north centre.
 
 The flow extracts each routed stage as sign-off does (the kit's nominal rules,
 the slow corner at 1.12 and the fast corner at 0.88 times the nominal
@@ -893,6 +976,7 @@ counter: 0 to 7 in a period, 8 while idle.
        ``kp[3:0]``, ``ki[3:0]``, ``thresh[23:0]``, ``loop_src``,
        ``fw_in_valid``, ``fw_in[31:0]``; out ``word[31:0]`` (applied),
        ``fw_out_valid``, ``fw_out[31:0]``, ``integ[22:0]``, ``loop_hold``,
+       ``hold_point`` (pulse at an update point whose symbol is held),
        ``src_eff``; holds ``u_cor_sram0`` and ``u_cor_sram1``
    * - ``ecr_capture``
      - ``u_capture``

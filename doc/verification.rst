@@ -29,7 +29,7 @@ Its methods are the events that the testbench drives:
    * - ``read(address)``
      - APB read as the RTL returns it, with the ``TAP_RI`` and ``CAP_LO``
        snapshots and the ``CAP_ADDR`` increment after ``CAP_HI``
-   * - ``receive(cycle, rx_data, clip_clear=False)``
+   * - ``receive(cycle, rx_data, clip_clear=False, hold_clear=False)``
      - receive beat in the given core cycle; returns ``tx_data``, or ``None``
        for a beat that comes less than 8 cycles after the last accepted one
    * - ``receive_fw_in(word)``
@@ -42,6 +42,14 @@ any write to 0x058 clear. The optional ``clip_clear`` argument of ``receive``
 stands for a ``TX_CLIP`` write that the core performs in the cycle in which
 this sample's transmit beat leaves. The clear is then made first and the
 sample's clip is counted after it.
+
+The model also keeps ``HOLD_SEEN``, which every held update point sets and
+which ``reset()`` and a ``STATUS`` write with bit 6 set clear. The optional
+``hold_clear`` argument of ``receive`` stands for such a write that the core
+performs in the cycle of the update point at slot 0 of this sample's period.
+The held symbol wins there, so the flag stays set. A ``hold_clear`` on a
+sample that starts no update point, or on a dropped beat, raises
+``ValueError``, because the write would have nothing to meet.
 
 The cycle of a beat only decides whether it is accepted. Everything else is
 scheduled by sample number, as the specification's "Samples and periods"
@@ -261,24 +269,27 @@ against the specification's formulas in about a second: the rounding helper,
 the NCO table in all four quadrants, the CORDIC angle and magnitude, the wrap
 of the integrator, lag 0 four samples back at several lags and bulk delays,
 unwritten reference words, the timing and value of one LMS update, the
-overrun rule, and the clip counters (the count rule at the rounding edges, the
+overrun rule, the clip counters (the count rule at the rounding edges, the
 stop at 0xFFFF, the clear, a clear that meets a clipped sample, and the bench's
-clip stream). The CORDIC angle is within 4 LSB of ``atan2`` for large
-correlations, since the rounding of its angle table leaves errors of up to
-about 3.6 LSB.
+clip stream), the revision in ``ID``, and ``HOLD_SEEN`` (set by held symbols
+with either source, kept through clean ones, cleared by bit 6 alone and by
+reset, and kept when a clear meets a held update point). The CORDIC angle is
+within 4 LSB of ``atan2`` for large correlations, since the rounding of its
+angle table leaves errors of up to about 3.6 LSB.
 
 Testbench
 =========
 
 ``tb/tarawera_ecr_tb.sv`` is the self-checking top-level testbench. It is
 written from the specification and the interface specification, and places the
-block once, as ``dut``, with its default parameters. ``clk`` runs at the period
-given by ``+period_ns`` (8 ns) and ``apb_clk`` at 20 ns with its first rising
-edge at 6.7 ns, so that no edge of one clock meets an edge of the other.
-``test_mode`` and ``scan_en`` are held low. Every run begins with both resets
-asserted together for 200 ns, and ``+test=NAME`` selects the run. A run ends
-with ``BENCH PASS``, or with one ``BENCH FAIL`` line for each failure (the run,
-the entry or sample number, the expected and the received value) and a count.
+block once, as ``dut``, with its default parameters. ``clk`` runs at the
+period given by ``+period_ns`` (8 ns by default, 7 ns in the 7.0 ns
+configuration) and ``apb_clk`` at 20 ns with its first rising edge at 6.7 ns,
+so that no edge of one clock meets an edge of the other. ``test_mode`` and
+``scan_en`` are held low. Every run begins with both resets asserted together
+for 200 ns, and ``+test=NAME`` selects the run. A run ends with ``BENCH
+PASS``, or with one ``BENCH FAIL`` line for each failure (the run, the entry
+or sample number, the expected and the received value) and a count.
 
 The bench changes its inputs on falling clock edges and samples the outputs on
 rising edges, which keeps it free of races with the design in any simulator.
@@ -341,14 +352,21 @@ Runs
      - the bench's own clip stream
      - ``TX_CLIP`` at the stop of each counter and after a clear
      - 5.0
+   * - ``hold_seen``
+     - the bench's own clip stream and transfers
+     - ``ID``, and ``HOLD_SEEN`` after held and clean symbols with either
+       source, after clears at and beside an update point, and after each
+       reset
+     - 0.4
 
-``make bench`` runs all eleven in sign-off's bench check, with coverage, and
+``make bench`` runs all twelve in sign-off's bench check, with coverage, and
 writes the logs to ``build/signoff-bench``. The times of the first eight are
 those of that check (Verilator) on this machine with 10 lanes, 14 seconds
 for the eight together, most of it for ``converge``. At 8 lanes the same check took 58 s of
 wall time including the build (sign-off run of commit 9af688b). The times of
 the clip runs come from the bench check of the ECO configuration of release
-1.1, described under "Transmit clip counters" below.
+1.1, described under "Transmit clip counters" below, and that of ``hold_seen``
+from the bench check of release 2.2's ECO configuration.
 
 The bench keeps its own account of the receive port. A beat is accepted when it
 comes 8 or more cycles after the last accepted beat, or when it is the first
@@ -417,51 +435,63 @@ Latency measurements
 
 Both latencies are measured on the RTL and on the two netlists, with the
 clone registers of the broadcast, error sign and slot counter in place. ``make
-latency`` runs ``workload`` on each of them in the four-state simulator and
-writes the table below into ``build/latency/latency.txt``. The receive to
-transmit figures come from the lines by spacing above, and the reference to
-cancellation figures from the two impulse-timing sections.
+latency`` runs two streams on each of them in the four-state simulator and
+writes the table below into ``build/latency/latency.txt``:
+
+* ``workload`` at 8.0 ns, for 8-cycle and 9-cycle spacing;
+* the 15.36 MSps stream at 7.0 ns (``+period_ns=7``), for the converter's
+  gaps of 9 and 10 cycles at that clock, which no bench run uses.
+
+The bench prints its timing figures for the ``workload`` case alone, so the
+stream is a case named ``workload`` in a folder of its own,
+``tests/cases/converter_143``, which ``tests/gen_cases.py`` writes and
+``+cases`` selects. It has ten impulse-timing sections of 80 samples with the
+converter's gaps, the impulse one sample later in each so that the three
+gaps after it meet every part of the 9/10 pattern, and then 1,500 samples of
+adaptation from zero taps at the same rate (the residual echo falls by
+6.0 dB). The receive to transmit figures come from the lines by spacing, and
+the reference to cancellation figures from the impulse-timing sections, the
+worst of the ten for the stream.
+
+The table fails when a figure is above its limit (8 and 24), when a figure
+is missing or cannot be read, when a run failed, and when the stream's log is
+not that of the 15.36 MSps stream at 7.0 ns: it must have no sample at
+8-cycle spacing, 9.30 cycles a sample and a ``clk`` period of 7.0 ns from its
+sustained section. It was seen failing on a stream log edited to give 25
+cycles, and on a steady 10-cycle stream, which gives 25.
 
 .. list-table:: Latency in core cycles (limits 8 and 24)
    :header-rows: 1
 
    * - design
-     - receive to transmit, 8-cycle spacing
-     - receive to transmit, 9-cycle spacing
+     - receive to transmit, 8, 9 and 15.36 MSps
      - reference to cancellation, 8-cycle spacing
      - reference to cancellation, 9-cycle spacing
-     - run
-   * - RTL
-     - 6
-     - 6
+     - reference to cancellation, 15.36 MSps at 7.0 ns
+   * - RTL of release 3.0
+     - 6, 6, 6
      - 19
      - 22
-     - latency-02, and sign-off's bench check in signoff-05
-   * - synthesised netlist, that of layout route-05
-     - 6
-     - 6
-     - 19
-     - 22
-     - latency-02
-   * - routed netlist, layout route-05
-     - 6
-     - 6
-     - 19
-     - 22
-     - latency-02
+     - 23 (22 in 1 of the 10 sections)
+   * - synthesised and routed netlists of release 3.0
+     - not yet measured
+     -
+     -
+     -
 
-Run latency-02 is the ``make latency`` step of ``make signoff`` in the fresh
-clone of commit ``80a405f`` that built the release layout, route-05 (run
-signoff-05). Run latency-01 gave the same figures on route-04. Both are
-recorded in the run record "Latency on the RTL and both netlists". The netlists run with the kit's cell models and no delays, from
-unknown values. The routed netlist is written from the layout's DEF by
-OpenROAD (``read_def``, ``write_verilog``) without fill, decap and antenna
-cells. It has scan flops, and the bench holds ``scan_en`` and ``test_mode`` at
-0. ``LATENCY_SYNTH`` and ``LATENCY_LAYOUT`` name the folders of the
-synthesised netlist (``tarawera_ecr.v``) and of the layout (``final.def``),
-by default ``build/tarawera_ecr/synth`` and ``build/tarawera_ecr/layout``, so
-the same targets measure a release layout. The table fails to build when a run
-fails or a figure is missing from its log.
+The netlists of the 7.0 ns layout have not yet been run through the table. On
+release 2.2's layout the workload gave the same figures as the RTL, 6, 19 and
+22 cycles on both netlists (run latency-02, the ``make latency`` step of
+``make signoff`` in the fresh clone of commit ``80a405f`` that built route-05,
+recorded in the run record "Latency on the RTL and both netlists"). The
+netlists run with the kit's cell models and no delays, from unknown values.
+The routed netlist is written from the layout's DEF by OpenROAD (``read_def``,
+``write_verilog``) without fill, decap and antenna cells. It has scan flops,
+and the bench holds ``scan_en`` and ``test_mode`` at 0. ``LATENCY_SYNTH`` and
+``LATENCY_LAYOUT`` name the folders of the synthesised netlist
+(``tarawera_ecr.v``) and of the layout (``final.def``), by default
+``build/tarawera_ecr/synth`` and ``build/tarawera_ecr/layout``, so the same
+targets measure a release layout.
 
 Resets
 ------
@@ -526,12 +556,13 @@ Host access against the stream
 ------------------------------
 
 The ``host_slots`` run freezes adaptation and streams samples at 8-cycle
-spacing. It writes sixteen different taps. The ``TAP_CMD`` write of each starts
-at an ``apb_clk`` edge of its own phase against the sample period. The two
-periods repeat together every 320 ns, so sixteen consecutive edges fall 4 ns
-apart in the period, and the write reaches the core in each of the eight slots
-twice. Each tap must read back exactly as written, all sixteen again at the
-end, and a ``TAP_INDEX`` of ``8*LANES`` must read zero.
+spacing. It writes sixteen different taps. The ``TAP_CMD`` write of each
+starts at an ``apb_clk`` edge of its own phase against the sample period. At
+8.0 ns the two periods repeat together every 320 ns, so sixteen consecutive
+edges fall 4 ns apart in the period, and the write reaches the core in each of
+the eight slots twice. At 7.0 ns this no longer holds, which the section
+"Bench at 7.0 ns" deals with. Each tap must read back exactly as written, all
+sixteen again at the end, and a ``TAP_INDEX`` of ``8*LANES`` must read zero.
 
 For the snapshot, a core reset clears the taps, ``STEP`` is set to 15 and the
 receive input is held at 1000 + j500 on both branches, so every tap moves in
@@ -643,11 +674,78 @@ That bench check left out coverage, mutants, gate simulation and
 equivalence. The full sign-off of the ECO configuration (run signoff-08)
 later passed all of them.
 
+Held-symbol flag
+----------------
+
+The ``hold_seen`` run checks ``HOLD_SEEN`` on the bench's own clip stream with
+``SYMLEN`` at 64, so an update point comes every 512 cycles. After power-on it
+reads ``ID`` and the flag's reset value, and then the flag while it is still
+clear before the first update point. With ``THRESH`` at 0, only the symbols
+that start before the correlator's delay line is full are held. The flag must
+be set after the first update point and stay set through later ones whose
+symbols are clean. A write of 1 to every other bit of ``STATUS`` leaves it set,
+and a write of 1 to bit 6 clears it for the two clean symbols that follow.
+
+With ``THRESH`` at 0xFFFFFF every symbol is held. The run measures the
+bridge's access delay as ``clip_meet`` does, and then writes the clear one
+edge before, at, and one edge after the update point of a held symbol. The
+flag must read set after the first two, since a set wins over a clear in the
+same cycle, and clear after the third. With ``fw_in`` selected, clean symbols
+must leave the flag clear and held ones must set it. Last, the APB reset alone
+leaves the flag set and the core reset clears it.
+
+The case files carry the model's ``STATUS`` with the flag, but every case read
+of ``STATUS`` masks bit 6 except the two in ``taps`` that expect the reset
+value. The bench is locked, and its comments still call the change ECO 2.
+
+The twelve runs first passed in the bench check of release 2.2's ECO
+configuration, on the patched RTL, with lines 100% and branches 99.7%
+covered. Its ``hold_seen`` log:
+
+.. code-block:: text
+
+   access 7 edges after a setup phase in half 0 of the clk period
+   access 6 edges after a setup phase in half 1 of the clk period
+   clear of HOLD_SEEN at edge 8921, -1 after the update point: STATUS read 00000050
+   clear of HOLD_SEEN at edge 11994, 0 after the update point: STATUS read 00000050
+   clear of HOLD_SEEN at edge 13531, 1 after the update point: STATUS read 00000010
+   BENCH PASS
+
+With the new bench, model and cases on release 2.1's RTL, six runs failed
+(``taps``, ``resets``, ``host_slots``, ``clip_meet``, ``clip_stop`` and
+``hold_seen``), for example ``read of 000 expected 45435202 ... got
+45435201`` and ``clear 0 edges after the update point of a held symbol:
+HOLD_SEEN 0, expected 1``. Two copies of the RTL with a deliberate fault, one
+where the clear wins and one that sets the flag a cycle late, each failed
+``hold_seen``.
+
+Bench at 7.0 ns
+---------------
+
+The bench is the locked bench of release 2.2 and runs unchanged at both
+grades. Sign-off adds the design file's period, ``+period_ns=7`` in
+``tarawera_ecr_143``, after each run's own plusargs, and the bench takes the
+first ``+period_ns`` it finds. The runs ``host_slots``, ``clip_meet`` and
+``hold_seen`` sweep their APB accesses over 16 ``apb_clk`` phases, which reach
+every half-slot of the sample period only when 16 APB cycles of 20 ns equal
+five sample periods, as they do at 8.0 ns. In ``design_143.json`` these three
+runs therefore carry ``+period_ns=8.0``, which binds, as the command line of
+the run shows (``+test=host_slots +period_ns=8.0 +period_ns=7``). The other
+nine runs, ``workload`` among them, run at 7.0 ns, where ``workload`` gives
+the same figures as at 8.0 ns (6, 8.000 and 22). The checks inside the design
+add the three sweeps at 7.0 ns with an APB period that reaches every
+half-slot (section "APB sweep reach" below).
+
+In the 7.0 ns configuration, ``signoff run --only lock,design,bench`` passed
+the lock, the design and the bench, with 16 of 16 bench items (logs in
+``build/signoff-143-bench``). Coverage, mutants, gate simulation and every
+layout check were not part of that run.
+
 Four-state runs
 ---------------
 
 ``tools/sim.mk`` runs the same bench in the four-state simulator, with logs in
-``build/sim/``. ``make sim`` runs the eleven runs above, ``make sim-random``
+``build/sim/``. ``make sim`` runs the twelve runs above, ``make sim-random``
 runs ``resets`` from three random start states of the design, and ``make
 sim-xcheck`` runs ``+test=xcheck``. That mode leaves every input but the
 clocks, resets, ``test_mode`` and ``scan_en`` unknown during a 200 ns reset,
@@ -675,14 +773,15 @@ The lanes must be clock-gated, and a gate that stays open changes no data. The
 central broadcast register is loaded at the end of slot 2, and a load one slot
 later reaches the lanes with the same word. A register with a reset reads its
 reset value while the reset is asserted, and for a few registers nothing at
-the ports depends on it. ``tb/inside/inside_tb.sv`` checks these. It places the
-top-level testbench as ``bench`` and watches the design through hierarchical
-names, so it is not one of the sign-off bench's files, which must stay at the
-ports and also run on flat netlists. ``make sim-inside`` runs it in the
-four-state simulator for ``workload``, ``impulse_lags``, ``taps``, ``resets``
-and ``host_slots``, with logs in ``build/sim/inside/``. A failure is counted
-as a bench failure, so the run ends with ``BENCH FAIL``. The bench is written
-for 8 lanes.
+the ports depends on it. ``tb/inside/inside_tb.sv`` checks these. It places
+the top-level testbench as ``bench`` and watches the design through
+hierarchical names, so it is not one of the sign-off bench's files, which must
+stay at the ports and also run on flat netlists. ``make sim-inside`` runs it
+in the four-state simulator for ``workload``, ``impulse_lags``, ``taps``,
+``resets`` and ``host_slots`` at 8.0 ns, and for the three APB sweeps at 7.0
+ns, with logs in ``build/sim/inside/``. A failure is counted as a bench
+failure, so the run ends with ``BENCH FAIL``. The bench is written for 8
+lanes.
 
 .. list-table::
    :header-rows: 1
@@ -715,10 +814,31 @@ for 8 lanes.
    * - register decode
      - ports of a second ``ecr_regs`` instance (``decode_regs``) on a 2 ns
        clock of its own
-     - With the writable registers written, the sticky bits, snapshots and
-       clip counters set and the status inputs held, a read of every word
-       address returns its field as the register table gives it, and zero
-       elsewhere, for four patterns that pair as complements.
+     - With the writable registers written, the sticky bits (``HOLD_SEEN``
+       among them), snapshots and clip counters set and the status inputs
+       held, a read of every word address returns its field as the register
+       table gives it, and zero elsewhere, for four patterns that pair as
+       complements.
+   * - APB sweep reach
+     - ``apb_psel``, ``apb_penable``, ``apb_paddr`` and ``apb_pwrite`` at the
+       ports, against the accepted samples
+     - The first 16 accesses of each swept kind made while the stream runs
+       reach all 16 half-slots of the sample period.
+   * - tap write ahead of update
+     - ports and taps of a third ``ecr_lane`` instance (``ahead_lane``) on a
+       2 ns clock of its own
+     - A tap written one slot before its update holds ``clamp(written +
+       term)`` after the update, and ``tap_sat`` follows that clamp.
+   * - two-cycle read schedule
+     - ``enable`` and ``write`` of the four 512-word memories, the load
+       enables of ``delayed0``, ``delayed1``, ``captured0`` and ``captured1``
+     - Each read is followed two edges later by a load of its register, the
+       register loads at no other edge, and no access to the macro comes at
+       the edge between.
+   * - two-cycle read data
+     - the same registers and the macros' read data
+     - At each falling edge each register holds the word that the read two
+       edges before gave.
 
 Acceptance is tracked at the ports by the bench's own rule, so the schedule is
 not read from the design. The gate window was seen to be exact: with the
@@ -840,18 +960,18 @@ new load gates.
 Mutant 1 is also proved to change no port of the bridge. ``make proofs``
 (``tests/proofs.mk``) places the bridge and its mutant copy side by side
 behind the two reset synchronisers, with ``test_mode`` low and one step of the
-proof a nanosecond:
-``clk`` runs at 8 ns and ``apb_clk`` at 20 ns or slower, at any phase, both
-resets start asserted and every reset is held for at least 200 ns, and a model
-of the register bank answers each request once, within 8 core cycles. By the
-RTL the bank answers one cycle after a request, or about five cycles after it
-for a ``CAP_LO`` read, which waits for the capture memory. PDR proves that the
-APB outputs and the request to the register bank agree in every step, and the
-held address, data and direction whenever a request is out. A cover run
-reaches a transfer that ends without error after both resets, so the
+proof a nanosecond: ``clk`` runs at 8 ns and ``apb_clk`` at 20 ns or slower,
+at any phase, both resets start asserted and every reset is held for at least
+200 ns, and a model of the register bank answers each request once, within 8
+core cycles. By the RTL the bank answers one cycle after a request, or four
+cycles after it for a ``CAP_LO`` read, which waits for the capture memory, and
+five or six when that read waits for slot 2 of a running capture. PDR proves
+that the APB outputs and the request to the register bank agree in every step,
+and the held address, data and direction whenever a request is out. A cover
+run reaches a transfer that ends without error after both resets, so the
 assumptions leave room for traffic. With resets as short as 8 ns allowed, the
-same proof fails within a minute: the acknowledge level is still high when
-the APB reset is released, and ``apb_pready`` of the two copies then differs.
+same proof fails within a minute: the acknowledge level is still high when the
+APB reset is released, and ``apb_pready`` of the two copies then differs.
 
 Load gates
 ----------
@@ -935,6 +1055,139 @@ enable check shows ``gate_operand_no_reset``. All 19 copies of
 ``INSIDE_MUTANTS`` were caught, and the real RTL passed the five runs (run
 inside-03, commit ``c15b1d1``).
 
+Checks of the 7.0 ns grade
+--------------------------
+
+Three more checks cover what the 7.0 ns grade changes and the bench cannot
+show.
+
+APB sweep reach
+~~~~~~~~~~~~~~~
+
+For the runs ``host_slots``, ``clip_meet`` and ``hold_seen``, ``inside_tb``
+places the first 16 accesses of each swept kind (``TAP_CMD`` writes,
+``CAP_LO`` reads, ``TX_CLIP`` reads and writes) by the ``apb_clk`` edge that
+samples their setup phase. It counts in ``clk`` half-periods from the edge
+that accepted the last sample, so each access falls in one of the 16
+half-slots of the sample period, and a kind whose 16 accesses leave a
+half-slot out fails. The three runs stream at 8-cycle spacing, so sixteen
+consecutive ``apb_clk`` edges reach every half-slot when the ``apb_clk``
+period is an odd number of ``clk`` half-periods, which is 5 at 8.0 ns with 20
+ns and 7 at 7.0 ns with 24.5 ns. With ``+apb_period_ns`` the inside bench
+drives ``apb_clk`` itself, through a force on the bench's clock, with the
+first edge still at 6.7 ns.
+
+``make sim-inside-sweep7`` runs the three at ``+period_ns=7`` with ``apb_clk``
+at 24.5 ns. Every swept kind reached all 16 half-slots, and ``clip_meet`` and
+``hold_seen`` passed. ``host_slots`` fails two of the bench's own checks
+there, "FREQ from fw_in" and "INTEG from fw_in". At 7.0 ns the stream runs
+ahead of the APB transfers, and the ``CTRL`` write that selects ``fw_in``
+lands at sample 1261, after the update point at sample 1100, so ``LOOP_SRC``
+takes effect only at the next update point, after the bench has read ``FREQ``
+and ``INTEG``. At 8.0 ns the write lands at sample 1087, just ahead of that
+update point. The target allows exactly these two failures in that run and no
+other, and both reads are checked by the run at 8.0 ns.
+
+``make sim-inside-sweep7-apb20`` runs the same three at 7.0 ns with the
+bench's own 20 ns ``apb_clk`` and passes only if each fails the reach check.
+Each did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - kind
+     - half-slots reached, ``apb_clk`` 20 ns
+     - half-slots reached, ``apb_clk`` 24.5 ns
+   * - ``host_slots``
+     - ``TAP_CMD`` writes
+     - 2 of 16
+     - 16 of 16
+   * - ``host_slots``
+     - ``CAP_LO`` reads
+     - 14 of 16
+     - 16 of 16
+   * - ``clip_meet``
+     - ``TX_CLIP`` reads
+     - 14 of 16
+     - 16 of 16
+   * - ``clip_meet``
+     - ``TX_CLIP`` writes
+     - 2 of 16
+     - 16 of 16
+   * - ``hold_seen``
+     - ``TX_CLIP`` reads
+     - 14 of 16
+     - 16 of 16
+
+Tap write ahead of update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write that lands at the edge ending the slot before its tap's update
+must be kept, and the update must add its term to the written value, as the
+specification's "Tap update" section requires. A lane that takes its tap
+operand one slot ahead and feeds it to the updater without forwarding the
+write adds the term to the old value instead. The bench never writes a tap
+while the taps adapt, so a third lane, ``ahead_lane``, runs on a 2 ns clock of
+its own with its updater firing in every slot. In each of 64 passes one period
+writes every tap one slot before its update (slot ``s`` writes tap ``s+1``,
+and the last slot writes tap 0) and the next period writes nothing. All eight
+taps, ``tap_rdata`` and ``tap_sat`` are compared in every cycle with a
+reference in which a tap written one slot ahead becomes ``clamp(written +
+term)`` and ``tap_sat`` follows that clamp. The term is read from the lane.
+Each tap must meet both an update that clamps and one that does not, or the
+run fails. Every run prints 512 writes one slot before their update, 210 of
+them under a clamping update, and 1,033 cycles compared in 64 of 64 passes.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+``tb/inside/multicycle_checks.sv`` watches the four 512-word memories at every
+``clk`` edge. A read must be followed two edges later by a load of its
+register (``delayed0``, ``delayed1``, ``captured0`` or ``captured1``), the
+register may load at no other edge, and no access to the macro may come at the
+edge between. Its values are checked against a shadow that takes the macro's
+output one edge after each read and holds it until the load, compared at every
+falling edge. Zero-delay simulation reads the right word even when the
+schedule is broken, so only these checks show such a fault. The runs that fill
+the correlator's delay line (``workload``, ``impulse_lags`` and
+``host_slots``) must have read both correlator memories, and ``host_slots``
+must also have read both capture memories while capture ran and held a read
+back from slot 0, or the check fails as having shown nothing. In ``workload``
+each correlator memory was read 2,632 times, all in slot 1. In ``host_slots``
+32 host reads came while capture ran and 4 requests met slot 0, and all five
+runs passed both checks.
+
+.. list-table:: Mutants of the 7.0 ns grade
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run
+     - caught by, failures
+   * - ``mcp_cor_read_slot2``
+     - correlator memories read in slot 2, one edge before the write that
+       takes the data
+     - ``workload``
+     - two-cycle read schedule, 15,792, and two-cycle read data, 5,032
+   * - ``mcp_cap_read_before_write``
+     - host capture reads allowed in slot 0, before a capture write
+     - ``host_slots``
+     - two-cycle read schedule, 4
+   * - ``mcp_cap_take_early``
+     - ``captured0`` takes the read data one edge after the access
+     - ``host_slots``
+     - two-cycle read data, 32
+   * - ``tap_ahead_no_forward``
+     - the updater adds its term to a copy of the tap taken one slot ahead,
+       which misses a host write at that edge
+     - ``resets``
+     - tap write ahead of update, 8,997, and tap write priority, 132
+
+No other check and no port failed with the three ``mcp_`` copies. The four
+are in ``INSIDE_MUTANTS`` with the earlier 19, and ``make sim-inside-mutants``
+also runs ``sim-inside-sweep7-apb20``.
+
 Scan shift simulation
 =====================
 
@@ -947,7 +1200,9 @@ reaches a ``scan_out`` pin. The trace fails when a chain breaks, forks, ends
 on another chain's ``scan_out`` or passes an odd number of inverters, and when
 a chain holds flops of more than one clock. The clock of each flop is traced
 back through the tree and the clock gates to its pin. It also fails when a flop
-has no scan input or lies on no chain. The chain list,
+has no scan input or lies on no chain. The unused spare flops, whose clocks
+are tied, are the one exception, so ``HOLD_SEEN`` must lie on a chain like
+every other register of the bank. The chain list,
 ``build/scan/chains.txt``, gives each chain's number, length, clock and first
 and last flop.
 
@@ -1007,41 +1262,3 @@ simulator: after reset no control output (``tx_valid``, ``fw_out_valid``,
 It was seen failing on a copy of the RTL whose ``tx_valid`` register resets to
 an unknown value: three failures, the first ``tx_valid x ... unknown at cycle
 25``, and the closing line ``BENCH FAIL xcheck: 3 failures``.
-
-Held-symbol flag (ECO 2)
-------------------------
-
-ECO 2's bench is the locked bench, patched in ``eco/eco2/bench.patch``,
-with one more run, ``hold_seen``. Nothing of the eleven runs is removed or
-loosened. The expected ``ID`` moves from 0x45435201 to 0x45435202, and the
-bench's comments say so where it does. The ``STATUS`` reads of the case runs
-mask bit 6, so none of their compares moves.
-
-The ``hold_seen`` run checks the flag's reset value and a read while it is
-clear, then sets it by held symbols with the own loop and with ``fw_in`` as
-the source, and checks that it stays set through update points whose symbol
-is not held. A write of 1 to bit 6 clears it, and a write of the other bits
-alone does not. It measures the bridge's access delay as ``clip_meet`` does,
-and then writes the clear one edge before, at, and one edge after an update
-point of a held symbol. The flag must read set after the first two, since a
-set wins over a clear in the same cycle, and clear after the third. Last,
-the APB reset alone leaves the flag set and the core reset clears it, and the
-run reads the new ``ID``. Its log from ``make eco2-bench``:
-
-.. code-block:: text
-
-   access 7 edges after a setup phase in half 0 of the clk period
-   access 6 edges after a setup phase in half 1 of the clk period
-   clear of HOLD_SEEN at edge 8921, -1 after the update point: STATUS read 00000050
-   clear of HOLD_SEEN at edge 11994, 0 after the update point: STATUS read 00000050
-   clear of HOLD_SEEN at edge 13531, 1 after the update point: STATUS read 00000010
-   BENCH PASS
-
-All twelve runs passed on ECO 2's RTL, with lines 100% and branches 99.7%
-covered. On release 2.1's RTL, with only the bench, model and case patches
-applied, six runs failed (``taps``, ``resets``, ``host_slots``,
-``clip_meet``, ``clip_stop`` and ``hold_seen``), for example ``read of 000
-expected 45435202 ... got 45435201`` and ``clear 0 edges after the update
-point of a held symbol: HOLD_SEEN 0, expected 1``. Two copies of the RTL with
-a deliberate fault, one where the clear wins and one that sets the flag a
-cycle late, each failed ``hold_seen``.
