@@ -83,7 +83,10 @@ set port_buffer sg13g2_buf_2
 set place_density 0.68
 set place_seed 1
 set place_lane_guides 0
-set place_repair_timing 0
+# Setup repair before detailed placement: at 7.0 ns, placement without it left
+# the capture read enable behind a chain of slow size-1 buffers (-3.97 ns), a
+# fault that only the clock stage's repair mended.
+set place_repair_timing 1
 set lane_pattern {*g_lane\[%d\].u_lane.*}
 set lane_spine_width 240.0
 set lane_guide_margin 30.0
@@ -185,8 +188,11 @@ if {[info exists ::env(LAYOUT_SDC)]} {
 # Fill keeps clock_fill_margin more from clock wires than from other metal.
 # The nets of every setup path under fill_slack_guard at slow, in either mode,
 # get the same spacing on their own layer and on the routing layers next to it.
+# The guard is the largest setup loss to fill drawn as grounded metal at
+# 7.0 ns with no timed keep-out (0.296 ns in func, 0.283 ns in shift), plus
+# 0.05 ns for a later layout.
 set clock_fill_margin 0.5
-set fill_slack_guard 0.66
+set fill_slack_guard 0.35
 
 # Placement reports
 set report_bin 50.0
