@@ -36,3 +36,8 @@ route-09,2026-12-25,f83526f,final,8,111082,2250261,0.251,0.00,0.094,,,root buffe
 spares-01,2026-12-25,851fbd9+,final,8,111990,2286335,0.072,0.00,0.093,371,0,spare groups with one tie-low each; ECO stage aimed at zero setup slack and left lane 0's tap read gate enable at +0.072 ns; apb_clk root buffer inserted by the clock stage
 route-10,2026-12-25,06bdfb2,final,8,112479,2285087,0.303,0.00,0.089,,0,spare groups with a tie-low for every eight inputs; ECO stage aims at 0.25 ns setup: 792 cells added on extraction
 eco2-01,2026-12-25,152aacb,eco,8,112479,2285087,0.303,0.00,0.089,,0,ECO 2 on route-10 in metal only: 11 spare cells connected, 0 cells added removed moved or resized; fill with the timed keep-out (1122 nets); grounded fill bound +0.185 ns; equivalent to ECO 2's RTL
+grade-01,2026-12-25,72c4277+,place,8,111252,2260850,-1.012,-115.23,-0.291,834,,7.0 ns trial of the merged RTL: synthesis and placement; the 512-word memory reads and one frequency-loop product fail
+grade-02,2026-12-25,72c4277+,final,8,115173,2309523,-0.645,-73.34,0.078,,,7.0 ns with constraints by grade: memory reads 0.56 to 0.65 ns short after routing; the ECO stage mends nothing
+grade-03,2026-12-25,3527072,final,8,115082,2301095,0.268,0.00,0.081,,,two-cycle memory reads: every class meets after routing; placed -3.975 ns on the capture read enable behind size-1 buffers
+grade-04,2026-12-25,3527072+,final,8,117358,2329004,0.267,0.00,0.091,632,,setup repair before detailed placement: placed +0.227 ns and every class met; shift +0.540 ns
+grade-05,2026-12-25,3527072+,fill,8,117358,2329004,0.267,0.00,0.091,,,fill with no timed keep-out drawn as grounded metal: func +0.267 to +0.104 ns and shift +0.540 to +0.325 ns; largest loss 0.296 ns sets the guard at 0.35 ns
