@@ -7,12 +7,136 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 3.0
+===========
+
+Release 3.0 is a speed grade of release 2.2. The chip may clock the block at
+125 MHz or at 142.9 MHz (``clk`` at 8.0 or 7.0 ns), and nothing else changes
+at the ports. Function and registers are release 2.2's, ``ID`` 0x45435202 and
+``HOLD_SEEN`` included, and so are the ports, pins, pin order, outline,
+``apb_clk`` (50 MHz), the shift clocks (25 MHz) and every latency in cycles.
+One layout, built at 7.0 ns, is signed off at both clocks (specification,
+"Speed grades"). Release 2.2 stays the signed-off release until both
+sign-off runs pass, and the README's Status section lists what is still open.
+What changes for the chip:
+
+- The layout is new, built from RTL that contains ``HOLD_SEEN`` and the
+  two-cycle memory reads. Pins, pin order, outline, macro places, supply pins
+  and grid are release 2.2's, and TopMetal2 is still left to the chip. The
+  abstract keeps its size, its obstructions and every pin's shape and place.
+  Only the antenna figures of the signal pins change, since every port net is
+  routed again. Every other view is written again from the new layout.
+- Latencies in cycles do not change, so they are shorter in time at
+  142.9 MHz. At that clock the converter's 15.36 MSps beats come 9 or 10
+  cycles apart, and the figure from reference to cancellation is 23 cycles,
+  against the limit of 24. It stays within the limit for any stream whose
+  three consecutive gaps add up to 29 cycles or less (specification,
+  "Latency").
+- ``make handoff`` writes the SDC files and the timing views from the flow's
+  constraints, which are those of the 7.0 ns grade. In
+  ``tarawera_ecr.func.sdc`` ``clk`` therefore runs at 7.0 ns with 0.21 ns of
+  setup uncertainty. The crossings between the clocks are bounded by 7.0 ns
+  in both SDC files, and so is the reset release in ``func``. At 142.9 MHz,
+  use the files as they are. The views carry only port arcs, which do not
+  depend on the period, so the same views serve both clocks. At 125 MHz the
+  7.0 ns files can also be used as they are, because none of their checks
+  is looser than at 8.0 ns. To time
+  the block at 8.0 ns instead, put the three values of the repository's
+  8.0 ns grade file (``constraints/grade_125.sdc``) into a copy of the SDC
+  files: a ``clk`` period of 8.0 ns, 0.24 ns of setup uncertainty and 8.0 ns
+  in the ``set_max_delay`` bounds (three commands in ``func``, two in
+  ``shift``). Sign-off times the same layout at 125 MHz with these values.
+- The reads of the four 512-word memories are two-cycle paths, because the
+  macros give their read data 6.4 to 6.7 ns after the clock at slow. The
+  exceptions are given through the macros' ``A_DOUT`` pins, since every bit
+  of ``A_DOUT`` ends at its unit's read data registers and nowhere else. Both
+  grades use them.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - memories
+       - pins
+       - setup
+       - hold
+       - reason
+     * - correlator delay memories
+       - ``u_freq_loop.u_cor_sram0.u_macro/A_DOUT*``,
+         ``u_freq_loop.u_cor_sram1.u_macro/A_DOUT*``
+       - 2
+       - 1
+       - Read at the end of slot 1 and taken into ``delayed0`` and
+         ``delayed1`` at the end of slot 3, with the write. Slot 2 makes no
+         access.
+     * - capture memories
+       - ``u_capture.u_cap_sram0.u_macro/A_DOUT*``,
+         ``u_capture.u_cap_sram1.u_macro/A_DOUT*``
+       - 2
+       - 1
+       - A host read is taken into ``captured0`` or ``captured1`` at the
+         second edge after its access. While capture is armed or running,
+         host reads keep out of slots 0 and 1, so no capture write falls
+         between the two edges.
+
+  Setup is checked at the second edge after the read (``set_multicycle_path
+  2 -setup``). Hold stays at the read edge itself, as for a one-cycle path
+  (``set_multicycle_path 1 -hold``), because the read data registers must
+  not take data that the read launches at that edge. The hand-off ``func``
+  SDC carries these exceptions with their reasons, and the views need
+  none, since these paths lie inside the block. The chip's flat timing of the
+  netlist and SPEF must carry the same exceptions through the same pins below
+  the block's instance, for example ``set_multicycle_path 2 -setup -through
+  [get_pins INSTANCE/u_freq_loop.u_cor_sram0.u_macro/A_DOUT*]`` with its
+  ``-hold 1`` partner. Without them it reports the memory reads as failing
+  by about 0.6 ns at 7.0 ns, and without the hold partner it moves the hold
+  check to the edge after the read and fails every bit. Do not widen them.
+  An exception given to the read data registers, or from the whole unit,
+  would also cover paths that must close in one cycle. The two cycles are
+  sound only while the schedule keeps the edge between a read and its
+  capture free of any access to that macro, and the checks inside the design
+  hold it to that (verification document, "Two-cycle reads").
+- The scan chains are new. All 12,398 flops of the block are on the 16
+  chains, ``HOLD_SEEN`` among them, and only the unused spare flops are off
+  them (see Test). Release 2.2's test patterns do not apply, because the
+  cells, their places and the chains are new, ``HOLD_SEEN`` now shifts, and
+  the capture unit has two more registers for its read timing. Generate the
+  patterns again from release 3.0's netlist. A capture at the functional
+  clock rate must also give the four memory reads their two cycles.
+- The spare list is new. The layout carries release 2.1's 96 groups of
+  spare cells (1,392 spare cells, 168 of them scan flops, and 528 tie cells)
+  at new places, and none is used, since ``HOLD_SEEN`` now comes from the
+  RTL. Take the new ``tarawera_ecr_spares.csv`` for later ECOs. Release
+  2.2's list, with its ``used`` column, does not apply. Exclude ``spare_*``
+  from any frozen-cell comparison.
+- The fill follows release 2.1's rules and keeps ECO 2's timed keep-out,
+  with its guard derived again at 7.0 ns. The nets of every setup path with
+  less than 0.35 ns of slack at slow, in either mode, keep the clock nets'
+  spacing from the fill on their own routing layer and on the layers next to
+  it. Neither the extraction nor sign-off reads fill, so the SPEF files leave
+  it out. The README gives the setup slack at 7.0 ns with the fill drawn as
+  grounded metal. Extract the block with its fill if the chip's timing reads
+  fill.
+- The hand-off SDC files drive every input by ``sg13g2_buf_2``, ``clk`` and
+  ``apb_clk`` included, as in release 2.1, and the timing views are written
+  without a driving cell. The 0.15 ns transition on the clock ports of
+  release 2.2's hand-off came with ECO 2's own constraints, which release 3.0
+  does not have.
+- Every view and generated figure of this note is written from the new
+  layout with ``clk`` at 7.0 ns. The hand-off check against sign-off, the
+  views check and the workload power at 142.9 MHz (goal 120 mW at typical,
+  release 2.0's 105 mW goal scaled by the clock rate) come from runs still to
+  be made. The README gives them (Targets and results, Status), and the
+  Hand-off figures below are written again from the same runs. Whether the
+  top needs extra margin when it is timed with the views follows from the
+  views check.
+
 Release 2.2
 ===========
 
 Release 2.2 is release 2.1 with ECO 2, made in metal only on release 2.1's
-layout with its own spare cells (specification, "ECO 2 in metal"). What
-changes for the chip:
+layout with its own spare cells. This section describes release 2.2 as it is
+built at release 2.2's commit ``ebeba87`` (see Views), and the make targets
+that it names are there, not on main. What changes for the chip:
 
 - Two register changes. ``ID`` reads 0x45435202, and bit 6 of ``STATUS`` is
   the new flag ``HOLD_SEEN`` (W1C), set at every update point whose symbol is
@@ -58,11 +182,12 @@ changes for the chip:
   side input of a reset bypass gate and the views the path's own. The 3 ps of
   extra margin of release 2.1 is dropped, except on the maximum clock to
   output of these two ports.
-- The hand-off figures of ECO 2's layout (reference pins, sign-off against
-  the hand-off sessions, word window) are in ``doc/eco2_handoff_figures.rst``,
-  from sign-off run signoff-eco2-01. The ``clk`` tree reaches its reference
-  pin at 1.938 ns at slow with the 0.15 ns transition (1.91 ns with the
-  driving cell), and the word setup window at slow stays 4.13 ns.
+- ECO 2's hand-off figures (reference pins, sign-off against the
+  hand-off sessions, word window) were written by ``make eco2-handoff-doc``
+  from sign-off run signoff-eco2-01 and belong to release 2.2's commit. The
+  ``clk`` tree reaches its reference pin at 1.938 ns at slow with the
+  0.15 ns transition (1.91 ns with the driving cell), and the word setup
+  window at slow stays 4.13 ns.
 
 Release 2.1
 ===========
@@ -175,8 +300,9 @@ Views
 =====
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff/``. ``make handoff-check`` times the views and holds them
-against a sign-off run, and ``make handoff-doc`` writes the figure tables of
+``build/handoff/``, with the flow's constraints of the 7.0 ns grade.
+``make handoff-check`` times the views and holds them against a sign-off run
+at the same grade, and ``make handoff-doc`` writes the figure tables of
 this note from those sessions once the check passes. The layout folder, the
 sign-off run and the names that the tables give are make variables, so the
 release takes its own::
@@ -210,9 +336,15 @@ release takes its own::
 The netlist contains neither supply connections nor fill and decap cells. It
 contains the spare cells and their tie cells.
 
-The main branch builds release 2.0. Release 1.1 is built from its commit
-``ad37979``: after ``git checkout ad37979``, ``make signoff`` builds and signs
-off release 1.0.1's layout and the ECO layout on it, and ``make eco1-handoff
+The main branch builds release 3.0. Releases 2.1 and 2.2 are built from
+release 2.2's commit ``ebeba87``. After ``git checkout ebeba87``, ``make
+signoff`` builds and signs off release 2.1's layout, which ``make handoff
+handoff-check handoff-doc`` then hands off, and ``make signoff-eco2`` builds
+and signs off the ECO layout on it, whose views ``make eco2-handoff
+eco2-handoff-check eco2-handoff-doc`` writes into ``build/eco2/handoff/``.
+Release 1.1 is built from its commit ``ad37979`` in the same way. After
+``git checkout ad37979``, ``make signoff`` builds and signs off release
+1.0.1's layout and the ECO layout on it, and ``make eco1-handoff
 eco1-handoff-check eco1-handoff-doc`` then writes the views of the ECO layout
 into ``build/eco1/handoff/``, against the sign-off run of the ECO
 configuration.
@@ -223,7 +355,9 @@ Constraints
 The hand-off SDC files are plain SDC, which any timer reads as they are. They
 hold the clocks, the case analysis of the mode, the 5% derates with on-chip
 variation analysis, the port drivers and loads, the port delays and the
-exceptions, each with the reason from the project's constraints.
+exceptions, each with the reason from the project's constraints. In ``func``
+the exceptions include the multicycle paths of the memory reads (see Release
+3.0).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The project's own constraints find that arrival with a procedure of the
@@ -361,10 +495,13 @@ The setup window is the time that the word may take from the ``fw_out`` pin of
 one instance to the ``fw_in`` pin of the other, with both ``clk`` pins clocked
 at once. It is the ``fw_out`` setup slack plus the ``fw_in`` setup slack plus
 the setup uncertainty of ``clk``, which each block counts once and the chip
-once. The hold skew allowance is how much later the receiving ``clk`` pin may
-be clocked than the driving one with no delay on the wire. It is the two hold
-slacks plus the hold uncertainty. All times are in ns, and both offsets are
-already inside the slacks above.
+once, plus the time by which the two 4.0 ns budgets together exceed the
+``clk`` period (1.0 ns at 7.0 ns, none at 8.0 ns). At 125 MHz the window is
+0.97 ns wider than at 142.9 MHz, the extra 1.0 ns of period less 0.03 ns of
+larger uncertainty. The hold skew allowance is how much later the receiving
+``clk`` pin may be clocked than the driving one with no delay on the wire. It
+is the two hold slacks plus the hold uncertainty, at either clock. All times
+are in ns, and both offsets are already inside the slacks above.
 
 .. include:: handoff_figures.rst
    :start-after: .. part: frequency word
@@ -380,25 +517,29 @@ other within the window above.
 Clocks and resets
 =================
 
-``clk`` (125 MHz) and ``apb_clk`` (50 MHz) are asynchronous. Both resets are
-active low, asynchronous to assert, and are synchronised inside the block.
-Each must be held low for at least 200 ns. ``test_mode`` and ``scan_en`` must be
-tied low in functional use.
+``clk`` (125 MHz or 142.9 MHz) and ``apb_clk`` (50 MHz) are asynchronous.
+Both resets are active low, asynchronous to assert, and are synchronised
+inside the block. Each must be held low for at least 200 ns. ``test_mode``
+and ``scan_en`` must be tied low in functional use.
 
 Power
 =====
 
 The block's supply pins are the vertical TopMetal1 straps of ``VDD`` and
 ``VSS``. Connect them from TopMetal2, which the block leaves free. The static
-IR-drop limit of 3% per rail is shared between the chip grid and the block;
-the block's own drop is reported in the sign-off results.
+IR-drop limit of 3% per rail covers the chip grid and the block together,
+and the block's own drop is reported in the sign-off results.
 
 Test
 ====
 
 Sixteen scan chains run from ``scan_in[c]`` on the west edge to
 ``scan_out[c]`` on the east edge, chains 0 to 14 on ``clk`` and chain 15 on
-``apb_clk``. In release 2.0, chains 3, 7, 11 and 14 hold 822 flops, the other
-chains on ``clk`` 821, and chain 15 holds 76 (release 1.1: 822 on chains 10 to
-13; release 1.0.1: 819 on each ``clk`` chain). In shift mode, ``test_mode`` and ``scan_en`` are 1 and both clocks
-run at up to 25 MHz.
+``apb_clk``. In release 3.0 they hold 12,398 flops. Chains 2, 4, 6, 8, 10, 12
+and 14 hold 822 flops, the other chains on ``clk`` 821, and chain 15 holds 76.
+Every register is on a chain, ``HOLD_SEEN`` included, and only the spare
+flops are on none. Releases 2.0 to 2.2 had 12,395 flops on the chains, with
+822 on chains 3, 7, 11 and 14, 821 on the other ``clk`` chains and 76 on
+chain 15 (release 1.1: 822 on chains 10 to 13; release 1.0.1: 819 on each
+``clk`` chain). In shift mode, ``test_mode`` and ``scan_en`` are 1 and both
+clocks run at up to 25 MHz.

@@ -200,3 +200,34 @@ register stages were not needed.
 
 Starting utilisation: 61.3% by the floorplan check on grade-03's layout,
 against 63% (release 2.2: 60.9%).
+
+Fill
+====
+
+``make fill-ground`` draws the fill as grounded metal, extracts it and times
+both modes against the same layout before fill. Grade-05 rebuilt grade-04
+with ``fill_slack_guard`` 0, so that only clock nets had a keep-out; the
+flow's layout of ``1f9b96d`` (same cells as grade-04) then filled with the
+derived guard of 0.35 ns, which gave 464 nets of ``func`` and none of
+``shift`` the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst setup, ns
+     - before fill
+     - grade-05, no timed keep-out
+     - ``1f9b96d``, guard 0.35 ns
+   * - ``func``
+     - +0.267
+     - +0.104
+     - +0.140
+   * - ``shift``
+     - +0.540
+     - +0.325
+     - +0.325
+
+The largest losses were 0.296 ns in ``func`` (``u_freq_loop.term_real``,
++0.691 to +0.395 ns) and 0.283 ns in ``shift`` (``u_regs.register_data``
+through the APB crossing bound), the same endpoints in both fills, since
+both start above the guard. Hold does not fall in either mode.

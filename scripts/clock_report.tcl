@@ -55,6 +55,9 @@ foreach delay {max min} check {setup hold} before $with_uncertainty {
   figure uncertainty clk $check [format %.5f [expr {[fw_in_slack $delay] - $before}]]
 }
 
+# Period of clk, for the frequency word's window between two blocks
+figure period clk [format %.5f [sta::time_sta_ui [get_property [get_clocks clk] period]]]
+
 # Insertion delay
 # The derates are taken off here, so the latencies are those of the extracted
 # tree alone. Sinks are the rising-edge clock pins of flops and SRAMs.

@@ -15,6 +15,8 @@ CORNER_WORDS = {"slow": "slow", "typ": "typical", "fast": "fast"}
 INTERFACES = [("rx", "``rx``"), ("tx", "``tx``"), ("fw_in", "``fw_in``"), ("fw_out", "``fw_out``"),
               ("apb_in", "APB inputs"), ("apb_out", "APB outputs")]
 CLOCKS = ["clk", "apb_clk"]
+# Budget of each frequency-word port, from the statement of work
+FW_BUDGET = Decimal("4.0")
 
 # Each part starts after its marker comment, which the integration notes name
 # in their include directives.
@@ -31,7 +33,7 @@ def rounded(value, places=3):
 
 
 def read_figures(path):
-    figures = {"port": {}, "clock": {}, "reference": {}, "uncertainty": {}}
+    figures = {"port": {}, "clock": {}, "reference": {}, "uncertainty": {}, "period": None}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "worst" and len(fields) == 3:
@@ -46,8 +48,12 @@ def read_figures(path):
             figures["reference"][fields[1]] = (fields[2], Decimal(fields[3]))
         elif fields[0] == "uncertainty" and len(fields) == 4 and fields[1] == "clk":
             figures["uncertainty"][fields[2]] = Decimal(fields[3])
+        elif fields[0] == "period" and len(fields) == 3 and fields[1] == "clk":
+            figures["period"] = Decimal(fields[2])
         else:
             raise InputError(f"{path}: unparsed line {line!r}")
+    if figures["period"] is None:
+        raise InputError(f"{path}: no period of clk")
     for key in ("setup", "hold"):
         if key not in figures:
             raise InputError(f"{path}: no worst {key} slack")
@@ -280,7 +286,10 @@ def frequency_word_part(sessions):
         setup = figures["uncertainty"]["setup"]
         hold = figures["uncertainty"]["hold"]
         uncertainties[corner] = (setup, hold)
-        windows[corner] = figures["port"][("fw_out", "setup")] + figures["port"][("fw_in", "setup")] + setup
+        # Each block keeps its own budget at its frequency-word port, so the
+        # wire between them gets what the two budgets leave of the period.
+        windows[corner] = (figures["port"][("fw_out", "setup")] + figures["port"][("fw_in", "setup")] + setup
+                           + 2 * FW_BUDGET - figures["period"])
         allowances[corner] = figures["port"][("fw_out", "hold")] + figures["port"][("fw_in", "hold")] + hold
         rows.append([CORNER_WORDS[corner], rounded(reference),
                      f"{rounded(launch['min'])} to {rounded(launch['max'])}",
