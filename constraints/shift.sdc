@@ -32,7 +32,20 @@ set_timing_derate -late 1.05
 set_max_fanout 20 [current_design]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Sign-off holds every input to a driving cell, the clock ports too. In the
+# chip the clock ports are driven by the chip's tree, and a cell there is
+# timed one way in front of the routed clock net and another in front of a
+# timing view's pin, which put release 2.1's views up to 2.8 ps off flat
+# timing. The hand-off files (HANDOFF_TOP set) therefore drive both clock
+# ports by a ramp of 150 ps at every corner, the kit's clock slew bar at
+# typical, which the chip's tree must meet at every clock pin it reaches.
+if {[info exists ::env(HANDOFF_TOP)]} {
+  set_input_transition 0.15 [get_ports {clk apb_clk}]
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $driven_inputs
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports fw_out*]
 

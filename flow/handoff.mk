@@ -5,7 +5,9 @@
 #   make handoff handoff-check handoff-doc HANDOFF_LAYOUT=build/release/layout \
 #     HANDOFF_SIGNOFF=build/signoff-release HANDOFF_RUN=signoff-release
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
-HANDOFF_SIGNOFF ?= build/signoff/$(LAYOUT_TOP)
+# The hand-off is written at the flow's 7.0 ns grade, so it is compared with
+# that grade's sign-off run.
+HANDOFF_SIGNOFF ?= build/signoff/$(LAYOUT_TOP)_143
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 2
