@@ -116,11 +116,12 @@ What changes for the chip:
   it out. The README gives the setup slack at 7.0 ns with the fill drawn as
   grounded metal. Extract the block with its fill if the chip's timing reads
   fill.
-- The hand-off SDC files drive every input by ``sg13g2_buf_2``, ``clk`` and
-  ``apb_clk`` included, as in release 2.1, and the timing views are written
-  without a driving cell. The 0.15 ns transition on the clock ports of
-  release 2.2's hand-off came with ECO 2's own constraints, which release 3.0
-  does not have.
+- As in release 2.2, the hand-off SDC files drive ``clk`` and ``apb_clk``
+  by a 0.15 ns transition, the kit's clock slew bar at typical, which the
+  chip's tree must meet at every clock pin it reaches, and every other input
+  by ``sg13g2_buf_2``. The timing views are written without a driving cell.
+  Sign-off times the clock ports behind ``sg13g2_buf_2``, because its
+  constraint check takes a driving cell on every switching input.
 - Every view and generated figure of this note is written from the new
   layout with ``clk`` at 7.0 ns. The hand-off check against sign-off, the
   views check and the workload power at 142.9 MHz (goal 120 mW at typical,

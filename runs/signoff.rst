@@ -757,3 +757,44 @@ release bars, in 57 minutes:
    SIGNOFF PASS tarawera_ecr_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 2.2 is signed off. Its figures equal signoff-eco2-01's.
+
+signoff-143-int1: the 7.0 ns configuration on grade-03
+======================================================
+
+In a working tree of ``28db2db`` (grade-03's layout, before setup repair at
+placement), ``make signoff-143`` ran ``signoff run
+signoff/tarawera_ecr_143.toml`` without ``--record``, in 55 minutes:
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 2278 s
+   PASS  exceptions   3 of 3 items passed, 2276 s
+   PASS  slack        36 of 36 items passed, 1631 s
+   PASS  power        4 of 4 items passed, 2714 s
+   PASS  mutants      2 of 2 items passed, 3160 s
+   PASS  ir           2 of 2 items passed, 3281 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL tarawera_ecr_143 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but ``record`` passed, and ``record`` failed only because no
+figures of the configuration had been recorded yet. The constraints by grade
+and the multicycle paths passed the sdc, constrained and exceptions checks,
+and the workload drew 108.8 mW at 7.0 ns against the goal of 120 mW
+(``scripts/power_table.py`` on the run). The project's checks passed on the
+same layout in the same tree.
+
+signoff-143-tool-retry: clock ports driven by a ramp
+====================================================
+
+Sign-off 1.6d was asked again whether clock ports driven by a transition
+pass its constraint check. In a working tree of ``1f9b96d`` with
+``constraints/func.sdc`` changed to ``set_input_transition 0.15`` on ``clk``
+and ``apb_clk`` and ``sg13g2_buf_2`` on the other inputs only, ``signoff run
+signoff/tarawera_ecr_143.toml --only sdc`` failed on that item alone:
+
+.. code-block:: text
+
+   fail driver/func: apb_clk, clk: no set_driving_cell for both edges, min and max
+
+The change was not kept. Sign-off still times both clock ports behind
+``sg13g2_buf_2``, and only the hand-off sessions drive them by the ramp.

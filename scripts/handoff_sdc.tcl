@@ -116,7 +116,9 @@ $recorder eval {
     }
   }
 }
-$recorder eval [list source $mode_sdc]
+# The mode's file is joined in the build folder, which may be a link out of
+# the project, so it is read directly.
+$recorder eval [list real_source $mode_sdc]
 interp delete $recorder
 
 if {[llength $records] == 0} {
