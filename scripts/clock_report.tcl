@@ -56,7 +56,7 @@ foreach delay {max min} check {setup hold} before $with_uncertainty {
 }
 
 # Period of clk, for the frequency word's window between two blocks
-figure period clk [format %.5f [sta::time_sta_ui [get_property [get_clocks clk] period]]]
+figure period clk [format %.5f [get_property [get_clocks clk] period]]
 
 # Insertion delay
 # The derates are taken off here, so the latencies are those of the extracted

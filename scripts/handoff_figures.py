@@ -54,6 +54,8 @@ def read_figures(path):
             raise InputError(f"{path}: unparsed line {line!r}")
     if figures["period"] is None:
         raise InputError(f"{path}: no period of clk")
+    if not Decimal(1) <= figures["period"] <= Decimal(100):
+        raise InputError(f"{path}: period of clk {figures['period']} is not in ns")
     for key in ("setup", "hold"):
         if key not in figures:
             raise InputError(f"{path}: no worst {key} slack")
