@@ -335,3 +335,184 @@ Not done
 The repair buffers (6.1 mW) and the drive of the tree's buffers were not
 changed, since the goal is met with 12 mW to spare. The power check leaves
 out glitch power, because its activity comes from a run without cell delays.
+
+Release 3.0
+===========
+
+Release 3.0 is one layout built at 7.0 ns and signed off at both clocks. Its
+power check ran in each sign-off run of the fresh clone of ``b007927``:
+signoff-13 at 8.0 ns (``signoff/tarawera_ecr.toml``, goal 105 mW) and
+signoff-143-01 at 7.0 ns (``signoff/tarawera_ecr_143.toml``, goal 120 mW),
+each with the activity of its own ``workload`` run. Release 2.1's figures
+come from signoff-12, the run that rebuilt release 2.1's layout for release
+2.2 (release 2.2 changes no cell). The tables are ``scripts/power_table.py``
+on the three runs; its clocked share counts a register's clock edges against
+the run's own ``clk``.
+
+.. list-table:: By part, mW
+   :header-rows: 1
+
+   * - part
+     - release 2.1, 8.0 ns (signoff-12)
+     - release 3.0, 8.0 ns (signoff-13)
+     - release 3.0, 7.0 ns (signoff-143-01)
+   * - sequential
+     - 44.2
+     - 44.5
+     - 50.8
+   * - combinational
+     - 23.2
+     - 23.1
+     - 26.4
+   * - clock tree buffers
+     - 15.5
+     - 17.0
+     - 19.4
+   * - repair buffers
+     - 6.3
+     - 8.1
+     - 9.3
+   * - SRAMs
+     - 3.8
+     - 3.8
+     - 4.4
+   * - clock gates
+     - 0.5
+     - 0.5
+     - 0.6
+   * - total
+     - 93.5
+     - 97.1
+     - 110.8
+
+.. list-table:: By unit, mW
+   :header-rows: 1
+
+   * - unit
+     - release 2.1, 8.0 ns (signoff-12)
+     - release 3.0, 8.0 ns (signoff-13)
+     - release 3.0, 7.0 ns (signoff-143-01)
+   * - lanes
+     - 60.3
+     - 62.3
+     - 71.2
+   * - frequency loop
+     - 6.3
+     - 6.4
+     - 7.3
+   * - receive path
+     - 4.1
+     - 4.1
+     - 4.6
+   * - reference delay
+     - 2.4
+     - 2.4
+     - 2.7
+   * - canceller
+     - 1.4
+     - 1.4
+     - 1.6
+   * - register bank
+     - 1.4
+     - 1.4
+     - 1.6
+   * - capture
+     - 1.1
+     - 1.1
+     - 1.2
+   * - APB bridge
+     - 0.4
+     - 0.4
+     - 0.4
+   * - NCO
+     - 0.3
+     - 0.3
+     - 0.4
+   * - unplaced logic
+     - 0.3
+     - 0.3
+     - 0.3
+   * - top
+     - 0.0
+     - 0.0
+     - 0.0
+
+.. list-table:: By register group, mW (clocked share of cycles)
+   :header-rows: 1
+
+   * - register group
+     - release 2.1, 8.0 ns (signoff-12)
+     - release 3.0, 8.0 ns (signoff-13)
+     - release 3.0, 7.0 ns (signoff-143-01)
+   * - ``u_canceller.g_lane[*].u_lane.g_tap[*].value``
+     - 3.78 (0.118)
+     - 3.76 (0.118)
+     - 4.30 (0.118)
+   * - ``u_canceller.g_lane[*].u_lane.g_sum[*].value_im``
+     - 2.21 (0.123)
+     - 2.22 (0.123)
+     - 2.53 (0.123)
+   * - ``u_canceller.g_lane[*].u_lane.g_sum[*].value_re``
+     - 2.22 (0.123)
+     - 2.21 (0.123)
+     - 2.52 (0.123)
+   * - ``u_canceller.g_lane[*].u_lane.term_im``
+     - 2.01 (0.983)
+     - 2.06 (0.983)
+     - 2.35 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.term_re``
+     - 2.05 (0.983)
+     - 2.05 (0.983)
+     - 2.34 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.product_re_re``
+     - 1.93 (0.983)
+     - 1.97 (0.983)
+     - 2.25 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.product_im_re``
+     - 1.92 (0.983)
+     - 1.96 (0.983)
+     - 2.24 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.product_re_im``
+     - 1.96 (0.983)
+     - 1.96 (0.983)
+     - 2.24 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.product_im_im``
+     - 1.87 (0.983)
+     - 1.93 (0.983)
+     - 2.20 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.combined_re``
+     - 1.50 (0.983)
+     - 1.58 (0.983)
+     - 1.80 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.combined_im``
+     - 1.47 (0.983)
+     - 1.54 (0.983)
+     - 1.75 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.work_im``
+     - 1.36 (0.983)
+     - 1.36 (0.983)
+     - 1.55 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.work_re``
+     - 1.35 (0.983)
+     - 1.35 (0.983)
+     - 1.54 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.select_tap_im``
+     - 1.07 (0.983)
+     - 1.07 (0.983)
+     - 1.23 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.select_tap_re``
+     - 1.08 (0.983)
+     - 1.04 (0.983)
+     - 1.19 (0.982)
+   * - ``u_canceller.g_lane[*].u_lane.select_x_re``
+     - 1.00 (0.983)
+     - 1.01 (0.983)
+     - 1.15 (0.982)
+
+At 8.0 ns release 3.0 draws 3.6 mW more than release 2.1, 97.1 against 93.5
+mW: the layout built for 7.0 ns has 1.5 mW more clock tree and 1.8 mW more
+repair buffers. The registers and their logic draw as before. At 7.0 ns every part scales with the clock
+rate, 8/7, within 0.2 mW: 97.1 mW x 8/7 is 110.9 mW against the 110.8 mW
+measured, so the energy a cycle is release 3.0's at both clocks, 4% above
+release 2.1's. Both goals are met, with 7.9 mW to spare at 8.0 ns and 9.2 mW
+at 7.0 ns.

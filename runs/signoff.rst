@@ -798,3 +798,59 @@ signoff/tarawera_ecr_143.toml --only sdc`` failed on that item alone:
 
 The change was not kept. Sign-off still times both clock ports behind
 ``sg13g2_buf_2``, and only the hand-off sessions drive them by the ramp.
+
+signoff-143-01: release 3.0 at 7.0 ns, recorded
+===============================================
+
+In a fresh clone of ``b007927`` under ``/work`` with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` built the layout at 7.0 ns, ran the
+project's checks (floorplan and pin check with the spare groups and its
+failing case, spare list, four-state reset check, checks inside the design
+with the APB sweeps at 7.0 ns, scan check and shift simulation, latency
+table, equivalence of the routed netlist), all passing, and then ``signoff
+run signoff/tarawera_ecr_143.toml --record``, in 53 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2632 s
+   PASS  power        4 of 4 items passed, 2680 s
+   PASS  sdc          23 of 23 items passed, 2990 s
+   PASS  mutants      2 of 2 items passed, 3061 s
+   PASS  ir           2 of 2 items passed, 3165 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarawera_ecr_143: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.266 ns in ``func`` and +0.542 ns in ``shift`` at slow, hold +0.053
+ns at fast (``scan_in[9]`` into its chain's first flop), 110.8 mW on the
+workload at typical against the goal of 120 mW, IR drop 0.11% (1.37 mV),
+117,358 placed cells. An earlier start of the same command in a clone of
+``e72eb1f`` stopped at the equivalence check when the disk filled, before
+sign-off began.
+
+signoff-13: release 3.0 at 8.0 ns, recorded
+===========================================
+
+In the same clone and the same make call, after signoff-143-01, ``signoff
+run signoff/tarawera_ecr.toml --record`` judged the same layout at 8.0 ns
+against the statement of work's limits, in 50 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2253 s
+   PASS  power        4 of 4 items passed, 2464 s
+   PASS  sdc          23 of 23 items passed, 2621 s
+   PASS  mutants      2 of 2 items passed, 2804 s
+   PASS  ir           2 of 2 items passed, 2964 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +1.236 ns in ``func`` and +1.542 ns in ``shift`` at slow, hold +0.053
+ns at fast, 97.06 mW against the goal of 105 mW, IR drop 0.10% (1.20 mV).
+Both runs replaced the figures in ``runs/signoff.csv``: those of
+``tarawera_ecr`` were release 2.1's. The whole make call took 118 minutes.
+In the same clone, ``make handoff handoff-views-check
+handoff-views-check-test`` and ``make handoff-check handoff-doc
+HANDOFF_RUN=signoff-143-01 HANDOFF_COMMIT=b007927`` wrote and checked the
+hand-off at 7.0 ns, after pulling the hand-off scripts' fixes of ``5a3a721``
+and ``d02fa8f``, which no sign-off input reads.

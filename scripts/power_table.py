@@ -4,11 +4,13 @@
 import argparse
 import collections
 import csv
+import json
 import pathlib
 import re
 import sys
 
-CLOCK_RATE = 2.5e8  # transitions per second of clk at 8 ns
+# Transitions per second of clk, two a period, from the run's own figures
+CLOCK_RATE = None
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 REPAIR_PREFIXES = ("rebuffer", "fanout", "hold", "input", "output", "load", "max", "split", "wire")
@@ -120,6 +122,12 @@ def main():
     parser.add_argument("--groups", type=int, default=30)
     args = parser.parse_args()
     run = pathlib.Path(args.run)
+    global CLOCK_RATE
+    try:
+        period = json.loads((run / "report.json").read_text())["figures"]["period_clk_ns"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"{run}: no period of clk in report.json ({error})")
+    CLOCK_RATE = 2 / (period * 1e-9)
 
     cells = read_power(run / "power/instances.tsv")
     rates = read_activity(run / "activity/activity.tcl")
