@@ -515,8 +515,11 @@ operation, at limits and mode changes, and against the budgets.
      - No rounded copy is stored. The narrowing stays in the product path,
        behind a tap operand selected one slot ahead (about 384 flops).
      - Starting utilisation in the floorplan check (``make layout-check``)
-       at 63% or less, and placed setup slack of the tap update class at
-       7.0 ns. Open.
+       at 63% or less: 61.3% on release 3.0's layout. Placed setup slack of
+       the tap update class at 7.0 ns: +0.705 ns without the early select
+       (run grade-04), so release 3.0 stores no copy and selects no tap
+       ahead. A trial of the early select on grade-03's RTL took the class
+       from +0.595 to +1.114 ns placed and was not adopted.
    * - S4
      - A tap register selected one slot ahead that also feeds the updater
        loses a host write made one slot before that tap's update. The update
@@ -544,4 +547,5 @@ operation, at limits and mode changes, and against the budgets.
      - ``make latency`` with the 15.36 MSps stream at 7.0 ns (case
        ``converter_143``). The RTL gives 23 cycles, as expected. The table
        fails above 24, as seen on a steady 10-cycle stream (25). The
-       netlists of the 7.0 ns layout are open.
+       synthesised and routed netlists of release 3.0's layout give 23 as
+       well, in the release clone's ``make signoff``.

@@ -123,13 +123,12 @@ What changes for the chip:
   Sign-off times the clock ports behind ``sg13g2_buf_2``, because its
   constraint check takes a driving cell on every switching input.
 - Every view and generated figure of this note is written from the new
-  layout with ``clk`` at 7.0 ns. The hand-off check against sign-off, the
-  views check and the workload power at 142.9 MHz (goal 120 mW at typical,
-  release 2.0's 105 mW goal scaled by the clock rate) come from runs still to
-  be made. The README gives them (Targets and results, Status), and the
-  Hand-off figures below are written again from the same runs. Whether the
-  top needs extra margin when it is timed with the views follows from the
-  views check.
+  layout with ``clk`` at 7.0 ns, and the Hand-off figures below come from
+  sign-off run signoff-143-01. The hand-off's six timing sessions are within
+  5 ps of sign-off, and the views check found every port arc of both modes
+  within 2 ps of flat timing at every corner (views-30), so the top needs no
+  margin beyond its own when it is timed with the views. The workload draws
+  110.8 mW at 142.9 MHz (goal 120 mW) and 97.1 mW at 125 MHz (goal 105 mW).
 
 Release 2.2
 ===========

@@ -474,12 +474,14 @@ cycles, and on a steady 10-cycle stream, which gives 25.
      - 22
      - 23 (22 in 1 of the 10 sections)
    * - synthesised and routed netlists of release 3.0
-     - not yet measured
-     -
-     -
-     -
+     - 6, 6, 6
+     - 19
+     - 22
+     - 23 (22 in 1 of the 10 sections)
 
-The netlists of the 7.0 ns layout have not yet been run through the table. On
+The netlists of the 7.0 ns layout gave the RTL's figures in the ``make
+latency`` step of ``make signoff`` in the fresh clone of ``b007927`` that
+built release 3.0's layout (runs signoff-143-01 and signoff-13). On
 release 2.2's layout the workload gave the same figures as the RTL, 6, 19 and
 22 cycles on both netlists (run latency-02, the ``make latency`` step of
 ``make signoff`` in the fresh clone of commit ``80a405f`` that built route-05,
