@@ -847,3 +847,31 @@ router's own flat timing agreed with the views within 0.5 ps there. The
 tolerance stays 2 ps and the check stays
 failing on these three arcs. The test of the check failed, as it should, on
 exactly the shortened ``tx_data[9]`` arc in each mode.
+
+views-30: release 3.0 at 7.0 ns
+===============================
+
+In the release clone of ``b007927``, after the hand-off scripts' fixes of
+``5a3a721`` and ``d02fa8f``, ``make handoff handoff-views-check
+handoff-views-check-test`` wrote the views of both modes at every corner
+from the 7.0 ns constraints, with both clock ports driven by the 0.15 ns
+ramp in every hand-off session, and compared each mode's 1,100 port arcs
+with flat timing at each corner:
+
+.. code-block:: text
+
+   handoff_compare: func slow: 1100 arcs compared, 0 faults
+     largest optimistic: +1.7 ps at rx_data[2] hold rise (clk), flat 0.7197 ns, view 0.7180 ns
+     largest pessimistic: -3.7 ps at tx_data[15] max fall (clk), flat 3.7968 ns, view 3.8005 ns
+   handoff_compare: func typ: 1100 arcs compared, 0 faults
+   handoff_compare: func fast: 1100 arcs compared, 0 faults
+   handoff_compare: shift slow: 1100 arcs compared, 0 faults
+   handoff_compare: shift typ: 1100 arcs compared, 0 faults
+   handoff_compare: shift fast: 1100 arcs compared, 0 faults
+   handoff_compare: PASS at a tolerance of 2.0 ps, 0 faults in func and shift
+
+The check passes for the first time: release 2.1's views failed on 89 arcs
+and release 2.2's on 3. The reset bypass arcs of ``apb_pready`` and
+``apb_pslverr`` that release 2.2 missed by up to 0.7 ps now agree within the
+tolerance on this layout. The test of the check failed, as it should, on
+exactly the shortened ``tx_data[9]`` arc in each mode.
