@@ -288,3 +288,32 @@ open:
 The worst windows come from ``scripts/fill_density.py``, which ``make
 drc-extra`` runs after the deck. The emptiest window is Metal4's at
 (1200, 400), pictured in ``doc/fill_density.png``.
+
+drc-extra-r30: release 3.0
+==========================
+
+``make drc-extra`` in the release clone of ``b007927``, on the GDS that
+signoff-143-01 and signoff-13 judged, beside signoff-13 and the release
+runs, in 81 minutes. Only ``TM2.c`` fails, and it is on the pending list, so
+the check ends OPEN:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4592 s
+   layer        global    worst     best  worst window (um)      verdict
+   Activ         38.26    36.94    39.46  (1590, 0)              pass
+   GatPoly       20.67        -        -                         pass
+   Metal1        38.01    35.51    39.89  (1590, 0)              pass
+   Metal2        36.09    30.45    38.34  (1200, 400)            pass
+   Metal3        36.31    30.77    39.12  (1200, 400)            pass
+   Metal4        36.46    27.40    39.27  (1200, 400)            pass
+   Metal5        39.55    26.86    45.87  (800, 0)               pass
+   TopMetal1     44.94        -        -                         pass
+   TopMetal2      0.00        -        -                         exempt, misses global
+   density: 0 layers miss
+
+With the keep-out guard at 0.35 ns, 464 nets of ``func`` keep the clock
+spacing from the fill. Against release 2.2 (drc-extra-e2) Metal2 to Metal5
+lose 0.4 to 1.8 points of global density (Metal4 the most) and Metal1 gains
+0.3; the worst windows of Metal4 and Metal5 fall from 30.3% and 31.4% to
+27.4% and 26.9%. Every layer keeps the deck's global and window limits.
