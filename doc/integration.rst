@@ -16,9 +16,10 @@ at the ports. Function and registers are release 2.2's, ``ID`` 0x45435202 and
 ``HOLD_SEEN`` included, and so are the ports, pins, pin order, outline,
 ``apb_clk`` (50 MHz), the shift clocks (25 MHz) and every latency in cycles.
 One layout, built at 7.0 ns, is signed off at both clocks (specification,
-"Speed grades"). Release 2.2 stays the signed-off release until both
-sign-off runs pass, and the README's Status section lists what is still open.
-What changes for the chip:
+"Speed grades"): release runs release-07 (142.9 MHz) and release-08
+(125 MHz) each ended in SIGNOFF PASS, so release 3.0 replaces release 2.2 as
+the signed-off release, and the README's Status section lists what is
+still open. What changes for the chip:
 
 - The layout is new, built from RTL that contains ``HOLD_SEEN`` and the
   two-cycle memory reads. Pins, pin order, outline, macro places, supply pins

@@ -854,3 +854,35 @@ handoff-views-check-test`` and ``make handoff-check handoff-doc
 HANDOFF_RUN=signoff-143-01 HANDOFF_COMMIT=b007927`` wrote and checked the
 hand-off at 7.0 ns, after pulling the hand-off scripts' fixes of ``5a3a721``
 and ``d02fa8f``, which no sign-off input reads.
+
+release-07 and release-08: release 3.0 at both clocks
+=====================================================
+
+In the same clone, after pulling the release commit ``19a949b`` with the
+records of signoff-143-01 and signoff-13, ``signoff run
+signoff/tarawera_ecr_143.toml -j 7 --release --out
+build/signoff-release-143`` (release-07) and ``signoff run
+signoff/tarawera_ecr.toml -j 7 --release --out build/signoff-release-125``
+(release-08) judged the layout with the release bars, side by side and
+beside the density run, in 53 minutes each:
+
+.. code-block:: text
+
+   release-07
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1099 s
+   PASS  mutants      2 of 2 items passed, 3158 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr_143: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   release-08
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1422 s
+   PASS  mutants      2 of 2 items passed, 3138 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.0 is signed off at 7.0 ns and at 8.0 ns. Its figures equal those
+of signoff-143-01 and signoff-13.
