@@ -147,7 +147,8 @@ layout-signoff-143: layout-final
 # only the RTL and the testbench, so they run beside the flow. A step whose
 # miss tb/pending lists under the step's own name counts as skipped.
 CI_BESIDE ?= mutants
-CI_STEPS ?= lint model-test bench bench-143 sim-inside sim-inside-mutants synth layout-place layout-check \
+CI_STEPS ?= lint model-test bench bench-143 sim-inside sim-inside-mutants sim-reset-order sim-reset-order-mutant \
+  synth layout-place layout-check \
   early layout-final equivalence layout-signoff layout-signoff-143
 
 ci_step = $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; echo $$? > build/ci/$(1).status
@@ -177,8 +178,8 @@ ci:
 # The whole sign-off and the project's own checks, outside CI
 # Both grades are signed off, one after the other, and each gives its verdict
 # even where the other fails.
-SIGNOFF_SCRIPTS ?= layout-check layout-check-test layout-spare-list sim-xcheck sim-inside scan-check latency \
-  equivalence
+SIGNOFF_SCRIPTS ?= layout-check layout-check-test layout-spare-list sim-xcheck sim-inside sim-reset-order \
+  scan-check latency equivalence
 
 .PHONY: signoff-125 signoff-143
 

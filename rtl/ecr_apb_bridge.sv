@@ -4,7 +4,11 @@
 // access on the register bank, holds the read data and raises an acknowledge
 // level that returns the same way. Each side also watches a synchronised copy
 // of the other side's reset, and while either side is in reset every access
-// ends at once with an error.
+// ends at once with an error. The APB side starts an access only while its
+// copy shows the core out of reset. A core reset lasts far longer than that
+// copy's two stages, so the APB side drops a request that the reset met, and
+// answers it with the error, while the core side is still held in reset: an
+// access that ended with the error is never performed later.
 
 module ecr_apb_bridge (
   // Each reset is also sampled as data by the other side
@@ -57,17 +61,17 @@ module ecr_apb_bridge (
   logic core_alive;
   logic ack_seen;
 
-  // The copy starts as alive so that the first access after an APB reset is
-  // served at once. A core that is still in reset shows up two cycles later,
-  // and an access started in between then ends with an error.
-  ecr_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_core_alive_sync (
-    .clk(apb_clk),
-    .rst_n(apb_rst_n),
-    .d(core_rst_n),
-    .q(core_alive)
-  );
+  // The copy of the core's reset has no reset of its own, and apb_clk runs
+  // through an APB reset, so the copy goes on following the core. After an
+  // APB reset alone it shows the core alive at once; while the core is in
+  // reset, and until the core's release has passed its two stages, it shows
+  // the core in reset, whichever reset ended first.
+  logic core_alive_meta;
+
+  always_ff @(posedge apb_clk) begin
+    core_alive_meta <= core_rst_n;
+    core_alive <= core_alive_meta;
+  end
 
   ecr_sync #(
     .RESET_VALUE(1'b0)

@@ -8,7 +8,7 @@ module inside_tb;
   localparam int LANES = 8;
   localparam int TAPS = 8;
   localparam int SPACING = 8;
-  localparam int SYNCS = 4;
+  localparam int SYNCS = 3;
 
   // A sample accepted at edge T runs lane slots 0 to 10 in the cycles sampled
   // by edges T+2 to T+12, one stage behind the central slot counter.
@@ -76,21 +76,17 @@ module inside_tb;
                              && bench.dut.u_canceller.g_lane[l].u_lane.combined_tag === 4'd0;
   end
 
-  localparam string SYNC_NAMES [SYNCS] = '{"u_apb_alive_sync", "u_request_sync", "u_ack_sync",
-                                           "u_core_alive_sync"};
+  localparam string SYNC_NAMES [SYNCS] = '{"u_apb_alive_sync", "u_request_sync", "u_ack_sync"};
   logic [SYNCS-1:0] sync_clock;
   logic [SYNCS-1:0] sync_in_reset;
   logic [SYNCS-1:0] sync_clear;
 
-  assign sync_clock = {bench.dut.u_apb_bridge.u_core_alive_sync.clk, bench.dut.u_apb_bridge.u_ack_sync.clk,
+  assign sync_clock = {bench.dut.u_apb_bridge.u_ack_sync.clk,
                        bench.dut.u_apb_bridge.u_request_sync.clk, bench.dut.u_apb_bridge.u_apb_alive_sync.clk};
-  assign sync_in_reset = {bench.dut.u_apb_bridge.u_core_alive_sync.rst_n === 1'b0,
-                          bench.dut.u_apb_bridge.u_ack_sync.rst_n === 1'b0,
+  assign sync_in_reset = {bench.dut.u_apb_bridge.u_ack_sync.rst_n === 1'b0,
                           bench.dut.u_apb_bridge.u_request_sync.rst_n === 1'b0,
                           bench.dut.u_apb_bridge.u_apb_alive_sync.rst_n === 1'b0};
-  assign sync_clear = {bench.dut.u_apb_bridge.u_core_alive_sync.meta === 1'b1
-                         && bench.dut.u_apb_bridge.u_core_alive_sync.q === 1'b1,
-                       bench.dut.u_apb_bridge.u_ack_sync.meta === 1'b0
+  assign sync_clear = {bench.dut.u_apb_bridge.u_ack_sync.meta === 1'b0
                          && bench.dut.u_apb_bridge.u_ack_sync.q === 1'b0,
                        bench.dut.u_apb_bridge.u_request_sync.meta === 1'b0
                          && bench.dut.u_apb_bridge.u_request_sync.q === 1'b0,
@@ -1076,9 +1072,8 @@ module inside_tb;
     if (broadcast_loads == 0) begin
       $display("BENCH FAIL inside: the broadcast register never changed");
     end
-    $display("reset values: %0d lane edges in reset, %0d %0d %0d %0d edges of the synchronisers",
-             lane_reset_checked, sync_reset_checked[3], sync_reset_checked[2], sync_reset_checked[1],
-             sync_reset_checked[0]);
+    $display("reset values: %0d lane edges in reset, %0d %0d %0d edges of the synchronisers",
+             lane_reset_checked, sync_reset_checked[2], sync_reset_checked[1], sync_reset_checked[0]);
     if (lane_reset_checked == 0 || sync_reset_checked.sum() == 0) begin
       $display("BENCH FAIL inside: no clock edge was seen in reset");
     end

@@ -221,6 +221,14 @@ GATE_MUTANTS = {
              r"assign read_blocked = (busy || arm) && (slot == 4'd1);"),
         ],
     },
+    "bridge_alive_preset": {
+        "change": "the APB side's copy of the core's reset is reset to alive by the APB reset",
+        "edits": [
+            ("rtl/ecr_apb_bridge.sv",
+             r"always_ff @\(posedge apb_clk\) begin(\s*)core_alive_meta <= core_rst_n;(\s*)core_alive <= core_alive_meta;",
+             r"always_ff @(posedge apb_clk or negedge apb_rst_n) begin\1if (!apb_rst_n) begin\1  core_alive_meta <= 1'b1;\1  core_alive <= 1'b1;\1end else begin\1  core_alive_meta <= core_rst_n;\1  core_alive <= core_alive_meta;\1end"),
+        ],
+    },
     "mcp_cap_take_early": {
         "change": "captured0 takes the read data one cycle after the access",
         "edits": [
