@@ -157,3 +157,45 @@ $(addprefix sim-inside-mutant-,$(INSIDE_MUTANTS)): sim-inside-mutant-%:
 		> $(INSIDE_DIR)/mutant_$*.log 2>&1 || true
 	@grep -m 1 'BENCH FAIL' $(INSIDE_DIR)/mutant_$*.log \
 		|| { tail -n 20 $(INSIDE_DIR)/mutant_$*.log; echo "mutant $*: not caught"; exit 1; }
+
+# Both resets with the APB reset released first, the core's release swept over
+# the first six apb_clk cycles, and APB accesses back to back from the APB
+# release on. A run of its own, since the top-level bench is locked. It runs at
+# both clocks, and with 4 lanes at 8.0 ns; the bridge's earlier copy of the
+# core's reset (mutant bridge_alive_preset) must fail it.
+RESET_ORDER_DIR := $(SIM_DIR)/reset_order
+RESET_ORDER_BENCH := tb/reset_order/reset_order_tb.sv
+RESET_ORDER_RUNS := clk8 clk7 lanes4
+RESET_ORDER_FLAGS_clk8 := +period_ns=8
+RESET_ORDER_FLAGS_clk7 := +period_ns=7
+RESET_ORDER_FLAGS_lanes4 := +period_ns=8 -GLANES=4
+
+.PHONY: sim-reset-order sim-reset-order-mutant $(addprefix sim-reset-order-,$(RESET_ORDER_RUNS))
+.PHONY: $(RESET_ORDER_DIR)/files.f
+
+sim-reset-order: $(addprefix sim-reset-order-,$(RESET_ORDER_RUNS))
+
+$(RESET_ORDER_DIR)/files.f:
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) > $@
+	printf -- '-v %s\n' $(SIM_CELLS) >> $@
+	printf '%s\n' $(RESET_ORDER_BENCH) >> $@
+
+$(addprefix sim-reset-order-,$(RESET_ORDER_RUNS)): sim-reset-order-%: $(RESET_ORDER_DIR)/files.f
+	poppy sim -f $< --top reset_order_tb --seed 1 $(POPPY_FLAGS) $(RESET_ORDER_FLAGS_$*) \
+		> $(RESET_ORDER_DIR)/$*.log 2>&1 || true
+	@grep -h '^reset order' $(RESET_ORDER_DIR)/$*.log || true
+	@$(call sim_verdict,$(RESET_ORDER_DIR)/$*.log)
+
+# passes when the mutant fails the run with an OKAY read of the wrong data or
+# an effect of an access that ended with the error
+sim-reset-order-mutant:
+	python3 tests/mutants/mutate.py bridge_alive_preset --out $(RESET_ORDER_DIR)/mutant $(RTL_FILES)
+	cp $(RESET_ORDER_DIR)/mutant/files.txt $(RESET_ORDER_DIR)/mutant/files.f
+	printf '%s\n' $(SRAM_MODELS) >> $(RESET_ORDER_DIR)/mutant/files.f
+	printf -- '-v %s\n' $(SIM_CELLS) >> $(RESET_ORDER_DIR)/mutant/files.f
+	printf '%s\n' $(RESET_ORDER_BENCH) >> $(RESET_ORDER_DIR)/mutant/files.f
+	poppy sim -f $(RESET_ORDER_DIR)/mutant/files.f --top reset_order_tb --seed 1 $(POPPY_FLAGS) \
+		+period_ns=8 > $(RESET_ORDER_DIR)/mutant.log 2>&1 || true
+	@grep -m 3 'BENCH FAIL.*\(an OKAY read of\|CAP_ADDR reads\|GAIN reads\)' $(RESET_ORDER_DIR)/mutant.log \
+		|| { tail -n 20 $(RESET_ORDER_DIR)/mutant.log; echo "mutant bridge_alive_preset: not caught"; exit 1; }
