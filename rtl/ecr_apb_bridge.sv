@@ -61,17 +61,19 @@ module ecr_apb_bridge (
   logic core_alive;
   logic ack_seen;
 
-  // The copy of the core's reset has no reset of its own, and apb_clk runs
-  // through an APB reset, so the copy goes on following the core. After an
-  // APB reset alone it shows the core alive at once; while the core is in
-  // reset, and until the core's release has passed its two stages, it shows
-  // the core in reset, whichever reset ended first.
-  logic core_alive_meta;
-
-  always_ff @(posedge apb_clk) begin
-    core_alive_meta <= core_rst_n;
-    core_alive <= core_alive_meta;
-  end
+  // The copy of the core's reset is never reset, and apb_clk runs through an
+  // APB reset, so the copy goes on following the core. After an APB reset
+  // alone it shows the core alive at once. While the core is in reset, and
+  // until the core's release has passed both stages, it shows the core in
+  // reset, whichever reset ended first.
+  ecr_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_core_alive_sync (
+    .clk(apb_clk),
+    .rst_n(1'b1),
+    .d(core_rst_n),
+    .q(core_alive)
+  );
 
   ecr_sync #(
     .RESET_VALUE(1'b0)

@@ -225,8 +225,8 @@ GATE_MUTANTS = {
         "change": "the APB side's copy of the core's reset is reset to alive by the APB reset",
         "edits": [
             ("rtl/ecr_apb_bridge.sv",
-             r"always_ff @\(posedge apb_clk\) begin(\s*)core_alive_meta <= core_rst_n;(\s*)core_alive <= core_alive_meta;",
-             r"always_ff @(posedge apb_clk or negedge apb_rst_n) begin\1if (!apb_rst_n) begin\1  core_alive_meta <= 1'b1;\1  core_alive <= 1'b1;\1end else begin\1  core_alive_meta <= core_rst_n;\1  core_alive <= core_alive_meta;\1end"),
+             r"\.RESET_VALUE\(1'b0\)(\s*\)\s*u_core_alive_sync\s*\(\s*\.clk\(apb_clk\),\s*)\.rst_n\(1'b1\)",
+             r".RESET_VALUE(1'b1)\1.rst_n(apb_rst_n)"),
         ],
     },
     "mcp_cap_take_early": {
