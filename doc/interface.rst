@@ -213,10 +213,12 @@ cycles and is the same at both clocks.
 Frequency word
 ==============
 
-``fw_out`` carries the frequency word that the NCO applies, and
-``fw_out_valid`` pulses for one cycle once per symbol and whenever the applied
-word is loaded from ``fw_in``. Each ``fw_in_valid`` beat is stored as the last
-received word, whichever source is selected.
+``fw_out`` carries the frequency word that the NCO applies. ``fw_out_valid``
+pulses in the cycle after each update point ``U`` (specification, "PI filter
+and word"), which comes once per symbol, and in the cycle after each
+``fw_in_valid`` that loads the applied word. Each ``fw_in_valid`` beat is
+stored as the last received word, whichever source is selected. The last
+``fw_in`` word is zero after a core reset.
 
 Registers
 =========
@@ -224,7 +226,8 @@ Registers
 The register bank sits in the ``clk`` domain behind the APB bridge, so a core
 reset returns every register to its reset value and an APB reset does not.
 Addresses are byte addresses of 32-bit registers; other addresses read zero and
-ignore writes, with an OKAY response. Bits not listed read zero.
+ignore writes, with an OKAY response. Bits not listed, and the write-only
+``TAP_CMD`` and ``CAP_CTRL``, read zero.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +365,9 @@ it. Release 2.2 brought revision 0x02 and ``HOLD_SEEN`` as a metal-only change
 on release 2.1's layout. Earlier releases read 0x45435201 and bit 6 of
 ``STATUS`` as zero, so software can tell from ``ID`` whether the flag is there.
 
-A ``TAP_INDEX`` of ``8*LANES`` or more reads zero and ignores writes. Tap
-values are stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
+A ``TAP_INDEX`` of ``8*LANES`` or more is kept. A snapshot of it reads zero
+in ``TAP_RI`` and ``TAP_RQ``, and ``TAP_CMD`` writes nothing. Tap values are
+stored with I in bits 23:0 and Q in bits 47:24 of a 48-bit word.
 
 A capture word holds ``e.re`` in bits 15:0, ``e.im`` in 31:16, ``echo.re`` in
 47:32 and ``echo.im`` in 63:48.
@@ -441,7 +445,8 @@ Where requests meet
    * - ``CAP_CTRL`` arm while capture runs
      - capture restarts at word 0 with the next sample
    * - ``fw_in_valid`` at the update point ``U``
-     - the ``fw_in`` word is applied last
+     - the ``fw_in`` word is applied last, when ``fw_in`` is selected before
+       or after ``U``
    * - ``OVERRUN`` or ``TAP_SAT`` set in the cycle of a W1C write
      - the bit stays set
    * - held symbol at an update point ``U`` in the cycle of a ``STATUS`` write
@@ -475,19 +480,22 @@ first beat after release is sample 0.
 Core reset alone
    Every core register, tap, sum, counter and configuration register returns
    to its reset value. This includes the clip counters of ``TX_CLIP``,
-   which read 0 at the first access after the reset. Memory contents are kept
-   but read as unwritten (zero), because the written-word counters are
-   cleared. An APB transfer in flight ends with ``apb_pslverr``; a write in
-   flight may or may not have taken effect, and a read in flight returns an
-   error. While the core is in reset, every APB access is answered at once
-   with ``apb_pready`` and ``apb_pslverr`` high.
+   which read 0 at the first access after the reset. The reference and
+   correlator memories keep their contents but read as unwritten (zero),
+   because their written-word counters are cleared. Capture words are kept
+   (specification, "Capture"). An APB transfer in flight ends with
+   ``apb_pslverr``; a write in flight may or may not have taken effect, and a
+   read in flight returns an error. From the time the APB side sees the reset
+   until it sees the release (section "APB bridge"), every APB access is
+   answered at once with ``apb_pready`` and ``apb_pslverr`` high.
 
 APB reset alone
    The APB side of the bridge returns to idle. The core keeps running, and its
    registers keep their values. The clip counters of ``TX_CLIP`` go on
-   counting through the reset. An access in flight is abandoned; a write may
-   or may not have taken effect. While the APB reset is asserted, and until its
-   release has passed the synchroniser, every access is answered at once with
+   counting through the reset. An access in flight is abandoned and may or
+   may not have taken effect, a read's snapshot or ``CAP_ADDR`` increment
+   included. While the APB reset is asserted, and until its release has
+   passed the synchroniser, every access is answered at once with
    ``apb_pready`` and ``apb_pslverr`` high.
 
 Both together
@@ -495,9 +503,11 @@ Both together
 
 An APB access is OKAY only when the core's acknowledge arrives while the
 APB side sees the core out of reset. Because the APB side sees a core reset
-two ``apb_clk`` edges late, a read that the core acknowledged just before its
-reset can still end OKAY, with the data read before the reset. The first access after either reset has
-ended and passed its synchroniser completes normally.
+two or three ``apb_clk`` cycles late, a read that the core acknowledged just
+before its reset can still end OKAY, with the data read before the reset. The
+first access after a reset completes normally once the release has reached
+the APB side, through its synchroniser for the APB reset, and through the
+core's synchroniser and the APB side's copy for the core reset.
 
 APB bridge
 ==========
@@ -508,12 +518,49 @@ and raises a request level. The core side sees it through two flops, performs
 the access, holds the read data and raises an acknowledge level, which returns
 through two flops. The APB side then completes the transfer with
 ``apb_pready``, drops the request, and waits for the acknowledge to drop before
-it accepts the next transfer. A transfer takes 8 ``apb_clk`` cycles from one
-setup phase to the next.
+it accepts the next transfer.
 
-The APB side learns of a core reset through its synchroniser, two or three
-``apb_clk`` cycles after the reset asserts. An access that starts in that
-window waits and then ends with ``apb_pslverr``. Likewise, when both resets are
-asserted and the APB reset is released first, an access in the first two
-``apb_clk`` cycles after that release ends with the error after two or three
-cycles instead of at once.
+The handshake crosses between the clocks four times, so the length of a
+transfer depends on the phase of ``apb_clk`` against ``clk``. The table gives
+the length in ``apb_clk`` cycles from the setup phase of a transfer to that of
+the next, for a transfer that follows another back to back and for one that
+finds the bridge idle. The second kind is shorter because it does not wait for
+the previous acknowledge to drop.
+
+.. list-table:: Transfer length in ``apb_clk`` cycles
+   :header-rows: 1
+
+   * - access
+     - ``clk`` 8.0 ns, back to back
+     - ``clk`` 8.0 ns, from idle
+     - ``clk`` 7.0 ns, back to back
+     - ``clk`` 7.0 ns, from idle
+   * - any register but ``CAP_LO``
+     - 8 to 10
+     - 7 or 8
+     - 8 or 9
+     - 7
+   * - ``CAP_LO``, capture idle
+     - 9 to 11
+     - 8 or 9
+     - 9 or 10
+     - 8
+   * - ``CAP_LO``, capture armed or running
+     - 9 to 12
+     - 8 to 10
+     - 9 to 11
+     - 8 or 9
+
+At 8.0 ns five ``clk`` cycles last exactly two ``apb_clk`` cycles, so a level
+can change just as the other side samples it, and the synchroniser can then
+take one cycle more. The ranges include that cycle.
+
+The APB side keeps a two-flop copy of the core's reset state. The copy has no
+reset of its own and ``apb_clk`` runs through an APB reset, so it follows the
+core throughout. After an APB reset alone it shows the core out of reset at
+once. A core reset reaches it two or three ``apb_clk`` cycles after the reset
+asserts. An access that starts in that window waits and then ends with
+``apb_pslverr``, and it is never performed, because its request is dropped
+while the core is still held in reset. When both resets are asserted and the
+APB reset is released first, every access ends at once with the error, and
+has no effect, until the core's release has passed the two stages of the copy.

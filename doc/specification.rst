@@ -180,7 +180,8 @@ old taps and job ``p+2`` uses the new ones. For every tap
 A clamp sets the sticky ``TAP_SAT`` status bit. The clamp applies to every
 enabled update, so a host-written ``-2**23`` becomes ``-(2**23-1)`` at its next
 update. ``STEP`` is read when each tap's term is formed, which for tap 0 of a
-lane is the last slot of the previous period; a change of ``STEP`` that must
+lane is the last slot of the previous period, and for tap ``k > 0`` slot
+``k - 1`` of the update's own period (lane time); a change of ``STEP`` that must
 apply from a known sample is made with adaptation frozen for one sample. The update for sample ``p`` is
 enabled when ``ADAPT`` is set, ``FREEZE`` is clear and
 ``min(p, 511) >= D + 2L + 4``, all as they stand when sample ``p`` is in its
@@ -377,8 +378,10 @@ Capture
 
 When armed, capture writes the residual and echo estimate of each branch of
 the next 512 accepted samples into word 0 to 511 of that branch's 512x64
-memory, then stops and sets ``CAP_DONE``. The host reads the memories through
-the capture window.
+memory, then stops and sets ``CAP_DONE``, which the next arm clears. The host
+reads the memories through the capture window. A capture word reads what was
+last written into it, which is unknown after power-up. Neither the core reset
+nor an arm clears it.
 
 Memories and schedule
 =====================
@@ -442,11 +445,12 @@ slot 0 would have that write between its access and its data, and a read in
 slot 1 would meet it, so while capture is armed or running a host read that
 comes in slot 0 or 1 waits and is made in slot 2. The arm pulse counts as
 running, because it makes slot 1 of the same period a capture write. With
-capture idle a host read is made in the cycle it arrives. The register bank
-passes the capture word to the bridge in the cycle of its acknowledge without
-a register of its own, so the extra cycle of the read does not lengthen a
-``CAP_LO`` read. Only a read that waits for slot 2 takes one or two core
-cycles longer.
+capture idle a host read is made in the cycle it arrives. The core answers a
+``CAP_LO`` read three cycles after other reads (the capture request, the
+two-cycle read and the load into ``captured0`` or ``captured1``), and one or
+two cycles later still when it waits for slot 2. The register bank passes the
+capture word to the bridge in the cycle of that answer, without a register of
+its own.
 
 The reference memories keep one-cycle reads.
 

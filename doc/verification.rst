@@ -70,11 +70,13 @@ pause. The frequency loop reads ``LOOP_SRC``, ``KP``, ``KI`` and ``THRESH`` at
 the update point ``U`` itself, when sample ``nL+4`` is accepted.
 
 The model forms the update of ``p`` with ``STEP`` as it stands when ``p`` is
-accepted. The RTL forms each tap's term in the slot before that tap is
-written, so a ``STEP`` write while an update is pending can reach some taps
-of a lane and not others. The specification does not settle this, and the
-cases never write ``STEP`` while an update is pending: they freeze the taps
-for one sample first.
+accepted. The specification's "Tap update" section has each tap read
+``STEP`` when its term is formed, in the slot before that tap is written, so
+a ``STEP`` write while an update is pending can reach some taps of a lane and
+not others. Written while the stream stands after sample ``p``, it reaches
+taps 1 to 7 of the update of ``p`` and not tap 0. The model does not follow
+that, and the cases never write ``STEP`` while an update is pending: they
+freeze the taps for one sample first.
 
 ``model/channel.py`` makes the receive signal. The donor looks like a 10 MHz
 NR carrier: OFDM with a 512-point FFT and a 36-sample cyclic prefix, random
@@ -809,8 +811,8 @@ lanes.
        tags read zero.
    * - bridge synchronisers in reset
      - ``clk``, ``rst_n``, ``q`` and the first stage ``meta`` of
-       ``u_apb_bridge.u_core_alive_sync``, ``u_ack_sync``, ``u_request_sync``
-       and ``u_apb_alive_sync``
+       ``u_apb_bridge.u_ack_sync``, ``u_request_sync`` and
+       ``u_apb_alive_sync`` (``u_core_alive_sync`` is never reset)
      - At every edge of its clock at which its reset is asserted, both stages
        read the instance's ``RESET_VALUE``.
    * - register decode
@@ -1264,3 +1266,30 @@ simulator: after reset no control output (``tx_valid``, ``fw_out_valid``,
 It was seen failing on a copy of the RTL whose ``tx_valid`` register resets to
 an unknown value: three failures, the first ``tx_valid x ... unknown at cycle
 25``, and the closing line ``BENCH FAIL xcheck: 3 failures``.
+
+Reset order run
+===============
+
+The locked bench releases both resets together, so the order of their
+releases has a bench of its own, ``tb/reset_order/reset_order_tb.sv``, run by
+``make sim-reset-order`` at 8.0 ns, at 7.0 ns and with 4 lanes at 8.0 ns.
+Each point asserts ``rst_n`` and, 4.6 ns later, ``apb_rst_n``, holds both for
+250 ns and releases ``apb_rst_n`` at T. Twelve accesses follow back to back
+from T plus 3, 7, 13 or 17 ns, and ``rst_n`` rises at T plus 0 to 6
+``apb_clk`` cycles in fifths. The accesses come in four orders, in which
+reads of ``ID`` and ``GAIN`` alternate with ``CAP_HI`` reads and ``GAIN``
+writes, so that a read with known data follows each access with an effect.
+That makes 496 points a run.
+
+Every OKAY read of ``ID`` or ``GAIN`` must return the register. Once the
+bridge is idle, ``CAP_ADDR`` must count exactly the ``CAP_HI`` reads that
+ended OKAY, and ``GAIN`` must hold the last write that ended OKAY, or its
+reset value. An access that ends with the error must end at once, and every
+point must see both outcomes, or it does not test the release.
+
+The bridge whose copy of the core's reset was reset to "alive" by the APB
+reset is kept as mutant ``bridge_alive_preset``, and ``make
+sim-reset-order-mutant`` passes only when it fails the run on a wrong read or
+an effect. At 8.0 ns it fails 84 of the 496 points that way, for example
+``access 2, an OKAY read of ID, returned 00000000`` and ``CAP_ADDR reads 3
+after 2 OKAY reads of CAP_HI``, and 336 points with an error that waited.
