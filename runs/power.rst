@@ -516,3 +516,50 @@ rate, 8/7, within 0.2 mW: 97.1 mW x 8/7 is 110.9 mW against the 110.8 mW
 measured, so the energy a cycle is release 3.0's at both clocks, 4% above
 release 2.1's. Both goals are met, with 7.9 mW to spare at 8.0 ns and 9.2 mW
 at 7.0 ns.
+
+Release 3.1
+===========
+
+Release 3.1 changes only the APB bridge, but its layout was built anew at
+7.0 ns. ``scripts/power_table.py`` on signoff-14 (8.0 ns) and signoff-143-02
+(7.0 ns), from the fresh clone of ``da977a7``:
+
+.. list-table:: By part, mW
+   :header-rows: 1
+
+   * - part
+     - release 3.0, 8.0 ns (signoff-13)
+     - release 3.1, 8.0 ns (signoff-14)
+     - release 3.1, 7.0 ns (signoff-143-02)
+   * - sequential
+     - 44.5
+     - 44.4
+     - 50.7
+   * - combinational
+     - 23.1
+     - 23.8
+     - 27.2
+   * - clock tree buffers
+     - 17.0
+     - 16.5
+     - 18.8
+   * - repair buffers
+     - 8.1
+     - 6.5
+     - 7.4
+   * - SRAMs
+     - 3.8
+     - 3.8
+     - 4.4
+   * - clock gates
+     - 0.5
+     - 0.5
+     - 0.6
+   * - total
+     - 97.1
+     - 95.6
+     - 109.0
+
+The new layout has 1.6 mW fewer repair buffers and 0.5 mW less clock tree at
+8.0 ns, and 0.7 mW more combinational logic. Both goals are met, with 9.4 mW
+to spare at 8.0 ns and 11.0 mW at 7.0 ns.

@@ -42,3 +42,4 @@ grade-03,2026-12-25,3527072,final,8,115082,2301095,0.268,0.00,0.081,,,two-cycle 
 grade-04,2026-12-25,3527072+,final,8,117358,2329004,0.267,0.00,0.091,632,,setup repair before detailed placement: placed +0.227 ns and every class met; shift +0.540 ns
 grade-05,2026-12-25,3527072+,fill,8,117358,2329004,0.267,0.00,0.091,,,fill with no timed keep-out drawn as grounded metal: func +0.267 to +0.104 ns and shift +0.540 to +0.325 ns; largest loss 0.296 ns sets the guard at 0.35 ns
 route-11,2026-12-26,b007927,final,8,117358,2329004,0.266,0.00,0.053,,0,release 3.0 in the release clone: signoff-143-01 at 7.0 ns and signoff-13 at 8.0 ns (setup +1.236 ns); final.def the same as the flow run of 1f9b96d in a working tree; views check passes (views-30)
+route-12,2026-12-26,da977a7,final,8,113756,2308723,0.495,0.00,0.065,81,0,release 3.1 (bridge copy of the core reset never reset) in the release clone: signoff-143-02 at 7.0 ns and signoff-14 at 8.0 ns (setup +1.465 ns); the ECO stage found nothing to mend

@@ -4,39 +4,39 @@ tarawera_ecr,bench_latency_cycles,6
 tarawera_ecr,bench_ref_to_cancel_cycles,22
 tarawera_ecr,bench_sustained_end_ns,204516
 tarawera_ecr,bench_sustained_start_ns,12532
-tarawera_ecr,cell_area_um2,1.77038e+06
+tarawera_ecr,cell_area_um2,1.7501e+06
 tarawera_ecr,core_area_um2,3.51213e+06
 tarawera_ecr,die_area_um2,3.59621e+06
 tarawera_ecr,excepted_endpoints,1472
 tarawera_ecr,exceptions,19
-tarawera_ecr,hold_slack_ns,0.053116
+tarawera_ecr,hold_slack_ns,0.064533
 tarawera_ecr,max_delays_ns,8
 tarawera_ecr,multicycles,3
 tarawera_ecr,period_ns,8
-tarawera_ecr,power_mw,97.0605
-tarawera_ecr,setup_slack_ns,1.23646
-tarawera_ecr,synth_cells,97836
-tarawera_ecr,timed_endpoints,62907
-tarawera_ecr,wire_length_um,6.10178e+06
+tarawera_ecr,power_mw,95.5533
+tarawera_ecr,setup_slack_ns,1.46467
+tarawera_ecr,synth_cells,98073
+tarawera_ecr,timed_endpoints,62905
+tarawera_ecr,wire_length_um,5.96913e+06
 tarawera_ecr_143,bench_cycles_per_sample,8
 tarawera_ecr_143,bench_latency_cycles,6
 tarawera_ecr_143,bench_ref_to_cancel_cycles,22
 tarawera_ecr_143,bench_sustained_end_ns,179168
 tarawera_ecr_143,bench_sustained_start_ns,11182.5
-tarawera_ecr_143,cell_area_um2,1.77038e+06
+tarawera_ecr_143,cell_area_um2,1.7501e+06
 tarawera_ecr_143,core_area_um2,3.51213e+06
 tarawera_ecr_143,die_area_um2,3.59621e+06
 tarawera_ecr_143,excepted_endpoints,1472
 tarawera_ecr_143,exceptions,19
-tarawera_ecr_143,hold_slack_ns,0.053116
+tarawera_ecr_143,hold_slack_ns,0.064533
 tarawera_ecr_143,max_delays_ns,7
 tarawera_ecr_143,multicycles,3
 tarawera_ecr_143,period_ns,7
-tarawera_ecr_143,power_mw,110.766
-tarawera_ecr_143,setup_slack_ns,0.266455
-tarawera_ecr_143,synth_cells,97836
-tarawera_ecr_143,timed_endpoints,62907
-tarawera_ecr_143,wire_length_um,6.10178e+06
+tarawera_ecr_143,power_mw,109.049
+tarawera_ecr_143,setup_slack_ns,0.494674
+tarawera_ecr_143,synth_cells,98073
+tarawera_ecr_143,timed_endpoints,62905
+tarawera_ecr_143,wire_length_um,5.96913e+06
 tarawera_ecr_eco1,bench_cycles_per_sample,8
 tarawera_ecr_eco1,bench_latency_cycles,6
 tarawera_ecr_eco1,bench_ref_to_cancel_cycles,22

@@ -886,3 +886,77 @@ beside the density run, in 53 minutes each:
 
 Release 3.0 is signed off at 7.0 ns and at 8.0 ns. Its figures equal those
 of signoff-143-01 and signoff-13.
+
+signoff-143-tool-retry2: clock ports driven by a ramp, again
+============================================================
+
+Sign-off 1.6d was asked once more whether clock ports driven by a transition
+pass its constraint check, on the layout of ``fd4542d``, the first build
+of the mended bridge. In a working tree of that commit whose ``constraints/func.sdc`` drives ``clk`` and ``apb_clk`` by
+``set_input_transition 0.15`` and puts ``sg13g2_buf_2`` on the other inputs
+only, ``signoff run signoff/tarawera_ecr_143.toml --only sdc`` failed on that
+item alone, in 8 minutes:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed, 474 s
+           fail driver/func: apb_clk, clk: no set_driving_cell for both edges, min and max
+
+The change was not kept, and the item stays open with a reason that begins
+"tool:".
+
+signoff-143-02: release 3.1 at 7.0 ns, recorded
+===============================================
+
+Release 3.1 mends the APB bridge's copy of the core's reset
+(``runs/bridge-reset.rst``), so the layout was built anew rather than patched.
+In a fresh clone of ``da977a7`` under ``/work`` with an empty build folder,
+``make synth layout-final`` and then ``make -j3 signoff SIGNOFF_FLAGS=--record``
+built the layout at 7.0 ns and ran the project's checks (floorplan and pin
+check with the spare groups and its failing case, spare list, four-state reset
+check, checks inside the design with the APB sweeps at 7.0 ns, the reset
+order run, scan check and shift simulation, latency table, equivalence of the
+routed netlist), all passing. Then ``signoff run
+signoff/tarawera_ecr_143.toml --record`` took 33 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 847 s
+   PASS  power        4 of 4 items passed, 1391 s
+   PASS  sdc          23 of 23 items passed, 1536 s
+   PASS  ir           2 of 2 items passed, 1857 s
+   PASS  mutants      2 of 2 items passed, 1962 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tarawera_ecr_143: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.495 ns in ``func`` and +1.049 ns in ``shift`` at slow, hold +0.065
+ns at fast (``u_freq_loop.delay_address[1]`` into ``u_cor_sram0``), 109.05 mW
+on the workload at typical against the goal of 120 mW, IR drop 0.11%
+(1.29 mV), 98,073 synthesised and 113,756 placed cells, 61.4% utilisation at
+the start of placement and 65.7% at the end. The layout's ECO stage found
+nothing to mend (setup +0.492 ns, hold +0.065 ns on the flow's extraction).
+The crossings check counts the copy as a second crossing of the core's
+reset synchroniser. Mutant survivors are 1, 17 and 93, as in release 3.0.
+
+signoff-14: release 3.1 at 8.0 ns, recorded
+===========================================
+
+In the same clone and the same make call, after signoff-143-02, ``signoff
+run signoff/tarawera_ecr.toml --record`` judged the same layout at 8.0 ns
+against the statement of work's limits, in 31 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 780 s
+   PASS  power        4 of 4 items passed, 1506 s
+   PASS  sdc          23 of 23 items passed, 1604 s
+   PASS  mutants      2 of 2 items passed, 1868 s
+   PASS  ir           2 of 2 items passed, 1872 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +1.465 ns in ``func`` and +2.049 ns in ``shift`` at slow, hold +0.065
+ns at fast, 95.55 mW against the goal of 105 mW, IR drop 0.09% (1.13 mV).
+Both runs replaced release 3.0's figures in ``runs/signoff.csv``. The make
+call with the layout took 71 minutes.
