@@ -7,6 +7,54 @@ baseband chip, which carries two instances, one for each link direction. This
 note is for the chip integrator. The ports and registers are specified in
 the interface specification (tarawera-ecr interface).
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with the APB bridge mended for resets released
+APB first. With both resets asserted and ``apb_rst_n`` released first, every
+access now ends at once with ``apb_pslverr`` until the core's release has
+crossed, and an access that ends with the error has no effect (interface
+specification, "APB bridge"). Software that retried such an access needs no
+change. Function, registers (``ID`` 0x45435202), ports, pins, pin order,
+outline, clocks, constraints, multicycle paths and every latency in cycles
+are release 3.0's, and so is everything in the Release 3.0 section below but
+the layout and the figures.
+
+- The layout is new, built at 7.0 ns and signed off at both clocks (sign-off
+  runs signoff-143-02 and signoff-14, release runs release-09 and
+  release-10). Take every hand-off file, the spare list among them, from
+  release 3.1. Its 96 spare groups hold the same cells at new places, and
+  none is used.
+- The hand-off's six timing sessions are within 5 ps of signoff-143-02, and
+  the generated figures in the sections below come from that run.
+- The views check (views-31) found 15 of 6,600 port arcs optimistic by more
+  than 2 ps. Time with the views and add this margin, or time the block flat
+  with its SPEF:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode
+       - arcs
+       - margin
+     * - ``func``
+       - ``tx_data[18]`` and ``tx_data[22]`` minimum clock to output at slow
+       - 2.2 ps
+     * - ``shift``
+       - ``apb_psel`` and ``apb_penable`` setup (fall), at slow, typical and
+         fast
+       - 11.2 ps at slow, 5.2 ps at typical, 4.9 ps at fast
+     * - ``shift``
+       - ``apb_pready`` and ``apb_pslverr`` minimum clock to output (rise)
+       - 8.0 ps at slow, 3.9 ps at typical
+     * - ``shift``
+       - ``apb_pwdata[1]`` setup (fall), ``tx_data[18]`` and ``tx_data[22]``
+         minimum clock to output, at slow
+       - 2.3 ps
+
+- The workload draws 109.0 mW at 142.9 MHz (goal 120 mW) and 95.6 mW at
+  125 MHz (goal 105 mW).
+
 Release 3.0
 ===========
 
@@ -123,12 +171,11 @@ still open. What changes for the chip:
   by ``sg13g2_buf_2``. The timing views are written without a driving cell.
   Sign-off times the clock ports behind ``sg13g2_buf_2``, because its
   constraint check takes a driving cell on every switching input.
-- Every view and generated figure of this note is written from the new
-  layout with ``clk`` at 7.0 ns, and the Hand-off figures below come from
-  sign-off run signoff-143-01. The hand-off's six timing sessions are within
-  5 ps of sign-off, and the views check found every port arc of both modes
-  within 2 ps of flat timing at every corner (views-30), so the top needs no
-  margin beyond its own when it is timed with the views. The workload draws
+- Release 3.0's views and figures were written from its layout with
+  ``clk`` at 7.0 ns, against sign-off run signoff-143-01. Its hand-off's six
+  timing sessions were within 5 ps of sign-off, and the views check found
+  every port arc of both modes within 2 ps of flat timing at every corner
+  (views-30). The workload draws
   110.8 mW at 142.9 MHz (goal 120 mW) and 97.1 mW at 125 MHz (goal 105 mW).
 
 Release 2.2

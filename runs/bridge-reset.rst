@@ -111,7 +111,7 @@ On the mended bridge, in the fresh clone of ``da977a7`` (signoff-143-02 and
 signoff-14), the locked bench, the four-state reset check, the checks inside
 the design and the reset order run pass, and ``make proofs`` in a working
 tree of the same RTL proves the bridge against mutant 1 again (prove and
-cover both pass, in 15 minutes). The crossings check counts the copy as a
+cover both pass, in 13 minutes). The crossings check counts the copy as a
 crossing of the core's reset synchroniser, as before.
 
 Not done

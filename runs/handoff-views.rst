@@ -875,3 +875,49 @@ and release 2.2's on 3. The reset bypass arcs of ``apb_pready`` and
 ``apb_pslverr`` that release 2.2 missed by up to 0.7 ps now agree within the
 tolerance on this layout. The test of the check failed, as it should, on
 exactly the shortened ``tx_data[9]`` arc in each mode.
+
+views-31: release 3.1 at 7.0 ns
+===============================
+
+In the release clone of ``da977a7``, ``make handoff handoff-views-check``
+wrote the views of both modes at every corner from the new layout, in one
+session a corner and mode, with both clock ports driven by the 0.15 ns ramp,
+and compared each mode's 1,100 port arcs with flat timing at each corner:
+
+.. code-block:: text
+
+   handoff_compare: func slow: 1100 arcs compared, 2 faults
+     FAIL: optimistic: tx_data[18] min fall (clk): by 2.2 ps: view 3.8229 ns, flat 3.8207 ns
+     FAIL: optimistic: tx_data[22] min fall (clk): by 2.1 ps: view 3.3853 ns, flat 3.3832 ns
+   handoff_compare: func typ: 1100 arcs compared, 0 faults
+   handoff_compare: func fast: 1100 arcs compared, 0 faults
+   handoff_compare: shift slow: 1100 arcs compared, 7 faults
+     FAIL: optimistic: apb_psel setup fall (apb_clk): by 11.2 ps: view 1.6311 ns, flat 1.6423 ns through u_apb_bridge.address[6]$_DFFE_PP_/D
+     FAIL: optimistic: apb_penable setup fall (apb_clk): by 11.0 ps
+     FAIL: optimistic: apb_pready min rise (apb_clk): by 8.0 ps through u_apb_bridge.u_core_alive_sync.q$_DFF_P_/Q
+     FAIL: optimistic: apb_pslverr min rise (apb_clk): by 7.7 ps
+     FAIL: optimistic: apb_pwdata[1] setup fall (apb_clk): by 2.3 ps
+     FAIL: optimistic: tx_data[18] min fall (clk): by 2.2 ps
+     FAIL: optimistic: tx_data[22] min fall (clk): by 2.0 ps
+   handoff_compare: shift typ: 1100 arcs compared, 4 faults
+     (apb_psel and apb_penable setup fall by 5.2 ps, apb_pready and apb_pslverr min rise by 3.9 and 3.7 ps)
+   handoff_compare: shift fast: 1100 arcs compared, 2 faults
+     (apb_psel and apb_penable setup fall by 4.9 and 4.6 ps)
+   handoff_compare: FAIL at a tolerance of 2.0 ps, 15 faults in func and shift
+
+The check fails on 15 of 6,600 arcs, where release 3.0's layout passed.
+Every fault is on the optimistic side. We read one flat path, that of
+``apb_psel`` at slow in ``shift``: the port reaches an ``sg13g2_nand4_1``
+that forms the bridge's start of a transfer, whose output the flat timer
+gives a fall slew of 0.424 ns, and then a chain of four ``sg13g2_buf_1``
+that repair left on that net, which has 20 ns of slack in shift. A slow
+gate with four switching inputs fits the cause found for release 2.1's
+views (the flat timer keeps the worst slew of a gate's inputs, and the
+router's views the slew of the arc's own input), but the view side of this
+arc and the other 14 faults were not traced. The views are not mended here.
+The integration notes give the margin of each arc to a top that times with
+the views.
+
+The hand-off check passed: its six sessions were within 5 ps of
+signoff-143-02. ``make handoff-views-check-test`` failed, as it should, on
+exactly the shortened ``tx_data[9]`` arc in each mode.
