@@ -317,3 +317,31 @@ spacing from the fill. Against release 2.2 (drc-extra-e2) Metal2 to Metal5
 lose 0.4 to 1.8 points of global density (Metal4 the most) and Metal1 gains
 0.3; the worst windows of Metal4 and Metal5 fall from 30.3% and 31.4% to
 27.4% and 26.9%. Every layer keeps the deck's global and window limits.
+
+drc-extra-r31: release 3.1
+==========================
+
+``make drc-extra`` in the release clone of ``da977a7``, on the GDS that
+signoff-143-02 and signoff-14 judged, in 62 minutes. It shared the machine
+with the release runs and the end of the views check's own test. Only
+``TM2.c`` fails, and it is on the pending list, so the check ends OPEN:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 3553 s
+   layer        global    worst     best  worst window (um)      verdict
+   Activ         38.24    36.76    39.30  (0, 0)                 pass
+   GatPoly       20.83        -        -                         pass
+   Metal1        38.00    36.04    39.91  (0, 0)                 pass
+   Metal2        36.50    31.50    39.17  (1200, 400)            pass
+   Metal3        36.21    30.51    38.72  (1200, 400)            pass
+   Metal4        37.73    28.06    42.38  (1200, 400)            pass
+   Metal5        38.72    29.08    44.61  (1200, 0)              pass
+   TopMetal1     44.94        -        -                         pass
+   TopMetal2      0.00        -        -                         exempt, misses global
+   density: 0 layers miss
+
+The fill stage found no net of either mode under the 0.35 ns guard on this
+layout, so only the clock nets keep their spacing from the fill. Against
+release 3.0 the worst windows of Metal4 and Metal5 rise from 27.4% and 26.9%
+to 28.1% and 29.1%. Every layer keeps the deck's global and window limits.

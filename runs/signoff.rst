@@ -960,3 +960,37 @@ Setup +1.465 ns in ``func`` and +2.049 ns in ``shift`` at slow, hold +0.065
 ns at fast, 95.55 mW against the goal of 105 mW, IR drop 0.09% (1.13 mV).
 Both runs replaced release 3.0's figures in ``runs/signoff.csv``. The make
 call with the layout took 71 minutes.
+
+release-09 and release-10: release 3.1 at both clocks
+=====================================================
+
+In the same clone, after pulling the release commit ``fcfecf0`` with the
+records of signoff-143-02 and signoff-14, ``signoff run
+signoff/tarawera_ecr.toml -j 7 --release --out build/signoff-release-125``
+(release-10) and ``signoff run signoff/tarawera_ecr_143.toml -j 7 --release
+--out build/signoff-release-143`` (release-09) judged the layout with the
+release bars. The first start of release-09 ran beside release-10 and the
+density run, and the kernel's out-of-memory killer stopped it after 21
+minutes, at the antenna check, with no verdict. It was started again once
+release-10 had ended, beside the density run's last minutes:
+
+.. code-block:: text
+
+   release-10, 41 minutes
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 656 s
+   PASS  mutants      2 of 2 items passed, 2431 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   release-09, started again, 40 minutes
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 922 s
+   PASS  mutants      2 of 2 items passed, 2364 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tarawera_ecr_143: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.1 is signed off at 7.0 ns and at 8.0 ns. Its figures equal those
+of signoff-143-02 and signoff-14.
